@@ -1,0 +1,117 @@
+==========================
+REDONDELA-TV design review
+==========================
+
+The plan was reviewed twice by reviewers who had no part in it, each finding shown with
+a concrete failing case, and the design was changed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Frames of 64 hits at three lanes. With passes back to back, the last second moment
+       of frame j+1 was registered about 47 cycles before the eigensolver finished frame j,
+       and its track left about 165 cycles after that moment. Any stream of frames
+       shorter than about 103 hits missed the 128-cycle bound (about 123 at two lanes).
+     - high
+     - A moment pass starts no earlier than the eigensolver's free cycle less the point
+       count and the pipeline depth. Full rate for 128 hits or more is unchanged.
+     - RTL assertion of the bound on each frame, ``short_frames`` run (1-, 10- and 64-hit
+       frames with ``trk_ready`` high)
+   * - R2
+     - Nine products a step take three issue cycles at three and at four lanes, so both
+       budgets were 118 cycles. The rule of the cell count nearest 31,000 would have
+       chosen four lanes at about 31,400 cells, adding logic only to reach a size.
+     - medium
+     - ``LANES`` is 2 or 3. At two lanes the full-load and throughput runs use 160-hit
+       frames.
+     - first synthesis, with the cell count per unit and the choice recorded in the
+       specification
+   * - R3
+     - Centered points (−16, 0, 0), (16, 0, 0), (0, −14, −14) and (0, 14, 14) give
+       xx = 512, yy = zz = yz = 392 and no other coupling. Starting from the column of the
+       largest diagonal, (512, 0, 0), the iteration stayed on x for all twelve products
+       and the track was 90 degrees off while the bit-exact bench passed. The matrix
+       xx = yy = xy = 15,360, zz = 24,000 failed the same way on z.
+     - medium
+     - The start vector is the matrix times a sign vector taken from the couplings.
+     - model tests against a double-precision eigensolver, the same frames in the
+       ``short_frames`` run
+   * - R4
+     - ``hit_ready`` comes from a flip-flop, so the bubble it made reached the table stage
+       cycles after the APB write that needed the port, and a hit read met the write on the
+       single port. A drift-velocity write in mid-frame took effect at a cycle that no
+       port shows, so one frame used two velocities and could not be checked bit-exactly.
+     - medium
+     - The table, drift velocity and chip geometry are written only while the block is
+       disabled and idle. Otherwise the access ends with ``apb_slverr`` and no effect.
+     - ``config`` run (writes while streaming give an error and no effect, writes while
+       idle are used by the next frame)
+   * - R5
+     - A core reset after hit 60 of 128. The event builder held hit 61, which opened a new
+       buffer after the release, and a 68-hit track left unmarked. The bypass, which has
+       no ready, lost all words sent during the reset.
+     - medium
+     - The first track after a core reset is flagged, and the hit count saturates at 511
+       to show overflow. The bypass stages have no reset.
+     - ``core_reset`` run (flag and bypass stream through the reset)
+   * - R6
+     - ``rst_n`` falling 0.1 ns before an edge changed ``trk_valid`` inside the
+       serializer's setup window. Falling just after the edge of a table write, it cleared
+       the address inside the SRAM's 0.85 ns hold window, so another entry could be
+       written.
+     - medium
+     - ``reset_sync`` asserts and releases the reset on a clock edge in both domains.
+     - reset structure of the netlist under the crossings check, ``reset_phases`` run
+   * - R7
+     - The core wrote a table entry and raised its acknowledge, and ``rst_n`` cleared the
+       acknowledge before the APB side sampled it. The access ended with ``apb_slverr``
+       although the entry had changed.
+     - low
+     - The specification states that such an access ends with either response and that
+       a table write may or may not have been written.
+     - ``table_reset`` run (reset in each cycle of a table write, either entry accepted)
+   * - R8
+     - In the 256x64 LEF, ``A_DIN[i]`` lies west of ``A_DOUT[i]`` for bits 0 to 31 and
+       east of it for bits 32 to 63, and both memories of a pair put ``A_DOUT[i]`` at the
+       same x. A write bit and its read bit cannot share a channel track.
+     - low
+     - Each channel is sized from its track count, about 50 µm.
+     - global route of the first placement with no channel overflow (not yet run)
+   * - S1
+     - Four hits at a centre plus ±(9, 1, 1) and ±(0, 8, −8) pitches give xx = 162,
+       yy = zz = 130, xy = xz = 18 and yz = −126 pitch². The sign rule picks x and
+       (1, 1, 1), and the start vector (198, 22, 22) is the second eigenvector (9, 1, 1)
+       with eigenvalue 166. The leading one is (0, 1, −1)/√2 with eigenvalue 256.
+     - medium
+     - A second iteration B starts from the matrix times (0, sp, −sq), with the zero on
+       the largest-diagonal axis, and runs in the idle issue cycles of the lanes. The
+       larger Rayleigh quotient wins. Both start vectors can miss the leading eigenvector
+       only when its eigenvalue is degenerate.
+     - model tests against a double-precision eigensolver, the same frames in the
+       ``short_frames`` run
+   * - S2
+     - ``apb_rst_n`` falls just before a write's request reaches the core. The core
+       captures the address and data while the reset clears them, so a corrupt value
+       reaches a core register or the table.
+     - medium
+     - The bridge's holding registers for address, write data and read data have no
+       reset and load only at a new access. After its reset the bridge starts no request
+       until it has seen the acknowledge low. A write cut off by ``apb_rst_n`` is
+       performed completely or not at all.
+     - ``apb_reset_write`` run (``apb_rst_n`` swept over the phases of a write)
+   * - S3
+     - ``CTRL.enable`` cleared in mid-frame stopped the ingress with the frame open, so
+       the block never became idle and all calibration writes failed until a core
+       reset.
+     - medium
+     - Clearing ``CTRL.enable`` takes effect at a frame boundary. The ingress accepts
+       hits through the current frame's last one, then holds ``hit_ready`` low and takes
+       no hit of the next frame.
+     - ``config`` run

@@ -1,0 +1,694 @@
+==========================
+REDONDELA-TV specification
+==========================
+
+REDONDELA-TV reduces the pixel hits of one four-chip GridPix module to straight-line
+track vectors. Each frame of up to 256 hits is corrected for time walk, converted to
+points in pixel-pitch units and stored in one of four frame buffers. The block then forms
+the frame's centroid and scatter matrix, finds the principal direction and leading
+eigenvalue of that matrix by power iteration, and sends the result out as one 128-bit
+track word together with the trace and the hit count.
+
+The block is a hard macro on IHP SG13G2, implemented flat as the level ``redondela_tv``.
+It runs on a core clock of 137.5 MHz (7.27 ns) and an asynchronous APB clock of 50 MHz,
+contains five single-port SRAMs, and carries the neighbouring block's 96-bit bypass bus
+from its south edge to its north edge. It takes one hit per clock and presents each
+track at most 128 cycles after the frame's last second-moment accumulation, so frames of
+128 hits or more stream at full rate. The arithmetic is bit-exact against the reference
+model. The ports, word layouts and registers are specified in *REDONDELA-TV interface*.
+
+Data flow
+=========
+
+Hits enter on the west edge and tracks leave on the east edge. Each stage passes its
+data on a valid strobe or a valid/ready pair, and a data register loads only when its
+valid is set. From the ingress to the frame store there is no back-pressure, because a
+frame is admitted only once a buffer has been reserved for it.
+
+===========  ================================  ==========================================================
+Unit         Module                            Function
+===========  ================================  ==========================================================
+ingress      ``hit_ingress``                   hit port register stage, field split, frame delimiting,
+                                               hit count, drop beyond 256 hits, buffer reservation,
+                                               enable boundary
+time walk    ``time_walk``                     table read at ``tot[9:4]``, corrected arrival time, APB
+                                               access to the table
+conversion   ``hit_convert``                   chip orientation and origin, pixel centre in Q12.4,
+                                               drift time to z
+frame store  ``frame_store``                   rotation of four buffers, point writes, first-moment
+                                               sums per buffer, reads for the moment pass
+divider      ``centroid_div``                  one restoring radix-2 divider shared by x, y and z
+moment       ``moment_unit``                   reread, centering, six multipliers and six 42-bit
+                                               accumulators
+eigensolver  ``eigen_solver``, ``eigen_lane``  block normalization, two interleaved power iterations,
+                                               inverse square root, direction, Rayleigh quotient,
+                                               trace and eigenvalue mantissas
+egress       ``track_egress``                  track word packing, output register and skid buffer,
+                                               first-track flag
+bypass       ``bypass_pipe``                   two register stages on the 96-bit bypass bus, loaded by
+                                               its valid
+control      ``apb_bridge``, ``reg_file``      APB slave, request and acknowledge crossing, registers,
+                                               event counters
+===========  ================================  ==========================================================
+
+Every kit cell that the RTL instantiates sits behind a wrapper: ``frame_ram`` and
+``table_ram`` for the SRAMs, ``clock_gate`` for the integrated clock gate
+(``sg13g2_slgcp_1``), ``sync_cell`` for two-flop synchronizers and ``reset_sync`` for the
+reset synchronizers.
+
+Number formats and rounding
+===========================
+
+All arithmetic is on integers and does not depend on the lane count. Three helpers are used throughout.
+The rounding shift rounds to nearest with ties away from zero, the saturation is
+symmetric, and a lane product rounds and then saturates to 24 bits.
+
+.. math::
+
+   \operatorname{rnd}(x, s) =
+   \begin{cases}
+     x & s = 0 \\
+     \left\lfloor (x + 2^{s-1}) / 2^s \right\rfloor & s > 0,\ x \ge 0 \\
+     -\left\lfloor (-x + 2^{s-1}) / 2^s \right\rfloor & s > 0,\ x < 0
+   \end{cases}
+
+   \operatorname{sat}_b(x) = \max\bigl(-(2^{b-1}-1),\ \min(2^{b-1}-1,\ x)\bigr)
+
+   \operatorname{mul}(a, b, s) = \operatorname{sat}_{24}\bigl(\operatorname{rnd}(a b, s)\bigr)
+
+``bitlen(x)`` is the number of significant bits of a non-negative integer, with
+``bitlen(0) = 0``.
+
+=====================  =================================  =====================================
+Quantity               Format                             Range or note
+=====================  =================================  =====================================
+arrival time ``toa``   unsigned, ticks of 1.5625 ns       16 bits
+table offset           signed Q16.4 ticks                 20 bits
+table slope            signed Q8.4 ticks per ToT LSB      12 bits
+corrected time ``t``   unsigned Q16.4 ticks               20 bits, clamped at 0 and full scale
+drift velocity         unsigned Q4.12 pitches per tick    16 bits
+chip origin            unsigned Q12.4 pitches             16 bits per axis
+point x, y, z          unsigned Q12.4 pitches             16 bits per axis, saturating
+first-moment sum       unsigned                           24 bits per axis
+centroid               unsigned Q12.4                     16 bits per axis
+centered coordinate    signed Q12.4                       17 bits
+second moment          signed, units of 1/256 pitch²      42 bits
+eigensolver operand    signed                             24 bits after block normalization
+direction              signed Q1.15                       16 bits per axis
+=====================  =================================  =====================================
+
+Time walk
+---------
+
+The entry at index ``tot[9:4]`` gives the offset ``o`` and the slope ``k``. The low four
+ToT bits select the point on the segment, and the result is clamped to 20 unsigned bits.
+
+.. math::
+
+   t = \min\bigl(\max(16\,\mathit{toa} - (o + k \cdot \mathit{tot}[3{:}0]),\ 0),\ 2^{20}-1\bigr)
+
+Conversion
+----------
+
+Chip ``c`` has an orientation ``r`` and an origin ``(X_c, Y_c)``. The orientation maps
+the column and row to the local pixel coordinates ``u`` and ``v``.
+
+===========  =============  =============
+Orientation  u              v
+===========  =============  =============
+0            ``col``        ``row``
+1            ``255 - row``  ``col``
+2            ``255 - col``  ``255 - row``
+3            ``row``        ``255 - col``
+===========  =============  =============
+
+The point is the pixel centre in Q12.4, and z is the corrected time times the drift
+velocity ``w``. Each coordinate saturates at 65,535.
+
+.. math::
+
+   x = \min(X_c + 16u + 8,\ 65535) \qquad
+   y = \min(Y_c + 16v + 8,\ 65535) \qquad
+   z = \min(\operatorname{rnd}(t \cdot w, 12),\ 65535)
+
+Frames
+------
+
+A frame is the sequence of hits from the first hit after a ``last`` hit, or after a
+core reset, up to and including the next hit with ``last`` set. The hit count ``H`` is the
+number of hits received in the frame, saturating at 511. Only the first 256 hits become
+points, so the point count is ``N = min(H, 256)``.
+
+Centroid
+--------
+
+The frame store sums each axis as the points are written. At the frame's end the divider
+forms each centroid coordinate, rounding half up. The result fits 16 bits, since it is a
+mean of 16-bit values.
+
+.. math::
+
+   c_a = \left\lfloor \frac{2 S_a + N}{2 N} \right\rfloor, \qquad S_a = \sum_{i=1}^{N} p_{i,a}
+
+The divider is restoring radix-2 with 16 quotient bits and takes 18 cycles per axis.
+
+Second moments
+--------------
+
+The moment pass reads each point again and centers it, ``d_a = p_a - c_a`` in 17 signed
+bits. The six sums are exact.
+
+.. math::
+
+   M_{ab} = \sum_{i=1}^{N} d_{i,a}\, d_{i,b}, \qquad ab \in \{xx, yy, zz, xy, xz, yz\}
+
+A centered coordinate is below 2\ :sup:`16` in magnitude, so a product is below 2\ :sup:`32`
+and a sum of 256 products below 2\ :sup:`40`. The 42-bit accumulators therefore cannot
+overflow.
+
+Eigensolver
+-----------
+
+**Block normalization.** One shift brings the largest diagonal moment to 23 bits, and
+all six moments are rounded by it. Indices 0, 1 and 2 stand for x, y and z.
+
+.. math::
+
+   D = \max(M_{xx}, M_{yy}, M_{zz}), \qquad
+   s = \max(0, \operatorname{bitlen}(D) - 23), \qquad
+   a_{ij} = \operatorname{sat}_{24}(\operatorname{rnd}(M_{ij}, s))
+
+Matrices with ``D`` below 2\ :sup:`22` are not scaled up, so for very compact frames the
+direction keeps only about ``bitlen(D)`` significant bits.
+
+**Sign vectors.** Let ``k`` be the index of the largest diagonal element ``a[k][k]``,
+with ties to the lowest index, and let ``p < q`` be the other two. With ``sg(v) = -1``
+for negative ``v`` and ``+1`` otherwise, the signs ``sp`` and ``sq`` follow from the
+couplings.
+
+================================  =====================================  =====================================
+Couplings to k                    sp                                     sq
+================================  =====================================  =====================================
+``a[p][k]`` and ``a[q][k]`` != 0  ``sg(a[p][k])``                        ``sg(a[q][k])``
+only ``a[p][k]`` != 0             ``sg(a[p][k])``                        ``sg(a[p][q]) * sp``, +1 if ``a[p][q]``
+                                                                         is 0
+only ``a[q][k]`` != 0             ``sg(a[p][q]) * sq``, +1 if            ``sg(a[q][k])``
+                                  ``a[p][q]`` is 0
+both 0                            +1                                     ``sg(a[p][q])``
+================================  =====================================  =====================================
+
+Iteration A starts from ``sA`` with ``sA[k] = +1``, ``sA[p] = sp`` and ``sA[q] = sq``.
+Iteration B starts from ``sB`` with ``sB[k] = 0``, ``sB[p] = sp`` and ``sB[q] = -sq``.
+
+A single start vector can be orthogonal to the leading eigenvector. Four hits at a centre
+plus ±(9, 1, 1) and ±(0, 8, −8) pitches give, in pitch² units, ``xx = 162``,
+``yy = zz = 130``, ``xy = xz = 18`` and ``yz = -126``. The rule picks ``k = x`` and
+``sA = (1, 1, 1)``, and ``a·sA = (198, 22, 22)`` is 22 times the eigenvector (9, 1, 1)
+with eigenvalue 166. The leading eigenvector is (0, 1, −1)/√2 with eigenvalue 256, and
+iteration A stays on the second one. Iteration B starts from ``a·sB = (0, 256, -256)``
+and finds it.
+
+Both start vectors miss the leading eigenvector ``e`` only in a degenerate case. Since
+``e·(a s) = λ₁ (e·s)``, both start vectors are orthogonal to ``e`` when ``e·sA = 0`` and
+``e·sB = 0``. The sum and difference of these conditions give
+``sp·e[p] = sq·e[q] = -e[k]/2``, so ``e[k]`` is nonzero and ``e`` is a multiple of
+``(2, -sp, -sq)`` on the indices ``(k, p, q)``. Row ``k`` of ``a e = λ₁ e`` then reads
+
+.. math::
+
+   2 \lambda_1 = 2 a_{kk} - (s_p a_{pk} + s_q a_{qk}).
+
+The leading eigenvalue is at least as large as any diagonal element, so ``λ₁ ≥ a[k][k]`` and the
+sum of the two couplings' contributions ``sp·a[p][k] + sq·a[q][k]`` is at most zero. The
+sign rule makes each nonzero coupling to ``k`` contribute its magnitude, so the case
+needs both couplings to ``k`` to be zero. Then ``λ₁ = a[k][k]``, the unit vector on ``k``
+is an eigenvector of ``λ₁`` as well, and the eigenvalue is degenerate. Iteration A still
+has the component ``a[k][k]`` on ``k`` and converges into that eigenspace.
+
+**Iteration.** Each iteration forms its start vector exactly, as signed sums of matrix
+elements without lane products, then runs eleven normalized products and a twelfth that
+is not normalized.
+
+.. code-block:: python
+
+   def norm(w):
+       top = max(abs(x) for x in w)
+       if top == 0:
+           return [0, 0, 0]
+       shift = bitlen(top) - 23
+       if shift < 0:
+           return [x << -shift for x in w]
+       return [sat(rnd(x, shift), 24) for x in w]
+
+   def matvec(a, v):
+       return [sum(mul(a[i][j], v[j], 23) for j in range(3)) for i in range(3)]
+
+   v = norm([sum(a[i][j] * sign[j] for j in range(3)) for i in range(3)])
+   for step in range(11):
+       v = norm(matvec(a, v))
+   w = matvec(a, v)
+
+After ``norm`` the largest component of ``v`` has 23 significant bits, so ``v`` stays
+within 24 signed bits.
+
+**Inverse square root.** The squared norm and the scaled inner product are formed with
+lane products.
+
+.. math::
+
+   n = \sum_i \operatorname{rnd}(v_i^2, 23), \qquad
+   q = \sum_i \operatorname{mul}\bigl(v_i, \operatorname{rnd}(w_i, 2), 23\bigr)
+
+``n`` lies in [2\ :sup:`21`, 3·2\ :sup:`23`). It is brought into [2\ :sup:`21`,
+2\ :sup:`23`) as ``m`` (Q2.21), read in a 48-entry seed table and refined by two Newton
+steps in Q1.22.
+
+.. code-block:: python
+
+   t = 0 if n < 1 << 23 else -2
+   m = n if t == 0 else rnd(n, 2)
+   y = SEED[m >> 17]
+   for step in range(2):
+       yy = mul(y, y, 22)
+       hm = mul(m, yy, 22)
+       y = mul(y, (3 << 21) - hm, 22)
+
+The seed for index ``i`` (16 to 63) is the value at the middle of its segment, rounded
+half up and limited to 2\ :sup:`22`.
+
+.. math::
+
+   \mathrm{SEED}[i] = \min\Bigl(2^{22},\ \operatorname{round}\bigl(2^{22} / \sqrt{(i + 0.5)/16}\bigr)\Bigr)
+
+If ``n`` is zero, ``y`` and ``t`` are zero and the iteration gives a zero direction and a
+zero quotient.
+
+**Direction and Rayleigh quotient.** The unit direction is in Q1.15, and ``R`` is one
+quarter of the Rayleigh quotient in units of ``a``.
+
+.. math::
+
+   U_i = \operatorname{sat}_{16}\bigl(\operatorname{rnd}(v_i\, y,\ 29 - t/2)\bigr), \qquad
+   R = \operatorname{mul}\bigl(q,\ \operatorname{mul}(y, y, 22),\ 20 - t\bigr)
+
+**Selection.** The iteration with the larger ``R`` wins, and A wins a tie. Its ``U`` and
+``R`` go to the track. A zero scatter matrix gives ``U = 0`` and ``R = 0``.
+
+Track fields
+------------
+
+The trace and the leading eigenvalue share one exponent, set by the trace. The eigenvalue
+mantissa saturates, since rounding can carry it past the trace.
+
+.. math::
+
+   T = M_{xx} + M_{yy} + M_{zz}, \qquad E = \max(0, \operatorname{bitlen}(T) - 8)
+
+   \mathit{trace\_mant} = \lfloor T / 2^E \rfloor, \qquad
+   \lambda = R \cdot 2^{s+2}, \qquad
+   \mathit{lambda\_mant} = \min(255, \lfloor \lambda / 2^E \rfloor)
+
+Each diagonal moment is below 2\ :sup:`40`, so ``T`` is below 2\ :sup:`42` and ``E``
+fits its 6-bit field. The field positions are given in *REDONDELA-TV interface*, section
+Track word.
+
+Frame pipeline and throughput
+=============================
+
+The frame store opens its four buffers in turn. A frame's first hit is accepted only once
+a buffer has been reserved for it, and the ingress otherwise holds ``hit_ready`` low at
+the frame boundary. The buffer fills at one point a clock. The frame's last point closes
+it, and the divider forms the three centroid coordinates in 3 × 18 = 54 cycles, taking
+frames in order. The moment pass then reads the buffer at one point a clock, and the
+buffer is freed when the pass has read its last point. The eigensolver takes the six
+moments into its registers, so the next pass can follow at once.
+
+Moment pass start rule
+----------------------
+
+Let ``r`` be the number of cycles until the eigensolver can take new moments
+(``eig_remaining``), and let ``D`` be the moment pipeline depth (``MOMENT_DEPTH``), so that
+a pass started in cycle ``t₀`` registers its last accumulation in cycle ``t₀ + N + D``.
+A pass starts no earlier than the first cycle in which
+
+.. math::
+
+   r \le N + D.
+
+The eigensolver is then free when the last accumulation is registered, and the moments
+are taken without waiting. The track latency is therefore set by the eigensolver alone. A
+pass that started earlier would finish before the eigensolver and hold its moments in a
+queue, which is how a stream of short frames missed the latency bound.
+
+For ``N ≥ 128`` at three lanes the rule does not delay a pass. Consecutive frames close at
+least ``N`` cycles apart, so their last accumulations are at least ``N ≥ 128`` cycles
+apart, while the eigensolver is busy for at most 124 cycles per frame. The same holds for
+``N ≥ 160`` at two lanes with 156 cycles.
+
+Buffer hold
+-----------
+
+A buffer is held from the frame's first point to the last read of its pass. That is
+``N`` cycles of filling, 54 cycles of division and ``N`` cycles of reading, plus a few
+cycles of pipeline, about ``2N + 54`` in all. At ``N = 128`` this is 310 cycles, or 2.4
+frame times, so three buffers carry a full-rate stream. The fourth absorbs output
+back-pressure and bursts of short frames. At two lanes the full-rate frame is 160 hits
+and the hold 374 cycles, 2.3 frame times.
+
+Eigensolver cycle budget
+------------------------
+
+Each lane is a 24 × 24 multiplier in two register stages, partial products to carry-save
+and then carry-propagate with rounding and saturation. A power step has nine products and
+is a recurrence, so only the lane count and the multiplier depth set its length.
+Iteration B issues its products in the cycles in which iteration A's lanes would be
+idle. The budget runs from the cycle in which the last accumulation is registered.
+
+=======  =======  ===========================================================================
+2 lanes  3 lanes  Step
+=======  =======  ===========================================================================
+2        2        load, block exponent, shift, both start vectors
+12 × 9   12 × 7   twelve products of iteration A (issue, two multiplier stages, row sum,
+                  normalize)
+32       30       squared norm, inverse square root, direction, Rayleigh quotient
+2        2        exponent alignment and packing
+12       6        iteration B in the idle issue cycles, its lag behind A, and the selection
+156      124      allowance to the egress
+4        4        egress to ``trk_valid``, at most
+160      128      bound at the port
+pending  pending  measured (to be filled from the RTL)
+=======  =======  ===========================================================================
+
+An RTL assertion checks the bound on every frame while ``trk_ready`` has been high. It
+counts from the cycle in which the frame's last second-moment accumulation is registered
+to the rise of ``trk_valid``.
+
+Throughput and latency
+----------------------
+
+The hit port accepts one hit a clock within a frame. At three lanes a stream of frames
+of 128 hits or more runs at one hit a clock with no gap between frames, and so does a
+stream of frames of 160 hits or more at two lanes. Shorter frames are limited by the
+eigensolver to about one frame per ``max(N, 124)`` cycles at three lanes and ``max(N, 156)``
+at two, and the hit port then holds ``hit_ready`` low between frames. The bench's
+``workload`` run reports the accepted hits per thousand cycles as the figure
+``hits_per_kcycle``, which must be 1,000.
+
+The latency from a frame's last hit to its track, with ``trk_ready`` high and no queue,
+adds up as follows. ``P`` is the few cycles from the hit port to the frame store write.
+
+============================================================  ========================
+Stage                                                         Cycles
+============================================================  ========================
+hit port to the frame store (ingress, time walk, conversion)  ``P``
+centroid division                                             54
+moment pass                                                   ``N + D``
+eigensolver and egress, at most                               128 (160 at two lanes)
+============================================================  ========================
+
+For ``N = 128`` at three lanes this is about ``P + D + 310`` cycles, or 2.3 µs.
+
+Lane count
+----------
+
+The only sizing parameter is ``LANES`` on ``eigen_solver``, which is 2 or 3 and defaults
+to 3. A fourth lane issues nine products in three cycles as three lanes do, so it would
+add about 2,000 cells and no cycle. ``LANES`` is set once, after the first synthesis, to
+the value whose cell count is nearest the planned 31,000 cells. At two lanes the
+full-load and throughput runs use 160-hit frames. The cell counts at both values and the
+chosen value are pending the first synthesis.
+
+Clocks, resets and modes
+========================
+
+=====  ===========  ===================  =========  ============================================
+Clock  Port         ``func``             ``shift``  Domain
+=====  ===========  ===================  =========  ============================================
+core   ``clk``      7.27 ns              20 ns      datapath units, register file, bypass stages
+APB    ``apb_clk``  20 ns, asynchronous  20 ns      ``apb_bridge``
+=====  ===========  ===================  =========  ============================================
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes. In ``func``
+``scan_en`` and ``scan_mode`` are low. In ``shift`` both are high, and both clocks run
+at 50 MHz.
+
+Resets
+------
+
+Each domain has an active-low reset, ``rst_n`` for the core and ``apb_rst_n`` for the APB
+bridge. A ``reset_sync`` samples the pin with two flip-flops, with no asynchronous path
+from the pin, and drives the asynchronous clears of its domain. The internal reset
+therefore asserts and releases on a clock edge, and port outputs and SRAM inputs change
+only just after an edge, on timed paths. In ``scan_mode`` a multiplexer connects the pin
+straight to the clears, so that test controls them.
+
+A core reset alone clears all frames, the counters and the configuration registers
+(``CTRL``, ``DRIFT``, ``ORIGIN``, ``ORIENT``). The first track after it carries the
+first-track flag, since its frame may have lost hits before the release. The table SRAM
+keeps its contents. The bypass stages have no reset and go on carrying the neighbour's
+traffic. An APB reset alone clears only the bridge. The core, its frames and its
+configuration are unaffected, and a write cut off by the APB reset is performed
+completely or not at all.
+
+The minimum reset lengths follow from what each reset must clear. Both clocks run during
+either reset.
+
+=============  ===================================  ================================================
+Reset          Minimum length                       Reason
+=============  ===================================  ================================================
+``rst_n``      16 ``clk`` and 4 ``apb_clk`` cycles  The core synchronizer takes two edges. The APB
+                                                    side must then see the core reset through its
+                                                    two-flop synchronizer and end any access in
+                                                    flight, so that its request is low before the
+                                                    core leaves reset.
+``apb_rst_n``  4 ``apb_clk`` and 4 ``clk`` cycles   The bridge synchronizer takes two edges, and the
+                                                    core must see the request low and drop its
+                                                    acknowledge.
+=============  ===================================  ================================================
+
+APB crossing
+------------
+
+The register file is in the core domain. The bridge carries each access to it by a
+four-phase request and acknowledge handshake with two-flop synchronizers on each side.
+
+On the setup phase of an access, the bridge loads holding registers with the address,
+the write flag and the write data, then raises its request. The holding registers for the
+address, write data and read data have no reset and load only at a new access. The core performs a request when its
+synchronized request is high and it has seen the request low since its last acknowledge.
+It captures the address and data, performs the access, and raises its acknowledge with the
+read data and error flag held stable. The bridge captures them, drops its request and
+completes the access. It starts no new request until it has seen the acknowledge low, and
+after its reset it starts none until its synchronized acknowledge is low. The
+acknowledge synchronizer on the APB side has no reset, so that it follows the real
+acknowledge during the bridge's reset.
+
+These rules make an access cut off by ``apb_rst_n`` take effect completely or not at all.
+The address and data that the core captures do not change under it, and a new request
+cannot start while the core still acknowledges the old one. After a core reset the core
+is not armed, so a request that was high across the reset is not performed twice.
+
+The APB side also synchronizes a flop-driven copy of the core reset. While it is set, an
+access completes in the first cycle of its access phase with ``apb_slverr`` and has no
+effect. An access in flight when ``rst_n`` asserts completes with either response, and a
+table write answered with ``apb_slverr`` may or may not have been written.
+
+Configuration boundary
+----------------------
+
+The time-walk table, the drift velocity and the chip geometry are written only while
+``CTRL.enable`` is low and the block is idle. At any other time such a write ends with
+``apb_slverr`` and has no effect, so no frame mixes two calibrations and the table's
+single port does not serve APB while hits stream. Table reads follow the same rule.
+
+Clearing ``CTRL.enable`` takes effect at a frame boundary. The ingress accepts hits up to
+and including the current frame's last hit, then holds ``hit_ready`` low and takes no hit
+of the next frame. The block then drains and becomes idle. Setting ``CTRL.enable`` lets
+the next frame start. Without the boundary, a frame cut in the middle would keep the
+block busy until a core reset, and all calibration writes would fail.
+
+Memories
+========
+
+=====================================  =====================================  ===============  =============================
+Instance                               Macro                                  Size (µm)        Use and orientation
+=====================================  =====================================  ===============  =============================
+``u_frame_ram0`` to ``u_frame_ram3``   ``RM_IHPSG13_1P_256x64_c2_bm_bist``    784.48 × 118.78  frame buffers, pairs facing
+                                                                                               each other (R0 over MX)
+``u_table_ram``                        ``RM_IHPSG13_1P_64x64_c2_bm_bist``     784.48 × 64.36   time-walk table, R0, pins
+                                                                                               toward the logic below
+=====================================  =====================================  ===============  =============================
+
+The sizes come from the kit's LEF. All signal pins lie on one long edge, on Metal2, and
+the memories block Metal1 to Metal4. A point word holds x in bits 15:0, y in bits 31:16
+and z in bits 47:32. A table word holds the 32-bit entry in bits 31:0. The unused data
+bits are written as zero.
+
+The bit-mask inputs (active high) are tied high, the BIST inputs low and ``A_DLY`` high.
+``A_MEN`` is the access enable gated low by ``scan_en``, so no memory is accessed during
+shift. ``A_REN`` and ``A_WEN`` are the access enable with the write flag low and high.
+The SRAM contents survive a core reset and are undefined at power-up.
+
+Read data is registered in a capture flip-flop next to each output pin, with no logic in
+between, and is valid two cycles after the address is presented. The buffer-select
+multiplexer comes after the capture registers. At the slow corner the kit's Liberty gives
+a clock-to-output of 5.30 ns at the 64 fF limit, which is 5.57 ns with the 5% derating.
+With the 0.35 ns setup of a scan flip-flop and the 0.22 ns setup uncertainty, the margin
+for the wire and the clock skew is
+
+.. math::
+
+   7.27 - 5.57 - 0.35 - 0.22 = 1.13\ 	ext{ns}.
+
+This leaves no room for a gate, which is why the capture registers sit under the output
+pins and the SRAM clock pins are balanced with the register sinks.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The core is a rectangle 1.4 times as wide as it is high at 52% starting utilization,
+with the SRAMs counted in the utilization. The outline is fixed at RTL freeze.
+
+==============================================  =================  ===============
+Quantity                                        Planning estimate  First synthesis
+==============================================  =================  ===============
+standard-cell area ``Ac`` (31,000 cells)        0.53 mm²           pending
+SRAM area ``Am`` (4 × 93,181 + 50,489 µm²)      0.423 mm²          0.423 mm²
+core area ``A = (Ac + Am) / 0.52``              1.833 mm²          pending
+height ``H = sqrt(A / 1.4)``                    1,144 µm           pending
+width ``1.4 H``                                 1,602 µm           pending
+==============================================  =================  ===============
+
+The core is therefore about 1,600 by 1,145 µm.
+
+SRAM column and channels
+------------------------
+
+The five SRAMs form one column against the north edge. From the north it holds frame
+buffers 0 (R0) and 1 (MX) facing channel A, frame buffers 2 (R0) and 3 (MX) facing
+channel B, and the table (R0) facing the logic below. Buffers 1 and 2, and buffer 3 and
+the table, meet back to back. Each channel holds its two memories' capture registers,
+write-data drivers and tie cells, which sit under the pins because each output pin
+drives at most 64 fF. Write data enters a channel from its west end and read data leaves
+from its east end.
+
+A channel carries about 110 horizontal signals: the pair's read data after the pair
+select (48), the shared write data (48), the address (8) and the controls. A write bit
+and its read bit cannot share a track, because ``A_DIN[i]`` lies west of ``A_DOUT[i]`` for bits 0 to 31
+and east of it for bits 32 to 63, and both memories of a pair put ``A_DOUT[i]`` at the same
+x. Spread over Metal3 and Metal5 the signals need 55 tracks per layer, 26.4 µm at the
+0.48 µm track pitch. With 45% of the tracks kept for pin access, vias to the capture
+registers and detours, the channel needs 48 µm, which rounds to 13 cell rows of 3.78 µm,
+about 50 µm. The column is then 4 × 118.78 + 64.36 + 2 × 49.14 = 638 µm high, which
+leaves about 500 µm of full-width logic below it.
+
+The column is offset west so that the east logic region is about twice as wide as the
+west one, about 545 µm against 270 µm. The west region holds the ingress, APB bridge,
+register file, time walk, conversion, first moments and the divider. The east region
+holds the moment unit near the channel exits, the eigensolver below it and the egress at
+the east edge. The centroid crosses from the divider to the moment unit once a frame and
+has a register at each end.
+
+Bypass corridor
+---------------
+
+The bypass bus runs south to north in a corridor along the west side of the column, on
+the vertical layers Metal2 and Metal4. It crosses only the write buses, which run east on
+Metal3 and Metal5. Its pins sit at the same x on the south and north edges, at alternate
+Metal4 tracks (0.84 µm), so each edge's 97 pins span about 81 µm and the corridor is
+that wide. The 97 routes need 49 tracks on each of the two layers, about 21 µm, so the
+corridor keeps three quarters of its vertical tracks for the west region. The first stage
+is placed near the south edge and the second near the north edge.
+
+Pins
+----
+
+=====  ====  ======  =====================================
+Edge   Pins  Layer   Interfaces
+=====  ====  ======  =====================================
+west   169   Metal3  hit input, APB, clocks, resets, scan
+east   130   Metal3  track output
+south  97    Metal4  bypass input
+north  97    Metal4  bypass output
+=====  ====  ======  =====================================
+
+Signals route on Metal1 to TopMetal1. Nothing is drawn on TopMetal2, which belongs to the
+chip grid. The pin order along each edge is written by the flow and handed over as the
+edge pin order in the hand-off views.
+
+Power grid and clock tree
+=========================
+
+Metal1 rails follow the rows. TopMetal1 straps run north to south over the whole block
+and are its VDD and VSS pins, so that the chip's TopMetal2 grid can drop onto them at any
+x. Metal5 straps run east to west over the logic and cross the SRAMs' Metal4 supply pins.
+``VDDARRAY!`` is joined to VDD. The channels carry no Metal5 strap, so both horizontal
+layers there serve signals. The static drop is held to 3% per rail.
+
+The core clock tree is rooted near the centroid of its sinks and limited to a fanout of 8.
+Clock gates sit at two levels. Each unit and the bypass stages have a unit gate near the
+root, enabled when the unit has work in this or the next cycle. Register groups have
+gates that synthesis infers from load enables. Each gate takes ``scan_en`` as its test
+enable. The SRAM clock pins are balanced with the register sinks unless a run shows that
+the read paths need them earlier. The APB clock drives only the bridge.
+
+Power targets
+=============
+
+Idle and quarter-load power are set by what still toggles. With no hits and the bypass
+quiet, only the clock tree up to the unit gates, the ungated control registers and the
+synchronizers switch. The operand registers of the multipliers hold their values while a
+lane or accumulator has no valid input, so the multipliers do not toggle.
+
+================================  ==================  ==================================================
+Target                            Limit               Activity
+================================  ==================  ==================================================
+idle standard-cell power          ≤ 15% of full load  no hits, bypass quiet
+quarter-load standard-cell power  ≤ 40% of full load  128-hit frames, one hit per four clocks on average
+flops behind clock gates          ≥ 90%               netlist
+full-load standard-cell power     reference           128-hit frames at one hit a clock (160 at two
+                                                      lanes)
+================================  ==================  ==================================================
+
+Each figure is taken from the routed design with the bench's activity.
+
+Verification
+============
+
+The reference model defines the arithmetic and produces the expected track words. Its
+tests compare the direction and eigenvalue with a double-precision eigensolver, including
+the matrices of the start-vector cases in *REDONDELA-TV design review*, and check the
+fixed-point helpers and the word layouts.
+
+The self-checking testbench drives the block from the specification and compares each
+track word with the model.
+
+===================  ======================================================================
+Run                  Content
+===================  ======================================================================
+``workload``         sustained full-rate frames with ``hit_valid`` and ``trk_ready`` high,
+                     ``hits_per_kcycle``, full-load activity
+``quarter``          128-hit frames at one hit per four clocks on average
+``idle``             no hits, bypass quiet
+``short_frames``     streams of 1-, 10- and 64-hit frames with ``trk_ready`` high, frames
+                     over 256 and over 511 hits
+``config``           writes of the table, drift velocity and geometry while streaming and
+                     while idle, disabling in mid-frame, output back-pressure
+``core_reset``       core reset in mid-frame, the first-track flag and the bypass stream
+                     through it
+``reset_phases``     each reset alone and both together at their minimum lengths, at random
+                     phases and from a random start state, an access in the first cycle
+                     after each reset
+``table_reset``      ``rst_n`` asserted in each cycle of a table write, either entry
+                     accepted
+``apb_reset_write``  ``apb_rst_n`` swept over the phases of a write, old or new value
+                     accepted
+===================  ======================================================================
+
+Besides the sign-off command, the project's own scripts run a scan shift simulation
+through every chain, a four-state simulation in which no control output is unknown after
+reset, and the measurements of the clock-gating fraction, utilization, clock slew and
+the power ratios. A check in CI holds the placed design to the floorplan and scan targets.
