@@ -459,4 +459,50 @@ module redondela_tv #(
     .ev_track    (trk_sent)
   );
 
+  // latency bound from the last second-moment accumulation to the track at the port,
+  // checked on every frame whose window saw trk_ready high throughout
+  localparam int LATENCY_BOUND = (LANES == 2) ? 160 : 128;
+  localparam int BOUND_SLOTS = 4;
+
+  logic [2:0] bound_count;
+  logic [8:0] bound_age [BOUND_SLOTS];
+  logic       bound_excused [BOUND_SLOTS];
+  logic       bound_pop;
+  logic [2:0] bound_push_slot;
+
+  assign bound_pop = trk_valid & trk_ready & (bound_count != '0);
+  assign bound_push_slot = bound_count - 3'(bound_pop);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bound_count <= '0;
+      for (int slot = 0; slot < BOUND_SLOTS; slot++) begin
+        bound_age[slot]     <= '0;
+        bound_excused[slot] <= 1'b0;
+      end
+    end else begin
+      if (bound_pop) begin
+        assert (bound_excused[0] || bound_age[0] <= 9'(LATENCY_BOUND))
+          else $error("track left %0d cycles after its last accumulation", bound_age[0]);
+      end
+      if (mo_last_acc) begin
+        assert (bound_push_slot < 3'(BOUND_SLOTS)) else $error("more frames in flight than the checker holds");
+      end
+      for (int slot = 0; slot < BOUND_SLOTS; slot++) begin
+        if (bound_pop && slot + 1 < BOUND_SLOTS) begin
+          bound_age[slot]     <= bound_age[slot+1] + 9'(bound_age[slot+1] != '1);
+          bound_excused[slot] <= bound_excused[slot+1] | ~trk_ready;
+        end else begin
+          bound_age[slot]     <= bound_age[slot] + 9'(bound_age[slot] != '1);
+          bound_excused[slot] <= bound_excused[slot] | ~trk_ready;
+        end
+      end
+      if (mo_last_acc && bound_push_slot < 3'(BOUND_SLOTS)) begin
+        bound_age[bound_push_slot]     <= '0;
+        bound_excused[bound_push_slot] <= ~trk_ready;
+      end
+      bound_count <= bound_count + 3'(mo_last_acc && bound_push_slot < 3'(BOUND_SLOTS)) - 3'(bound_pop);
+    end
+  end
+
 endmodule
