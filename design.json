@@ -34,7 +34,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=quarter +seed=2",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=7",
+      "+test=short",
+      "+test=config +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=reset_phases +seed=5 +verilator+rand+reset+2",
+      "+test=reset_phases +seed=6 +verilator+rand+reset+2",
+      "+test=table_reset +seed=8",
+      "+test=apb_reset_write +seed=9"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/redondela_tv.py",
