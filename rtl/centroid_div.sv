@@ -41,7 +41,7 @@ module centroid_div (
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (start | busy | done),
+    .enable      (start | busy | done | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

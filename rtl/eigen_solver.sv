@@ -34,6 +34,16 @@ module eigen_solver #(
   output logic               es_busy
 );
 
+  // assertions judge only from the first reset on, since the reset synchronizer
+  // starts in any state
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // schedule, in cycles after the moments are taken
   localparam int PERIOD       = (LANES == 2) ? 9 : 7;
   localparam int B_DELAY      = (LANES == 2) ? 4 : 3;
@@ -161,7 +171,7 @@ module eigen_solver #(
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (running | eg_valid | mo_valid),
+    .enable      (running | eg_valid | mo_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
@@ -200,7 +210,7 @@ module eigen_solver #(
       if (finish) begin
         running  <= 1'b0;
         eg_valid <= 1'b1;
-        assert (cycle == 8'(LATENCY - 1) && remaining == 8'd2)
+        assert (!checks_on || cycle == 8'(LATENCY - 1) && remaining == 8'd2)
           else $error("result at cycle %0d, eig_remaining %0d", cycle, remaining);
       end else if (eg_valid && eg_ready) begin
         eg_valid <= 1'b0;
@@ -650,7 +660,7 @@ module eigen_solver #(
         if (running && cycle == 8'(START - 1)) begin
           tail_active[x] <= 1'b1;
           tail_count[x]  <= '0;
-          assert (norm_go && norm_b == x[0])
+          assert (!checks_on || norm_go && norm_b == x[0])
             else $error("tail %0d starts without its last normalization", x);
         end else if (tail_active[x]) begin
           tail_count[x] <= tail_count[x] + 5'd1;
@@ -891,7 +901,7 @@ module eigen_solver #(
   // the stream and the tails never meet on a lane
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < LANES && lane < 2; lane++) begin
-      assert (!(stream_issue[lane] && tail_issue[lane]))
+      assert (!checks_on || !(stream_issue[lane] && tail_issue[lane]))
         else $error("lane %0d issued twice", lane);
     end
   end

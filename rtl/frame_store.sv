@@ -41,6 +41,16 @@ module frame_store (
   output logic        fs_busy
 );
 
+  // assertions judge only from the first reset on, since the reset synchronizer
+  // starts in any state
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int BUFFERS = 4;
   localparam int RAM_LATENCY = 2;
   // rd_valid and rd_point follow rd_en by this many cycles
@@ -103,7 +113,7 @@ module frame_store (
 
   // unit clock
   assign gate_enable = write_point | close_frame | frame_open | div_start | div_done
-                       | rd_start | rd_en | rd_done | (|read_pending);
+                       | rd_start | rd_en | rd_done | (|read_pending) | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -314,13 +324,13 @@ module frame_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (!frame_open || frame_grant)
+      assert (!checks_on || !frame_open || frame_grant)
         else $error("frame opened without a free buffer");
-      assert (!rd_start || fr_ready)
+      assert (!checks_on || !rd_start || fr_ready)
         else $error("pass started on a frame without a centroid");
-      assert (!rd_en || rd_start || state[read_buffer] == READING)
+      assert (!checks_on || !rd_en || rd_start || state[read_buffer] == READING)
         else $error("read of a buffer that no pass holds");
-      assert (!close_frame || state[write_buffer] == EMPTY)
+      assert (!checks_on || !close_frame || state[write_buffer] == EMPTY)
         else $error("frame closed into a buffer in use");
     end
   end

@@ -51,7 +51,7 @@ module hit_convert (
   // unit clock gate
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (tw_valid | product_valid),
+    .enable      (tw_valid | product_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

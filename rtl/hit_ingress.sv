@@ -39,7 +39,7 @@ module hit_ingress (
   // unit clock gate
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

@@ -35,6 +35,16 @@ module moment_unit (
   output logic        mu_busy
 );
 
+  // assertions judge only from the first reset on, since the reset synchronizer
+  // starts in any state
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // RD_LATENCY of the frame store
   localparam int READ_LATENCY = 3;
   // cycles from the first read of a pass to its final sums (mo_last_acc), less the point count
@@ -101,7 +111,7 @@ module moment_unit (
   assign rd_done     = rd_en & final_read;
 
   assign gate_enable = rd_en | (|tag_valid) | rd_valid | delta_valid | product_valid
-                       | mo_valid | mo_last_acc;
+                       | mo_valid | mo_last_acc | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -263,9 +273,9 @@ module moment_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
-      assert (rd_valid == tag_valid[READ_LATENCY-1])
+      assert (!checks_on || rd_valid == tag_valid[READ_LATENCY-1])
         else $error("frame store read latency differs from READ_LATENCY");
-      assert (!(product_valid && product_first && mo_valid && !mo_ready))
+      assert (!checks_on || !(product_valid && product_first && mo_valid && !mo_ready))
         else $error("moment sums overwritten before their transfer");
     end
   end

@@ -1,5 +1,5 @@
 module redondela_tv #(
-  parameter int LANES = 3
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -46,6 +46,16 @@ module redondela_tv #(
     .scan_mode (scan_mode),
     .rst_n_out (core_rst_n)
   );
+
+  // assertions judge only from the first reset on, since the reset synchronizer
+  // starts in any state
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
 
   // configuration and events
   logic         cfg_enable;
@@ -482,11 +492,11 @@ module redondela_tv #(
       end
     end else begin
       if (bound_pop) begin
-        assert (bound_excused[0] || bound_age[0] <= 9'(LATENCY_BOUND))
+        assert (!checks_on || bound_excused[0] || bound_age[0] <= 9'(LATENCY_BOUND))
           else $error("track left %0d cycles after its last accumulation", bound_age[0]);
       end
       if (mo_last_acc) begin
-        assert (bound_push_slot < 3'(BOUND_SLOTS)) else $error("more frames in flight than the checker holds");
+        assert (!checks_on || bound_push_slot < 3'(BOUND_SLOTS)) else $error("more frames in flight than the checker holds");
       end
       for (int slot = 0; slot < BOUND_SLOTS; slot++) begin
         if (bound_pop && slot + 1 < BOUND_SLOTS) begin

@@ -79,7 +79,7 @@ module time_walk (
   // unit clock gate, also clocks the table memory
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (ing_valid | read_valid | entry_valid | tbl_req | (table_state != TABLE_IDLE)),
+    .enable      (ing_valid | read_valid | entry_valid | tbl_req | (table_state != TABLE_IDLE) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );

@@ -36,7 +36,7 @@ module track_egress (
   // unit clock gate
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (eg_valid | tx_busy),
+    .enable      (eg_valid | tx_busy | ~rst_n),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
