@@ -1,0 +1,120 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include flow/config.mk
+include tools/tools.mk
+
+BUILD ?= build/$(DESIGN_NAME)
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+SYNTH = $(BUILD)/synth
+MEMORY_LIB_DIR = $(BUILD)/lib
+LAYOUT_DIR = $(BUILD)/layout
+LOGS = $(BUILD)/logs
+HASHES = $(BUILD)/hashes
+
+.PHONY: synth synth-units floorplan scan pdn global-place place ci-flow equivalence early \
+	check-floorplan check-floorplan-fails versions clean FORCE
+
+synth: $(SYNTH)/synth.v
+synth-units: $(SYNTH)/units/units.txt
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan: $(LAYOUT_DIR)/2_scan.odb
+pdn: $(LAYOUT_DIR)/3_pdn.odb
+global-place: $(LAYOUT_DIR)/4_global_place.odb
+place: $(LAYOUT_DIR)/5_detail_place.odb
+
+# A stage is redone when the content of its inputs changes: each stage depends
+# on a file of their hashes, which is rewritten only when a hash differs.
+define inputs
+$(HASHES)/$(1).sha: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) $(3) > $$@.new
+	@echo '$(VERILOG_FILES)' >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# The memories' Liberty gives their read outputs a capacitance limit of
+# 6.4e-14, a value in farads where picofarads are read, which no load meets
+# and which has repair buffer every read bit. The flow reads copies with the
+# intended 64 fF.
+MEMORY_LIBS = $(foreach m,$(SRAMS),$(foreach c,slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C,$(MEMORY_LIB_DIR)/$(m)_$(c).lib))
+$(MEMORY_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
+
+COMMON = flow/config.mk tools/tools.mk
+$(eval $(call inputs,synth,$(COMMON) tools/synth.tcl $(SDC_FILE) $(VERILOG_FILES),$(MEMORY_LIBS)))
+$(eval $(call inputs,floorplan,$(COMMON) flow/floorplan.tcl $(PIN_ORDER_FILE) $(SDC_FILE),$(SYNTH)/synth.v $(MEMORY_LIBS)))
+$(eval $(call inputs,scan,$(COMMON) flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
+$(eval $(call inputs,pdn,$(COMMON) flow/pdn.tcl,$(LAYOUT_DIR)/2_scan.odb))
+$(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/3_pdn.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
+
+$(SYNTH)/synth.v: $(HASHES)/synth.sha
+	@mkdir -p $(LOGS) $(SYNTH)
+	$(SYNTHESIZE) $(SYNTH) 2>&1 | tee $(LOGS)/synth.log
+
+$(SYNTH)/units/units.txt: $(HASHES)/synth.sha
+	@mkdir -p $(LOGS) $(SYNTH)/units
+	$(SYNTHESIZE) $(SYNTH)/units units > $(LOGS)/synth_units.log 2>&1
+
+# layout stages read and write under these names
+export RESULTS_DIR = $(LAYOUT_DIR)
+export REPORTS_DIR = $(BUILD)/reports
+export SYNTH_NETLIST = $(SYNTH)/synth.v
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(HASHES)/floorplan.sha
+	@mkdir -p $(LOGS) $(LAYOUT_DIR) $(REPORTS_DIR)
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOGS)/1_floorplan.log
+
+$(LAYOUT_DIR)/2_scan.odb: $(HASHES)/scan.sha
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_scan.log
+
+$(LAYOUT_DIR)/3_pdn.odb: $(HASHES)/pdn.sha
+	$(LAYOUT) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(LAYOUT_DIR)/4_global_place.odb: $(HASHES)/global_place.sha
+	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/4_global_place.log
+
+$(LAYOUT_DIR)/5_detail_place.odb: $(HASHES)/detail_place.sha
+	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/5_detail_place.log
+
+# the stages that CI runs, which stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal memory placement or an
+# unconnected supply
+ci-flow: $(LAYOUT_DIR)/4_global_place.odb
+	$(LAYOUT_LOG_CHECK) $(LOGS)/1_floorplan.log $(LOGS)/4_global_place.log
+
+# the placed design against the floorplan and scan settings, and a damaged
+# copy that must fail, with its second frame buffer turned round
+OPENROAD = openroad -no_init -exit
+$(LAYOUT_DIR)/5_detail_place.def: $(LAYOUT_DIR)/5_detail_place.odb
+
+check-floorplan: $(LAYOUT_DIR)/5_detail_place.def
+	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/check_floorplan.txt
+
+check-floorplan-fails: $(LAYOUT_DIR)/5_detail_place.def
+	sed '/u_frame_ram1.u_macro /s/ FS / N /' $< > $(BUILD)/damaged.def
+	! CHECK_DEF=$(BUILD)/damaged.def $(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS_DIR)/check_floorplan_damaged.txt 2>&1
+	grep 'FAIL .*u_frame_ram1.* is placed R0, not MX' $(REPORTS_DIR)/check_floorplan_damaged.txt
+
+# sign-off's early checks of constraints and placement
+early: $(LAYOUT_DIR)/5_detail_place.def
+	signoff run signoff/$(DESIGN_NAME).toml --early $<
+
+versions:
+	@$(TOOL_VERSIONS)
+
+# equivalence of the last netlist of the flow with the RTL, in functional mode
+EQ_NETLIST ?= $(LAYOUT_DIR)/4_global_place.v
+$(LAYOUT_DIR)/4_global_place.v: $(LAYOUT_DIR)/4_global_place.odb
+$(LAYOUT_DIR)/5_detail_place.v: $(LAYOUT_DIR)/5_detail_place.odb
+
+equivalence: $(EQ_NETLIST) $(SYNTH)/synth.v
+	@mkdir -p $(LOGS)
+	$(EQUIVALENCE) $(BUILD)/equivalence $(SYNTH)/synth.v $(EQ_NETLIST) $(SYNTH)/hints 2>&1 | tee $(LOGS)/equivalence.log
+
+clean:
+	rm -rf $(BUILD)

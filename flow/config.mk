@@ -1,0 +1,69 @@
+export DESIGN_NAME = redondela_tv
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+export NUM_CORES = 4
+
+# kit views
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAMS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(PLATFORM_DIR)/lef/$(m).lef)
+# the memories' Liberty is read from copies that the Makefile makes
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach m,$(SRAMS),$(MEMORY_LIB_DIR)/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach m,$(SRAMS),$(MEMORY_LIB_DIR)/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach m,$(SRAMS),$(MEMORY_LIB_DIR)/$(m)_typ_1p20V_25C.lib)
+
+# synthesis
+# Scan flops and the clock gate without test enable are kept out, since scan is
+# inserted after the floorplan and every gate must take scan_en.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+  sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+export SYNTH_CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export SYNTH_UNITS = hit_ingress time_walk hit_convert frame_store centroid_div moment_unit \
+  eigen_solver track_egress bypass_pipe apb_bridge reg_file
+export SDC_FILE = constraints/func.sdc
+export SHIFT_SDC_FILE = constraints/shift.sdc
+
+# floorplan
+export PLACE_SITE = CoreSite
+export CORE_UTILIZATION = 52
+export MAX_UTILIZATION = 70
+# height over width, 1 / 1.4
+export CORE_ASPECT_RATIO = 0.714286
+export CORE_MARGIN = 10
+export EAST_TO_WEST_RATIO = 2
+export MACRO_PLACE_HALO = 10
+export MACRO_GAP = 5.04
+export MACRO_ROW_CLEARANCE = 1.26
+export CHANNEL_TRACK_USE = 0.8
+export REGION_FILL = 0.7
+export BYPASS_PIN_PITCH = 0.96
+export PIN_ORDER_FILE = flow/pins.cfg
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+
+# scan
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+export SCAN_CHAINS = 8
+export SCAN_CORE_CHAINS = 7
+
+# power grid
+export PDN_STRAP_WIDTH = 4.0
+export PDN_STRAP_PITCH = 60.0
+export PDN_STRAP_OFFSET = 20.0
+export PDN_SRAM_STRAP_WIDTH = 2.0
+export PDN_SRAM_STRAP_PITCH = 20.0
+export PDN_SRAM_STRAP_OFFSET = 5.0
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+
+# routing: signals on Metal1 to TopMetal1, TopMetal2 left to the chip
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = TopMetal1
+export ROUTING_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
