@@ -97,10 +97,10 @@ module frame_store (
   logic [BUFFERS-1:0] buffer_write;
   logic [BUFFERS-1:0] buffer_read;
   logic [7:0]         buffer_addr [BUFFERS];
-  logic [63:0]        write_data;
+  logic [47:0]        write_data;
   // the top 16 bits of a word are written as zero and never read
   // verilator lint_off UNUSEDSIGNAL
-  logic [63:0]        buffer_rdata [BUFFERS];
+  logic [47:0]        buffer_rdata [BUFFERS];
   // verilator lint_on UNUSEDSIGNAL
 
   logic [RD_LATENCY-1:0] read_pending;
@@ -236,7 +236,7 @@ module frame_store (
   assign fr_cz     = record_z[read_buffer][15:0];
 
   // memory ports
-  assign write_data = {16'd0, pt_z, pt_y, pt_x};
+  assign write_data = {pt_z, pt_y, pt_x};
 
   always_comb begin
     for (int i = 0; i < BUFFERS; i++) begin

@@ -5,12 +5,15 @@ module table_ram (
   input  logic        men,
   input  logic        wen,
   input  logic [5:0]  addr,
-  input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
 );
 
+  // verilator lint_off UNUSEDSIGNAL
   logic [63:0] dout;
+  // verilator lint_on UNUSEDSIGNAL
   logic        read_q;
+  logic        capture_clk;
 
   RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -18,7 +21,7 @@ module table_ram (
     .A_WEN       (men & wen),
     .A_REN       (men & ~wen),
     .A_ADDR      (addr),
-    .A_DIN       (wdata),
+    .A_DIN       ({32'd0, wdata}),
     .A_DLY       (1'b1),
     .A_DOUT      (dout),
     .A_BM        ({64{1'b1}}),
@@ -32,7 +35,6 @@ module table_ram (
     .A_BIST_BM   (64'd0)
   );
 
-  // capture flops sit next to the output pins, since clock-to-output leaves about 1 ns
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= 1'b0;
@@ -41,10 +43,17 @@ module table_ram (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata <= dout;
-    end
+  // the capture flops sit under the output pins with nothing on their D input, since
+  // clock-to-output leaves about 1 ns, so their load enable is a clock gate
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    rdata <= dout[31:0];
   end
 
 endmodule

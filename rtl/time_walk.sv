@@ -44,7 +44,7 @@ module time_walk (
   logic         ram_write;
   logic [5:0]   ram_addr;
   // verilator lint_off UNUSEDSIGNAL
-  logic [63:0]  ram_rdata;
+  logic [31:0]  ram_rdata;
   // verilator lint_on UNUSEDSIGNAL
   logic         gclk;
 
@@ -97,7 +97,7 @@ module time_walk (
     .men     (ram_enable),
     .wen     (ram_write),
     .addr    (ram_addr),
-    .wdata   ({32'd0, tbl_wdata}),
+    .wdata   (tbl_wdata),
     .rdata   (ram_rdata)
   );
 
@@ -130,7 +130,7 @@ module time_walk (
 
   // read data sits in the capture flops during the acknowledge
   assign tbl_ack   = (table_state == TABLE_ACK);
-  assign tbl_rdata = ram_rdata[31:0];
+  assign tbl_rdata = ram_rdata;
 
   // pipeline valids
   always_ff @(posedge clk or negedge rst_n) begin
