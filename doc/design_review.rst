@@ -20,19 +20,23 @@ a concrete failing case, and the design was changed as listed below.
        and its track left about 165 cycles after that moment. Any stream of frames
        shorter than about 103 hits missed the 128-cycle bound (about 123 at two lanes).
      - high
-     - A moment pass starts no earlier than the eigensolver's free cycle less the point
-       count and the pipeline depth. Full rate for 128 hits or more is unchanged.
-     - RTL assertion of the bound on each frame, ``short_frames`` run (1-, 10- and 64-hit
-       frames with ``trk_ready`` high)
+     - A moment pass holds its final read until the eigensolver has taken the previous
+       sums and frees within the pipeline depth plus one cycle, so the last accumulation
+       lands in the cycle in which the eigensolver is free. Full rate for 160 hits or
+       more at two lanes is unchanged.
+     - RTL assertion of the bound on each frame, ``short`` run (1-, 10- and 64-hit frames
+       with ``trk_ready`` high), 144 cycles against 160 on every frame
    * - R2
      - Nine products a step take three issue cycles at three and at four lanes, so both
        budgets were 118 cycles. The rule of the cell count nearest 31,000 would have
        chosen four lanes at about 31,400 cells, adding logic only to reach a size.
      - medium
-     - ``LANES`` is 2 or 3. At two lanes the full-load and throughput runs use 160-hit
-       frames.
-     - first synthesis, with the cell count per unit and the choice recorded in the
-       specification
+     - ``LANES`` is 2 or 3, set by the first synthesis. That run (units kept apart, clock
+       gating on, slow corner) gave 41,604 cells at two lanes and 44,859 at three, so
+       ``LANES`` is 2 and the planned size is corrected to about 41,600 cells. The
+       full-load and throughput runs use 160-hit frames.
+     - first synthesis, done, with the cell count per unit in *REDONDELA-TV
+       specification*, section Lane count
    * - R3
      - Centered points (−16, 0, 0), (16, 0, 0), (0, −14, −14) and (0, 14, 14) give
        xx = 512, yy = zz = yz = 392 and no other coupling. Starting from the column of the
@@ -40,9 +44,12 @@ a concrete failing case, and the design was changed as listed below.
        and the track was 90 degrees off while the bit-exact bench passed. The matrix
        xx = yy = xy = 15,360, zz = 24,000 failed the same way on z.
      - medium
-     - The start vector is the matrix times a sign vector taken from the couplings.
-     - model tests against a double-precision eigensolver, the same frames in the
-       ``short_frames`` run
+     - The start vector is the matrix times a sign vector taken from the couplings. Both
+       cases now converge, but slowly, and twelve products leave 4.2 mrad at
+       λ₂/λ₁ = 0.65 and 36.5 mrad at 0.78. The specification lists this as a known
+       weakness.
+     - model tests against a double-precision eigensolver (both cases as expected
+       failures at 1 mrad), the same frames in the ``short`` run
    * - R4
      - ``hit_ready`` comes from a flip-flop, so the bubble it made reached the table stage
        cycles after the APB write that needed the port, and a hit read met the write on the
@@ -60,7 +67,8 @@ a concrete failing case, and the design was changed as listed below.
      - medium
      - The first track after a core reset is flagged, and the hit count saturates at 511
        to show overflow. The bypass stages have no reset.
-     - ``core_reset`` run (flag and bypass stream through the reset)
+     - ``core_reset`` run (flag and bypass stream through the reset), ``random`` run
+       (frames of 257, 300 and 520 hits)
    * - R6
      - ``rst_n`` falling 0.1 ns before an edge changed ``trk_valid`` inside the
        serializer's setup window. Falling just after the edge of a table write, it cleared
@@ -91,11 +99,13 @@ a concrete failing case, and the design was changed as listed below.
        with eigenvalue 166. The leading one is (0, 1, −1)/√2 with eigenvalue 256.
      - medium
      - A second iteration B starts from the matrix times (0, sp, −sq), with the zero on
-       the largest-diagonal axis, and runs in the idle issue cycles of the lanes. The
-       larger Rayleigh quotient wins. Both start vectors can miss the leading eigenvector
-       only when its eigenvalue is degenerate.
-     - model tests against a double-precision eigensolver, the same frames in the
-       ``short_frames`` run
+       the largest-diagonal axis, and runs in the idle issue cycles of the lanes. B wins
+       only if its Rayleigh quotient exceeds A's by more than 2\ :sup:`-12` of A's, so
+       that rounding noise between two converged iterations cannot choose the worse one.
+       Both start vectors can miss the leading eigenvector only when its eigenvalue is
+       degenerate.
+     - model tests against a double-precision eigensolver (this case is solved by B),
+       the same frames and further frames won by B in the ``short`` run
    * - S2
      - ``apb_rst_n`` falls just before a write's request reaches the core. The core
        captures the address and data while the reset clears them, so a corrupt value
@@ -105,7 +115,8 @@ a concrete failing case, and the design was changed as listed below.
        reset and load only at a new access. After its reset the bridge starts no request
        until it has seen the acknowledge low. A write cut off by ``apb_rst_n`` is
        performed completely or not at all.
-     - ``apb_reset_write`` run (``apb_rst_n`` swept over the phases of a write)
+     - ``apb_reset_write`` run (``apb_rst_n`` swept over the phases of a write),
+       ``table_reset`` run (``apb_rst_n`` in each cycle of an ORIGIN write)
    * - S3
      - ``CTRL.enable`` cleared in mid-frame stopped the ingress with the frame open, so
        the block never became idle and all calibration writes failed until a core
@@ -114,4 +125,4 @@ a concrete failing case, and the design was changed as listed below.
      - Clearing ``CTRL.enable`` takes effect at a frame boundary. The ingress accepts
        hits through the current frame's last one, then holds ``hit_ready`` low and takes
        no hit of the next frame.
-     - ``config`` run
+     - ``config`` run (disable in mid-frame, the next frame waits at the port)

@@ -107,8 +107,13 @@ so a frame of any length is taken at one hit a clock. Only the first 256 hits of
 become points. Later hits are accepted and counted but dropped.
 
 ``hit_ready`` is low only between frames and around a core reset. Between frames it is
-low while no frame buffer is free, or while ``CTRL.enable`` is low. When it rises again,
-the next frame is taken whole.
+low while no frame buffer is free, or while ``CTRL.enable`` is low. After a frame of one
+hit it is also low for two cycles, and after a frame of two hits for one. When it rises
+again, the next frame is taken whole.
+
+The hit port has no skid buffer. The next value of ``hit_ready`` is formed from
+``hit_valid`` and ``hit_data[63]`` through about two gate levels, so that no hit of the
+next frame is taken after a last hit while the block is disabled or has no free buffer.
 
 Track output
 ============
@@ -116,9 +121,10 @@ Track output
 A track is transferred on a rising edge of ``clk`` at which ``trk_valid`` and
 ``trk_ready`` are both high. Once ``trk_valid`` is high, it and ``trk_data`` hold until
 the transfer, except that a core reset withdraws them. Tracks leave in frame order, one
-per frame. With ``trk_ready`` high, ``trk_valid`` rises at most 128 cycles (160 at two
-eigensolver lanes) after the cycle in which the frame's last second-moment accumulation is
-registered.
+per frame. With ``trk_ready`` high, ``trk_valid`` rises at most 160 cycles after the
+cycle in which the frame's last second-moment accumulation is registered. A frame of
+``N`` points that finds the block empty leaves ``N + 212`` cycles after its last hit. A
+stream of frames shorter than 145 hits is limited to one frame per 145 cycles.
 
 Track word
 ----------
@@ -162,7 +168,9 @@ low) and an access phase (``apb_sel`` and ``apb_enable`` high) that lasts until
 ``apb_ready`` is high. ``apb_ready`` is high for one cycle, and ``apb_rdata`` and
 ``apb_slverr`` are valid in that cycle. The access phase lasts several cycles while the
 request crosses to the core and the acknowledge returns. The count depends on the phase of
-the two clocks and is not fixed.
+the two clocks and is not fixed. Counted from the setup phase to the cycle with
+``apb_ready`` high, an access took 5 to 8 APB cycles to a register and 6 to 9 to a TABLE
+entry in the unit testbench of the bridge and register file.
 
 Register map
 ------------
@@ -198,7 +206,8 @@ Address    Register  Bits     Access  Reset       Field     Content
 =========  ========  =======  ======  ==========  ========  =============================================
 
 The reset values are those after a core reset. STATUS shows the state of the block
-rather than a stored value. Entry ``e`` of the table serves the hits with
+rather than a stored value. It reads 0x42 after a core reset and 0x43 when the block is
+enabled and idle. Entry ``e`` of the table serves the hits with
 ``tot[9:4] = e``. Its contents survive a core reset and are undefined at power-up, so all
 64 entries must be written before the first frame.
 
@@ -259,11 +268,13 @@ A core reset loses all frames in the block. The first track transferred after it
 ``first`` bit set, since its frame may have lost hits before the release. The bypass
 stages go on carrying the neighbour's traffic.
 
-While the APB side sees the core in reset, an access completes in the first cycle of its
-access phase with ``apb_slverr`` set and has no effect. The APB side sees the assertion
-and the release through a synchronizer, so each takes up to 3 ``clk`` cycles plus
-3 ``apb_clk`` cycles to appear there. An access whose setup phase begins more than
-3 ``clk`` cycles plus 4 ``apb_clk`` cycles after ``rst_n`` rises is performed normally.
+While the APB side sees the core in reset, an access completes in two APB cycles, the
+setup phase and one access cycle, with ``apb_slverr`` set and no effect. The APB side
+sees the assertion and the release through a synchronizer, so each takes up to 3 ``clk``
+cycles plus 3 ``apb_clk`` cycles to appear there. In practice accesses are still refused
+for about 1 to 3 APB cycles after ``rst_n`` rises. An access whose setup phase begins
+more than 3 ``clk`` cycles plus 4 ``apb_clk`` cycles after the rise is performed
+normally.
 
 APB reset
 ---------
@@ -271,6 +282,8 @@ APB reset
 ``apb_ready`` is low while the bridge is in reset, so no access completes. After the
 release the bridge starts no request until it has seen the core's acknowledge low. An
 access presented meanwhile waits with ``apb_ready`` low and is then performed normally.
+This includes an access whose setup phase fell inside the reset, because the bridge opens
+a transfer in any cycle with ``apb_sel`` high while no access is open.
 The core, its configuration and its frames are not affected, and hits and tracks keep
 flowing.
 
@@ -323,9 +336,9 @@ Where requests meet
      - A track with the point as centroid, ``hits`` = 1 and a zero scatter matrix.
    * - Zero scatter matrix (all points of the frame equal)
      - ``ux``, ``uy``, ``uz``, ``exp``, ``trace_mant`` and ``lambda_mant`` are 0.
-   * - Stream of frames shorter than 128 hits (160 at two lanes)
-     - Limited by the eigensolver. ``hit_ready`` goes low between frames and no hit is
-       lost.
+   * - Stream of frames shorter than 145 hits
+     - Limited by the eigensolver to one frame per 145 cycles. ``hit_ready`` goes low
+       between frames and no hit is lost.
    * - APB access while ``rst_n`` is asserted
      - ``apb_slverr``, no effect, without waiting for the core.
    * - APB access in flight when ``rst_n`` asserts
@@ -338,7 +351,8 @@ Where requests meet
        performed.
    * - APB access while ``apb_rst_n`` is asserted
      - ``apb_ready`` stays low.
-   * - APB access in the first cycle after ``apb_rst_n`` rises
+   * - APB access in the first cycle after ``apb_rst_n`` rises, or whose setup phase fell
+       inside ``apb_rst_n``
      - Waits with ``apb_ready`` low, then performed.
    * - Access cut off by ``apb_rst_n``
      - A write is performed completely or not at all. A read has no effect.

@@ -13,8 +13,8 @@ The block is a hard macro on IHP SG13G2, implemented flat as the level ``redonde
 It runs on a core clock of 137.5 MHz (7.27 ns) and an asynchronous APB clock of 50 MHz,
 contains five single-port SRAMs, and carries the neighbouring block's 96-bit bypass bus
 from its south edge to its north edge. It takes one hit per clock and presents each
-track at most 128 cycles after the frame's last second-moment accumulation, so frames of
-128 hits or more stream at full rate. The arithmetic is bit-exact against the reference
+track at most 160 cycles after the frame's last second-moment accumulation, so frames of
+160 hits or more stream at full rate. The arithmetic is bit-exact against the reference
 model. The ports, word layouts and registers are specified in *REDONDELA-TV interface*.
 
 Data flow
@@ -43,7 +43,7 @@ moment       ``moment_unit``                   reread, centering, six multiplier
 eigensolver  ``eigen_solver``, ``eigen_lane``  block normalization, two interleaved power iterations,
                                                inverse square root, direction, Rayleigh quotient,
                                                trace and eigenvalue mantissas
-egress       ``track_egress``                  track word packing, output register and skid buffer,
+egress       ``track_egress``                  track word packing, two-entry output buffer,
                                                first-track flag
 bypass       ``bypass_pipe``                   two register stages on the 96-bit bypass bus, loaded by
                                                its valid
@@ -170,16 +170,21 @@ Eigensolver
 -----------
 
 **Block normalization.** One shift brings the largest diagonal moment to 23 bits, and
-all six moments are rounded by it. Indices 0, 1 and 2 stand for x, y and z.
+all six moments are scaled by it. Indices 0, 1 and 2 stand for x, y and z.
 
 .. math::
 
    D = \max(M_{xx}, M_{yy}, M_{zz}), \qquad
-   s = \max(0, \operatorname{bitlen}(D) - 23), \qquad
-   a_{ij} = \operatorname{sat}_{24}(\operatorname{rnd}(M_{ij}, s))
+   s = \begin{cases} \operatorname{bitlen}(D) - 23 & D > 0 \\ 0 & D = 0 \end{cases}
 
-Matrices with ``D`` below 2\ :sup:`22` are not scaled up, so for very compact frames the
-direction keeps only about ``bitlen(D)`` significant bits.
+   a_{ij} = \begin{cases}
+     \operatorname{sat}_{24}(\operatorname{rnd}(M_{ij}, s)) & s \ge 0 \\
+     M_{ij} \cdot 2^{-s} & s < 0
+   \end{cases}
+
+For a small frame ``s`` is negative and the moments are shifted left, which is exact.
+Since ``|M[i][j]|`` is at most ``sqrt(M[i][i] M[j][j]) ≤ D``, every element then stays
+below 2\ :sup:`23` in magnitude. With moments below 2\ :sup:`40`, ``s`` runs from −22 to 17.
 
 **Sign vectors.** Let ``k`` be the index of the largest diagonal element ``a[k][k]``,
 with ties to the lowest index, and let ``p < q`` be the other two. With ``sg(v) = -1``
@@ -284,15 +289,62 @@ If ``n`` is zero, ``y`` and ``t`` are zero and the iteration gives a zero direct
 zero quotient.
 
 **Direction and Rayleigh quotient.** The unit direction is in Q1.15, and ``R`` is one
-quarter of the Rayleigh quotient in units of ``a``.
+quarter of the Rayleigh quotient in units of ``a``. ``q`` sums three lane results and can
+pass 2\ :sup:`23` (a matrix with ``λ₁`` just below 2\ :sup:`24` gives
+``q = 12,582,906``), so it is rounded by two bits and saturated before its product.
 
 .. math::
 
    U_i = \operatorname{sat}_{16}\bigl(\operatorname{rnd}(v_i\, y,\ 29 - t/2)\bigr), \qquad
-   R = \operatorname{mul}\bigl(q,\ \operatorname{mul}(y, y, 22),\ 20 - t\bigr)
+   R = \operatorname{mul}\bigl(\operatorname{sat}_{24}(\operatorname{rnd}(q, 2)),\
+       \operatorname{mul}(y, y, 22),\ 18 - t\bigr)
 
-**Selection.** The iteration with the larger ``R`` wins, and A wins a tie. Its ``U`` and
-``R`` go to the track. A zero scatter matrix gives ``U = 0`` and ``R = 0``.
+**Selection.** B wins only if its quotient exceeds A's by more than 2\ :sup:`-12` of
+A's, and otherwise A wins.
+
+.. math::
+
+   R_B > R_A + \lfloor R_A / 2^{12} \rfloor
+
+Once both iterations have converged, their quotients differ by rounding alone (at most
+1.1·10\ :sup:`-5` relative in the model tests), and without the margin that noise could
+choose the iteration whose direction is further off. The winner's ``U`` and ``R`` go to
+the track. A zero scatter matrix gives ``U = 0`` and ``R = 0``.
+
+**Accuracy.** The model tests compare the solver with a double-precision eigensolver on
+random clouds, tracks, compact frames and frames spread over the whole module, with block
+shifts from −22 to 14. Over the frames with ``λ₂/λ₁ < 0.5`` the worst direction error is
+1.9·10\ :sup:`-4` rad and the worst eigenvalue error 1.0·10\ :sup:`-5` relative.
+
+Two weaknesses remain and are accepted. Twelve products leave a visible direction error
+once ``λ₂/λ₁`` is well above 0.5, and the selection margin can keep an iteration A that
+is still converging over an iteration B that has converged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 22 18
+
+   * - Case
+     - λ₂/λ₁
+     - Direction error
+     - Model test
+   * - First review's R3 case (a), centered points (±16, 0, 0) and ±(0, 14, 14)
+     - 0.65
+     - 4.2 mrad
+     - expected failure
+   * - First review's R3 case (b), xx = yy = xy = 15,360 and zz = 24,000
+     - 0.78
+     - 36.5 mrad
+     - expected failure
+   * - Four-point frames near the second review's S1 case, in which B leads A by less than
+       the margin
+     - just above 0.5
+     - 5 to 21 mrad, in 72 of 4,000 such frames
+     - one frame as an expected failure
+
+The two R3 cases were 90 degrees off when the iteration started from the column of the
+largest diagonal. With the sign vectors they converge, but not within twelve products. The
+S1 case itself is solved by B.
 
 Track fields
 ------------
@@ -309,7 +361,9 @@ mantissa saturates, since rounding can carry it past the trace.
    \mathit{lambda\_mant} = \min(255, \lfloor \lambda / 2^E \rfloor)
 
 Each diagonal moment is below 2\ :sup:`40`, so ``T`` is below 2\ :sup:`42` and ``E``
-fits its 6-bit field. The field positions are given in *REDONDELA-TV interface*, section
+fits its 6-bit field. Because ``D ≤ T ≤ 3D``, the exponent ``s + 2 - E`` lies between −20
+and −13 for every nonzero matrix, so ``lambda_mant`` is ``R`` shifted right by 13 to 20
+bits and saturated. The field positions are given in *REDONDELA-TV interface*, section
 Track word.
 
 Frame pipeline and throughput
@@ -317,106 +371,152 @@ Frame pipeline and throughput
 
 The frame store opens its four buffers in turn. A frame's first hit is accepted only once
 a buffer has been reserved for it, and the ingress otherwise holds ``hit_ready`` low at
-the frame boundary. The buffer fills at one point a clock. The frame's last point closes
-it, and the divider forms the three centroid coordinates in 3 × 18 = 54 cycles, taking
-frames in order. The moment pass then reads the buffer at one point a clock, and the
-buffer is freed when the pass has read its last point. The eigensolver takes the six
-moments into its registers, so the next pass can follow at once.
+the frame boundary. The ingress has no skid buffer. Since nothing behind it applies
+back-pressure, the next value of ``hit_ready`` is formed from ``hit_valid`` and
+``hit_data[63]`` through about two gate levels, and after a last hit no hit of the next
+frame is taken while the block is disabled or has no free buffer. The free-buffer count
+shows a reservation only two cycles after the frame's first hit, so a frame of one hit
+costs two idle cycles at the hit port and a frame of two hits one.
 
-Moment pass start rule
-----------------------
+A hit reaches the time walk (``ing_valid``) one cycle after it is taken, the conversion
+(``tw_valid``) four cycles after and the frame store (``pt_valid``) six cycles after. The
+buffer fills at one point a clock. The frame's last point closes it, and the divider
+forms the three centroid coordinates in 3 × 18 = 54 cycles, taking frames in order. The
+moment pass then reads the buffer at one point a clock, and the buffer is freed when the
+pass has read its last point. The eigensolver takes the six moments into its registers,
+so the next pass can follow at once. The egress holds two tracks, in the output register
+and one more entry, and ``trk_ready`` drives the output register's load enable through
+one gate level.
+
+Moment pass rule
+----------------
 
 Let ``r`` be the number of cycles until the eigensolver can take new moments
-(``eig_remaining``), and let ``D`` be the moment pipeline depth (``MOMENT_DEPTH``), so that
-a pass started in cycle ``t₀`` registers its last accumulation in cycle ``t₀ + N + D``.
-A pass starts no earlier than the first cycle in which
+(``eig_remaining``), and let ``D = 5`` be the moment pipeline depth (``MOMENT_DEPTH``, a
+read latency of 3 plus centering and product), so that a pass whose first read is in cycle
+``t₀`` and that never pauses registers its last accumulation in cycle ``t₀ + N + D``.
+
+A pass starts as soon as the head frame's centroid is known. Only its final read waits,
+until the eigensolver has taken the previous frame's sums and
 
 .. math::
 
-   r \le N + D.
+   r \le D + 1.
 
-The eigensolver is then free when the last accumulation is registered, and the moments
-are taken without waiting. The track latency is therefore set by the eigensolver alone. A
-pass that started earlier would finish before the eigensolver and hold its moments in a
-queue, which is how a stream of short frames missed the latency bound.
+The last accumulation then lands in the cycle in which the eigensolver is free, and the
+moments are taken without waiting. The track latency is therefore set by the eigensolver
+alone. Because ``r`` falls by one a cycle, for a pass that never pauses the rule is the
+same as starting no earlier than ``r ≤ N + D``. Holding the final read also covers a
+previous pass whose sums the eigensolver has not yet taken, as happens while ``trk_ready``
+is low. A pass that finished before the eigensolver would hold its moments in a queue,
+which is how a stream of short frames missed the latency bound.
 
-For ``N ≥ 128`` at three lanes the rule does not delay a pass. Consecutive frames close at
-least ``N`` cycles apart, so their last accumulations are at least ``N ≥ 128`` cycles
-apart, while the eigensolver is busy for at most 124 cycles per frame. The same holds for
-``N ≥ 160`` at two lanes with 156 cycles.
+At two lanes the eigensolver takes one frame every 145 cycles (122 at three lanes).
+Consecutive frames close at least ``N`` cycles apart, so for ``N ≥ 145`` the final read
+never waits, and the full-rate frame of 160 hits keeps 15 cycles of margin.
 
 Buffer hold
 -----------
 
-A buffer is held from the frame's first point to the last read of its pass. That is
-``N`` cycles of filling, 54 cycles of division and ``N`` cycles of reading, plus a few
-cycles of pipeline, about ``2N + 54`` in all. At ``N = 128`` this is 310 cycles, or 2.4
-frame times, so three buffers carry a full-rate stream. The fourth absorbs output
-back-pressure and bursts of short frames. At two lanes the full-rate frame is 160 hits
-and the hold 374 cycles, 2.3 frame times.
+A buffer is held from the frame's reservation to the final read of its pass. That is
+``N`` cycles of filling, the 54 cycles of division with a few cycles of pipeline, and
+``N`` cycles of reading, about ``2N + 56`` in all. At ``N = 160`` this is 376 cycles, or
+2.35 frame times, so three buffers carry a full-rate stream. The fourth absorbs output
+back-pressure and bursts of short frames.
 
 Eigensolver cycle budget
 ------------------------
 
-Each lane is a 24 × 24 multiplier in two register stages, partial products to carry-save
-and then carry-propagate with rounding and saturation. A power step has nine products and
-is a recurrence, so only the lane count and the multiplier depth set its length.
-Iteration B issues its products in the cycles in which iteration A's lanes would be
-idle. The budget runs from the cycle in which the last accumulation is registered.
+Each lane is a 24 × 24 Booth multiplier with an operand register and two further stages,
+partial products to carry-save and then carry-propagate with rounding and saturation. A
+product is therefore ready three cycles after issue. A power step has nine products and
+is a recurrence, so only the lane count and the multiplier depth set its length. Products
+1 to 11 of both iterations issue as one stream on all lanes, with B four cycles behind A
+at two lanes (three at three lanes). The twelfth product, the squared norm, the inverse
+square root, the direction and the Rayleigh quotient then run as a tail of 32 cycles on
+one lane per iteration, A on lane 0 and B on lane 1.
+
+Cycle 0 of the budget is the cycle in which the last accumulation is registered
+(``mo_last_acc`` high) and the eigensolver takes the moments.
 
 =======  =======  ===========================================================================
 2 lanes  3 lanes  Step
 =======  =======  ===========================================================================
-2        2        load, block exponent, shift, both start vectors
-12 × 9   12 × 7   twelve products of iteration A (issue, two multiplier stages, row sum,
-                  normalize)
-32       30       squared norm, inverse square root, direction, Rayleigh quotient
-2        2        exponent alignment and packing
-12       6        iteration B in the idle issue cycles, its lag behind A, and the selection
-156      124      allowance to the egress
-4        4        egress to ``trk_valid``, at most
+9        9        load, trace exponent, block shift, scaling of two moments a cycle, sign
+                  vectors, both start vectors and their normalization
+11 × 9   11 × 7   products 1 to 11 of A and B
+4        3        lag of B behind A
+32       32       tail of B, with the selection and the eigenvalue mantissa
+144      121      ``eg_valid`` high
+1        1        egress to ``trk_valid``
+145      122      ``trk_valid`` high
 160      128      bound at the port
-pending  pending  measured (to be filled from the RTL)
 =======  =======  ===========================================================================
 
 An RTL assertion checks the bound on every frame while ``trk_ready`` has been high. It
-counts from the cycle in which the frame's last second-moment accumulation is registered
-to the rise of ``trk_valid``.
+counts from the end of cycle 0 to the rise of ``trk_valid``. It sees 144 cycles at two
+lanes on every frame of the ``short`` and ``workload`` runs, and 121 at three lanes in the
+``short`` run.
 
 Throughput and latency
 ----------------------
 
-The hit port accepts one hit a clock within a frame. At three lanes a stream of frames
-of 128 hits or more runs at one hit a clock with no gap between frames, and so does a
-stream of frames of 160 hits or more at two lanes. Shorter frames are limited by the
-eigensolver to about one frame per ``max(N, 124)`` cycles at three lanes and ``max(N, 156)``
-at two, and the hit port then holds ``hit_ready`` low between frames. The bench's
-``workload`` run reports the accepted hits per thousand cycles as the figure
-``hits_per_kcycle``, which must be 1,000.
+The hit port accepts one hit a clock within a frame. At two lanes a stream of frames of
+160 hits or more runs at one hit a clock with no gap between frames. Shorter frames are
+limited by the eigensolver to about one frame per ``max(N, 145)`` cycles, and the hit
+port then holds ``hit_ready`` low between frames. The bench's ``workload`` run reports the
+accepted hits per thousand cycles as the figure ``hits_per_kcycle``, which must be 1,000.
+With 160-hit frames it measures 1,000.
 
 The latency from a frame's last hit to its track, with ``trk_ready`` high and no queue,
-adds up as follows. ``P`` is the few cycles from the hit port to the frame store write.
+adds up as follows at two lanes.
 
 ============================================================  ========================
 Stage                                                         Cycles
 ============================================================  ========================
-hit port to the frame store (ingress, time walk, conversion)  ``P``
-centroid division                                             54
-moment pass                                                   ``N + D``
-eigensolver and egress, at most                               128 (160 at two lanes)
+hit port to the frame store (ingress, time walk, conversion)  6
+frame close to the final sums (division, moment pass)         61 + ``N``
+final sums to ``trk_valid``                                   145 (122 at three lanes)
 ============================================================  ========================
 
-For ``N = 128`` at three lanes this is about ``P + D + 310`` cycles, or 2.3 µs.
+For ``N = 160`` this is 372 cycles, or 2.7 µs. The ``core_reset`` run measures 215 cycles
+for a lone frame of three hits.
 
 Lane count
 ----------
 
-The only sizing parameter is ``LANES`` on ``eigen_solver``, which is 2 or 3 and defaults
-to 3. A fourth lane issues nine products in three cycles as three lanes do, so it would
-add about 2,000 cells and no cycle. ``LANES`` is set once, after the first synthesis, to
-the value whose cell count is nearest the planned 31,000 cells. At two lanes the
-full-load and throughput runs use 160-hit frames. The cell counts at both values and the
-chosen value are pending the first synthesis.
+The only sizing parameter is ``LANES`` on the top level, which passes it to
+``eigen_solver``. It may be 2 or 3. A fourth lane issues nine products in three cycles as
+three lanes do, so it would add cells and no cycle. ``LANES`` was to be set, after the
+first synthesis, to the value whose cell count is nearest the planned 31,000 cells.
+
+The first synthesis, with the units kept apart, clock gating on and the slow corner, gave
+the counts below. The counts include the SRAM instances, four in the frame store and one in
+the time walk. Only the eigensolver depends on ``LANES``.
+
+================  =========  =========
+Unit              2 lanes    3 lanes
+================  =========  =========
+``apb_bridge``    318        318
+``reg_file``      1,636      1,636
+``time_walk``     1,016      1,016
+``frame_store``   4,018      4,018
+``hit_ingress``   218        218
+``hit_convert``   2,225      2,225
+``moment_unit``   9,481      9,481
+``centroid_div``  526        526
+``eigen_solver``  20,854     24,109
+``track_egress``  1,033      1,033
+``bypass_pipe``   240        240
+top level         39         39
+total             41,604     44,859
+================  =========  =========
+
+Both counts are well above the plan, and two lanes is the nearer, so ``LANES`` is 2, the
+default of the top level. The planned size is corrected to about 41,600 cells. No
+function was removed or added to move the count. At two lanes the latency bound and the
+full-rate frame size are 160, the full-load and throughput runs use 160-hit frames, and
+quarter load keeps 128-hit frames.
 
 Clocks, resets and modes
 ========================
@@ -472,26 +572,34 @@ APB crossing
 The register file is in the core domain. The bridge carries each access to it by a
 four-phase request and acknowledge handshake with two-flop synchronizers on each side.
 
-On the setup phase of an access, the bridge loads holding registers with the address,
-the write flag and the write data, then raises its request. The holding registers for the
-address, write data and read data have no reset and load only at a new access. The core performs a request when its
-synchronized request is high and it has seen the request low since its last acknowledge.
-It captures the address and data, performs the access, and raises its acknowledge with the
-read data and error flag held stable. The bridge captures them, drops its request and
-completes the access. It starts no new request until it has seen the acknowledge low, and
-after its reset it starts none until its synchronized acknowledge is low. The
-acknowledge synchronizer on the APB side has no reset, so that it follows the real
-acknowledge during the bridge's reset.
+The bridge opens a transfer in any cycle with ``apb_sel`` high while no access is open,
+which is normally the setup phase. An access phase whose setup phase fell inside
+``apb_rst_n`` is therefore still answered. On opening, the bridge loads holding registers
+with the address, the write flag and the write data and raises its request on the same
+edge. The holding registers for the address, write data and read data have no reset and
+load only at a new access. The core performs a request when its synchronized request is
+high and it has seen the request low since its last acknowledge. It captures the address
+and data, performs the access, and raises its acknowledge with the read data and error
+flag held stable. The bridge captures them, drops its request and completes the access.
+It starts no new request until it has seen the acknowledge low, and after its reset it
+starts none until its synchronized acknowledge is low. The acknowledge synchronizer on
+the APB side has no reset, so that it follows the real acknowledge during the bridge's
+reset.
 
 These rules make an access cut off by ``apb_rst_n`` take effect completely or not at all.
 The address and data that the core captures do not change under it, and a new request
-cannot start while the core still acknowledges the old one. After a core reset the core
-is not armed, so a request that was high across the reset is not performed twice.
+cannot start while the core still acknowledges the old one. The core raises no
+acknowledge for a table access whose request fell before the table answered, because the
+bridge would take that late acknowledge as the answer to its next request. After a core
+reset the core is not armed, so a request that was high across the reset is not
+performed twice.
 
 The APB side also synchronizes a flop-driven copy of the core reset. While it is set, an
-access completes in the first cycle of its access phase with ``apb_slverr`` and has no
-effect. An access in flight when ``rst_n`` asserts completes with either response, and a
-table write answered with ``apb_slverr`` may or may not have been written.
+access completes without waiting for the core, with ``apb_slverr`` and no effect, and
+this goes on after ``rst_n`` rises until the APB side sees the core out of reset. An
+access in flight when ``rst_n`` asserts completes with either response, and a table write
+answered with ``apb_slverr`` may or may not have been written. The access times are given
+in *REDONDELA-TV interface*, section APB.
 
 Configuration boundary
 ----------------------
@@ -550,19 +658,22 @@ Outline
 -------
 
 The core is a rectangle 1.4 times as wide as it is high at 52% starting utilization,
-with the SRAMs counted in the utilization. The outline is fixed at RTL freeze.
+with the SRAMs counted in the utilization. The outline is fixed at RTL freeze. The first
+synthesis column is taken from the run that set ``LANES`` (units kept apart, slow corner,
+two lanes).
 
 ==============================================  =================  ===============
 Quantity                                        Planning estimate  First synthesis
 ==============================================  =================  ===============
-standard-cell area ``Ac`` (31,000 cells)        0.53 mm²           pending
+cell count                                      31,000             41,604
+standard-cell area ``Ac``                       0.53 mm²           0.559 mm²
 SRAM area ``Am`` (4 × 93,181 + 50,489 µm²)      0.423 mm²          0.423 mm²
-core area ``A = (Ac + Am) / 0.52``              1.833 mm²          pending
-height ``H = sqrt(A / 1.4)``                    1,144 µm           pending
-width ``1.4 H``                                 1,602 µm           pending
+core area ``A = (Ac + Am) / 0.52``              1.833 mm²          1.888 mm²
+height ``H = sqrt(A / 1.4)``                    1,144 µm           1,161 µm
+width ``1.4 H``                                 1,602 µm           1,626 µm
 ==============================================  =================  ===============
 
-The core is therefore about 1,600 by 1,145 µm.
+The core is therefore about 1,625 by 1,160 µm.
 
 SRAM column and channels
 ------------------------
@@ -583,10 +694,10 @@ x. Spread over Metal3 and Metal5 the signals need 55 tracks per layer, 26.4 µm 
 0.48 µm track pitch. With 45% of the tracks kept for pin access, vias to the capture
 registers and detours, the channel needs 48 µm, which rounds to 13 cell rows of 3.78 µm,
 about 50 µm. The column is then 4 × 118.78 + 64.36 + 2 × 49.14 = 638 µm high, which
-leaves about 500 µm of full-width logic below it.
+leaves about 520 µm of full-width logic below it.
 
 The column is offset west so that the east logic region is about twice as wide as the
-west one, about 545 µm against 270 µm. The west region holds the ingress, APB bridge,
+west one, about 560 µm against 280 µm. The west region holds the ingress, APB bridge,
 register file, time walk, conversion, first moments and the divider. The east region
 holds the moment unit near the channel exits, the eigensolver below it and the egress at
 the east edge. The centroid crosses from the divider to the moment unit once a frame and
@@ -632,8 +743,12 @@ The core clock tree is rooted near the centroid of its sinks and limited to a fa
 Clock gates sit at two levels. Each unit and the bypass stages have a unit gate near the
 root, enabled when the unit has work in this or the next cycle. Register groups have
 gates that synthesis infers from load enables. Each gate takes ``scan_en`` as its test
-enable. The SRAM clock pins are balanced with the register sinks unless a run shows that
-the read paths need them earlier. The APB clock drives only the bridge.
+enable. Every unit gate but the bypass's is also open while its reset is asserted. The
+clears are asynchronous, so silicon does not need this. A simulation that starts with
+the reset already low sees no falling clear, however, and runs the reset of the
+flip-flops behind a gate only on edges of the gated clock. The SRAM clock pins are
+balanced with the register sinks unless a run shows that the read paths need them
+earlier. The APB clock drives only the bridge.
 
 Power targets
 =============
@@ -649,8 +764,7 @@ Target                            Limit               Activity
 idle standard-cell power          ≤ 15% of full load  no hits, bypass quiet
 quarter-load standard-cell power  ≤ 40% of full load  128-hit frames, one hit per four clocks on average
 flops behind clock gates          ≥ 90%               netlist
-full-load standard-cell power     reference           128-hit frames at one hit a clock (160 at two
-                                                      lanes)
+full-load standard-cell power     reference           160-hit frames at one hit a clock
 ================================  ==================  ==================================================
 
 Each figure is taken from the routed design with the bench's activity.
@@ -661,30 +775,42 @@ Verification
 The reference model defines the arithmetic and produces the expected track words. Its
 tests compare the direction and eigenvalue with a double-precision eigensolver, including
 the matrices of the start-vector cases in *REDONDELA-TV design review*, and check the
-fixed-point helpers and the word layouts.
+fixed-point helpers, the lane operand ranges and the word layouts. Three of them are
+expected failures, the known weaknesses listed under Eigensolver.
 
 The self-checking testbench drives the block from the specification and compares each
-track word with the model.
+track word with the model. The RTL assertions, the latency bound among them, judge from
+the first core reset on.
 
 ===================  ======================================================================
 Run                  Content
 ===================  ======================================================================
-``workload``         sustained full-rate frames with ``hit_valid`` and ``trk_ready`` high,
+``workload``         40 frames of 160 hits with ``hit_valid`` and ``trk_ready`` high,
                      ``hits_per_kcycle``, full-load activity
-``quarter``          128-hit frames at one hit per four clocks on average
-``idle``             no hits, bypass quiet
-``short_frames``     streams of 1-, 10- and 64-hit frames with ``trk_ready`` high, frames
-                     over 256 and over 511 hits
+``quarter``          16 frames of 128 hits at one hit per four clocks on average
+``idle``             3,000 cycles enabled with no hits and the bypass quiet
+``random``           frames of 1 to 300 hits and of 255, 256, 257, 300 and 520 hits,
+                     scattered, piled on one pixel and along tracks, with reserved bits
+                     set, random gaps, random ``trk_ready``, bypass traffic and register
+                     accesses in the background, with two seeds
+``short``            12 frames each of 1, 10 and 64 hits with ``trk_ready`` high, then the
+                     start-vector frames of the design review, frames won by iteration B,
+                     frames in which a zero coupling sets the sign vectors, and a frame at
+                     the clamps of the time walk and the conversion
 ``config``           writes of the table, drift velocity and geometry while streaming and
-                     while idle, disabling in mid-frame, output back-pressure
-``core_reset``       core reset in mid-frame, the first-track flag and the bypass stream
-                     through it
-``reset_phases``     each reset alone and both together at their minimum lengths, at random
-                     phases and from a random start state, an access in the first cycle
-                     after each reset
-``table_reset``      ``rst_n`` asserted in each cycle of a table write, either entry
-                     accepted
-``apb_reset_write``  ``apb_rst_n`` swept over the phases of a write, old or new value
+                     while idle, read-only and unmapped addresses, disabling in mid-frame,
+                     output back-pressure, a second configuration while idle
+``core_reset``       core reset after hit 60 of a frame with the rest held at the port, the
+                     first-track flag and the bypass stream through it, then ``rst_n`` in
+                     every cycle from a lone frame's last hit to its track
+``reset_phases``     each reset alone and both together, at their minimum lengths, at
+                     random phases, on the first hit of a frame, with the track port held,
+                     and around a refused table write, from a random start state, with an
+                     access in the first cycle after each reset, two seeds
+``table_reset``      ``rst_n`` in each core cycle of a table write and ``apb_rst_n`` in each
+                     core cycle of an ORIGIN write, old or new value accepted
+``apb_reset_write``  ``apb_rst_n`` swept over eight phases of ``apb_clk`` against ``clk``
+                     and six cycles of writes to ORIGIN, DRIFT and TABLE, old or new value
                      accepted
 ===================  ======================================================================
 
