@@ -118,3 +118,27 @@ equivalence: $(EQ_NETLIST) $(SYNTH)/synth.v
 
 clean:
 	rm -rf $(BUILD)
+
+# continuous integration: the bench and its mutants, the model's tests, the flow
+# through placement with its log check, equivalence, the early sign-off checks
+# and the floorplan check with its failing copy
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+.PHONY: ci model-test function-check
+model-test:
+	python3 -m pytest -q model/test_model.py
+
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
+
+ci: model-test function-check
+	$(MAKE) ci-flow
+	$(MAKE) place
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_detail_place.v
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(BUILD)/signoff_early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+
+# picture of the placed design, units in colour (doc/placed.png is made by it)
+.PHONY: picture-placed
+picture-placed: $(LAYOUT_DIR)/5_detail_place.def
+	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd out_file=doc/placed.png
