@@ -2,7 +2,7 @@ Function checks of the sign-off command
 =======================================
 
 ``signoff run signoff/redondela_tv.toml --only lock,design,bench,coverage,mutants``
-(commit 671abf6 with three lanes, 3 min 51 s on 8 cores):
+first ran at commit 671abf6 with three lanes (3 min 51 s on 8 cores):
 
 ::
 
@@ -17,8 +17,10 @@ and 97.6% of branches. The uncovered branches are the negative saturation in
 the eigensolver's lanes and block scaling, the ``scan_mode`` arm of the reset
 synchronizers and paths that only the other lane count reaches.
 
-The mutants passed the bars with five survivors, which stand as open items
-for better tests:
+At three lanes the mutants passed the bars with five survivors. At two lanes
+(commit 3ce9902, the same check inside ``make ci`` on a clean clone, mutants
+171 s) the survivor in ``keep_open`` was caught and four remain. They stand
+as open items for better tests:
 
 .. list-table::
    :header-rows: 1
@@ -32,9 +34,14 @@ for better tests:
    * - ``u_moment_unit.final_ok`` stuck at 1
      - the final read no longer waits for the eigensolver; the moments then wait in the moment unit instead, and only the RTL's latency assertion, which mutant runs leave out, sees the difference at the ports' timing
    * - ``u_eigen_solver.keep_open`` inverted
-     - reachable only at two lanes, which this run did not use
+     - reachable only at two lanes; caught there
    * - ``u_moment_unit.mo_valid`` never reset
      - cleared by the pipeline's own reset within the minimum reset length
 
-A second run at two lanes is needed after the lane change; it is part of
-``make ci``.
+The three survivors without a port effect inside the specification (the two
+lost resets act only within a reset shorter than the minimum, and the gate
+enable only for a master that breaks the protocol) have no test that the
+specification allows. The moment unit's ``final_ok`` changes only when the
+last accumulation happens, which no port shows directly; a test of it needs
+the cycle-exact acceptance pattern of short frames, which the specification
+does not fix.
