@@ -2,8 +2,9 @@
 REDONDELA-TV design review
 ==========================
 
-The plan was reviewed twice by reviewers who had no part in it, each finding shown with
-a concrete failing case, and the design was changed as listed below.
+Two reviews of the plan found the faults below, each with a concrete failing case.
+Rows R1 to R8 come from the first review and S1 to S3 from the second. The design was
+changed as listed.
 
 .. list-table::
    :header-rows: 1
