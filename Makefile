@@ -81,6 +81,108 @@ $(LAYOUT_DIR)/4_global_place.odb: $(HASHES)/global_place.sha
 $(LAYOUT_DIR)/5_detail_place.odb: $(HASHES)/detail_place.sha
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/5_detail_place.log
 
+# clock tree and routing
+.PHONY: cts global-route
+cts: $(LAYOUT_DIR)/6_cts.odb
+global-route: $(LAYOUT_DIR)/7_global_route.odb
+
+TIMED = $(COMMON) flow/scenes.tcl flow/fences.tcl flow/channels.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
+$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,global_route,$(TIMED) flow/global_route.tcl,$(LAYOUT_DIR)/6_cts.odb $(MEMORY_LIBS)))
+
+$(LAYOUT_DIR)/6_cts.odb: $(HASHES)/cts.sha
+	$(LAYOUT) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+
+$(LAYOUT_DIR)/7_global_route.odb: $(HASHES)/global_route.sha
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(LOGS)/7_global_route.log
+
+.PHONY: detail-route
+detail-route: $(LAYOUT_DIR)/8_detail_route.odb
+$(eval $(call inputs,detail_route,$(TIMED) flow/detail_route.tcl,$(LAYOUT_DIR)/7_global_route.odb $(MEMORY_LIBS)))
+
+$(LAYOUT_DIR)/8_detail_route.odb: $(HASHES)/detail_route.sha
+	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/8_detail_route.log
+
+# The ECO repairs the routed layout on sign-off's own extraction of it, one
+# file a corner.
+.PHONY: eco final
+eco: $(LAYOUT_DIR)/9_eco.odb
+ECO_SIGNOFF = $(BUILD)/eco_signoff
+export ECO_SPEF_DIR = $(ECO_SIGNOFF)/parasitics
+ECO_SPEF = $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+$(ECO_SPEF) &: $(LAYOUT_DIR)/8_detail_route.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(LAYOUT_DIR)/8_detail_route -j 8 \
+	  --out $(ECO_SIGNOFF) 2>&1 | tee $(LOGS)/9_eco_parasitics.log
+$(eval $(call inputs,eco,$(TIMED) flow/eco.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(ECO_SPEF) $(MEMORY_LIBS)))
+
+$(LAYOUT_DIR)/9_eco.odb: $(HASHES)/eco.sha
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+
+# the last layout under the names that sign-off reads, and its GDS with the
+# kit's cells and memories
+FINAL = $(BUILD)/final
+KLAYOUT = klayout -zz
+final: $(FINAL)/final.def $(FINAL)/final.gds
+
+$(FINAL)/final.def: $(LAYOUT_DIR)/9_eco.odb
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/9_eco.odb $(FINAL)/final.odb
+	cp $(LAYOUT_DIR)/9_eco.v $(FINAL)/final.v
+	cp $(LAYOUT_DIR)/9_eco.def $@
+
+$(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
+	$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(LOGS)/stream.log
+
+# Hand-off views of the final layout. The SPEF files are sign-off's own
+# extraction, and each Liberty view is written in a session with its corner
+# alone, from an SDC without driving cells.
+VIEWS = $(BUILD)/views
+VIEWS_SIGNOFF = $(BUILD)/views_signoff
+VIEW = $(VIEWS)/$(DESIGN_NAME)
+.PHONY: views picture
+views: $(VIEW).gds $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW).v $(VIEW)_slow.spef \
+	$(VIEW)_fast.spef $(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEW)_pins.txt
+
+$(VIEW).gds: $(FINAL)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW).v: $(FINAL)/final.def
+	@mkdir -p $(@D)
+	cp $(FINAL)/final.v $@
+
+$(VIEW)_func.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW)_shift.sdc: $(SHIFT_SDC_FILE)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW)_pins.txt: $(FINAL)/final.def flow/pin_order.py
+	@mkdir -p $(@D)
+	python3 flow/pin_order.py $< $@
+
+$(VIEW)_slow.spef $(VIEW)_fast.spef &: $(FINAL)/final.def
+	@mkdir -p $(@D)
+	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 --out $(VIEWS_SIGNOFF) 2>&1 | tee $(LOGS)/views_parasitics.log
+	cp $(VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(VIEW)_slow.spef
+	cp $(VIEWS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(VIEW)_fast.spef
+
+$(VIEWS)/func_no_drivers.sdc: $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@
+
+$(VIEW)_%.lib: $(FINAL)/final.def $(VIEW)_%.spef $(VIEWS)/func_no_drivers.sdc flow/views.tcl $(MEMORY_LIBS)
+	VIEW_CORNER=$* FINAL_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEW).lef: $(VIEW)_slow.lib
+
+# a small picture of the routed layout for the README
+picture: doc/layout.png
+doc/layout.png: $(FINAL)/final.gds flow/picture.py
+	$(KLAYOUT) -r flow/picture.py -rd gds_file=$< -rd png_file=$@ 2>&1 | tee $(LOGS)/picture.log
+
 # the stages that CI runs, which stop on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal memory placement or an
 # unconnected supply

@@ -37,7 +37,7 @@ export CORE_MARGIN = 10
 export EAST_TO_WEST_RATIO = 2
 export MACRO_PLACE_HALO = 10
 export MACRO_GAP = 5.04
-export MACRO_ROW_CLEARANCE = 1.26
+export MACRO_ROW_CLEARANCE = 2.52
 export CHANNEL_TRACK_USE = 0.8
 export REGION_FILL = 0.7
 export BYPASS_PIN_PITCH = 0.96
@@ -50,6 +50,7 @@ export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfr
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 export SCAN_CHAINS = 8
 export SCAN_CORE_CHAINS = 7
+export SCAN_OUT_GATE = sg13g2_and2_1
 
 # power grid
 export PDN_STRAP_WIDTH = 4.0
@@ -63,7 +64,34 @@ export PDN_SRAM_STRAP_OFFSET = 5.0
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 
+# layout repairs may size scan flops and use the delay cells for hold
+export LAYOUT_DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
+  sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SLEW = 0.18
+export CTS_MAX_SKEW = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
 # routing: signals on Metal1 to TopMetal1, TopMetal2 left to the chip
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export GRT_CONGESTION_ITERATIONS = 50
+export ANTENNA_DIODE_CELL = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+
+# detailed routing and fill
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO on the routed layout
+export ECO_SLEW_MARGIN = 20
+export ECO_PIN_BUFFER = sg13g2_buf_4
+export ECO_RC_FACTORS = slow 1.12 fast 0.88
+
+# stream: the kit's cells and memories, whose bit-cell kit has empty cells
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAMS),$(PLATFORM_DIR)/gds/$(m).gds)
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -42,6 +42,24 @@ proc snap {value origin step} {
   expr {$origin + round(($value - $origin) / $step) * $step}
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc is_tie {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # outline: the synthesized cells and the memories fill CORE_UTILIZATION of the
 # core, whose height over width is CORE_ASPECT_RATIO
 set cell_area 0.0
@@ -52,6 +70,15 @@ foreach inst [$block getInsts] {
     set memory_area [expr {$memory_area + [area_of $master]}]
   } else {
     set cell_area [expr {$cell_area + [area_of $master]}]
+  }
+}
+# every tied pin gets a tie cell of its own below, so the ties count in full
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![is_tie $driver]} continue
+  set extra [expr {[llength [$net getITerms]] - 2}]
+  if {$extra > 0} {
+    set cell_area [expr {$cell_area + $extra * [area_of [$driver getMaster]]}]
   }
 }
 set core_area [expr {($cell_area + $memory_area) * 100.0 / $::env(CORE_UTILIZATION)}]
@@ -104,24 +131,6 @@ foreach index {0 1 2 3} {
   set frame($index) [find_memory $frame_master *u_frame_ram$index*]
 }
 set table [find_memory $table_master *u_table_ram*]
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-proc is_tie {inst} {
-  foreach mterm [[$inst getMaster] getMTerms] {
-    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-      return 0
-    }
-  }
-  return 1
-}
 
 proc signal_nets {inst} {
   set nets {}

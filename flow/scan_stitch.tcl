@@ -188,10 +188,20 @@ foreach chain $chains {
       incr length
     }
   }
+  # The chain's end reaches its port through an AND with scan_en, so that the
+  # port is known and quiet in functional mode whatever the last flop holds.
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   set old [$scan_out getNet]
   $scan_out disconnect
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUT_GATE)] "scan_out_gate_$index"]
+  set last [lindex [lindex $chain end] 2 end]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [port_net scan_en]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm X] connect $gated
+  $scan_out connect $gated
   if {$old ne "NULL"} {
     set old_name [$old getName]
     foreach iterm [$old getITerms] {

@@ -1,10 +1,21 @@
 include = "signoff/redondela_tv.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/redondela_tv/final/final"
+
 [files]
 synth = "build/redondela_tv/synth/synth.v"
-def = "build/redondela_tv/final/final.def"
-gds = "build/redondela_tv/final/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
+
+[[timing.macro_pin]]
+name = ["u_frame_store.u_frame_ram*.u_macro/A_DOUT*", "u_time_walk.u_table_ram.u_macro/A_DOUT*"]
+reason = "the memories' Liberty gives each read output a capacitance limit of 6.4e-14, a value in farads where picofarads are read, which no load meets; the SDC holds these pins to the intended 64 fF, and the flow reads copies of the Liberty with that limit"
+
+[power]
+mode = "func"
+workload = "test=workload"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

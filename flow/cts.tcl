@@ -1,0 +1,125 @@
+set_thread_count $::env(NUM_CORES)
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+source flow/scenes.tcl
+read_libraries
+read_db $::env(RESULTS_DIR)/5_detail_place.odb
+read_modes
+define_scenes
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+source flow/fences.tcl
+source flow/channels.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# a buffer on every port, so that the outside sees one known pin load and drive
+buffer_ports -inputs -outputs
+
+proc is_clock_gate {inst} {
+  expr {[[$inst getMaster] getName] in $::env(SYNTH_CLOCK_GATE_CELLS)}
+}
+
+# clock pins of registers and memories, through the clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Each unit gate is moved to the centroid of its clock's sinks, where the tree
+# is rooted, so that the ungated part of the tree, which toggles while the
+# block is idle, is only the short way from the root to the gates. The gates
+# spread over the nearest free sites when the rows are legalized.
+foreach port {clk apb_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks [clock_sinks $net]
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set root_x [expr {round($sum_x / [llength $sinks])}]
+  set root_y [expr {round($sum_y / [llength $sinks])}]
+  set gates 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![is_clock_gate $inst]} continue
+    $inst setLocation $root_x $root_y
+    incr gates
+  }
+  puts [format "clock %s: %d sinks, centroid %.1f %.1f um, %d unit gates moved there" \
+    $port [llength $sinks] [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}] $gates]
+}
+settle_fences
+detailed_placement
+
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks. The tool's own options bound slew and skew at the slow
+# corner and copy no gate, so the two levels of gating stay as the RTL has
+# them. No buffer distance is given: the builder buffers the trunk
+# from the west pin to the root by itself, and a distance of 160 um stretched
+# the tree to 19 levels and 2.6 ns of latency.
+#
+# The memories' clock pins stay balanced with the registers. With a balanced
+# tree their read paths keep about 0.6 ns of setup slack at the slow corner,
+# more than the worst register paths have, so an earlier memory clock would
+# buy the read paths nothing. It would only move slack from the address and
+# write paths to the hold of the memory inputs, which repair pads instead.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) {*}$::env(CTS_TOOL_ARGS)
+report_clock_latency
+report_clock_skew
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_modes
+
+# setup and hold after the tree at both corners and in both modes
+pull_into_fences
+settle_fences
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+pull_into_fences
+settle_fences
+detailed_placement
+
+# hold again after legalization, which moved the cells that joined a fence
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+settle_fences
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scenes cts
+report_clock_latency
+report_clock_skew
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  > $::env(REPORTS_DIR)/6_cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {fanout cap slew} \
+  > $::env(REPORTS_DIR)/6_cts_hold_paths.txt
+report_design_area
+
+write_db $::env(RESULTS_DIR)/6_cts.odb
+write_def $::env(RESULTS_DIR)/6_cts.def
