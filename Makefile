@@ -244,3 +244,16 @@ ci: model-test function-check
 .PHONY: picture-placed
 picture-placed: $(LAYOUT_DIR)/5_detail_place.def
 	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd out_file=doc/placed.png
+
+# sign-off: every stage from a clean checkout to the GDS and the hand-off views,
+# ECO included, then the sign-off command and the project's own checks, each
+# of which must pass; signoff-record also writes runs/signoff.csv
+include scripts/checks.mk
+
+.PHONY: signoff signoff-record
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff_full
+	$(MAKE) -f Makefile checks check-reset-layout
+
+signoff-record: final views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff_full

@@ -91,8 +91,12 @@ changed as listed.
        east of it for bits 32 to 63, and both memories of a pair put ``A_DOUT[i]`` at the
        same x. A write bit and its read bit cannot share a channel track.
      - low
-     - Each channel is sized from its track count, about 50 µm.
-     - global route of the first placement with no channel overflow (not yet run)
+     - Each channel is sized from its track count. With each memory's read data leaving
+       its own capture flops the floorplan counts 199 signals, and the channels are
+       71.82 µm high.
+     - global route of every routed layout: no overflow on real tracks, none in the
+       channels (run records, first route and whole sign-off); the sign-off command's
+       routing and DRC checks pass
    * - S1
      - Four hits at a centre plus ±(9, 1, 1) and ±(0, 8, −8) pitches give xx = 162,
        yy = zz = 130, xy = xz = 18 and yz = −126 pitch². The sign rule picks x and

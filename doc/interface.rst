@@ -30,8 +30,8 @@ apb_rst_n     in   1      APB reset, active low, asynchronous, minimum 4 ``apb_c
 scan_en       in   1      scan shift enable and clock-gate test enable, low in ``func``
 scan_mode     in   1      bypasses the reset synchronizers, low in ``func``
 scan_in       in   8      scan chain inputs, 40% of the period
-scan_out      out  8      scan chain outputs, 40% of the period, tied low until
-                          stitching
+scan_out      out  8      scan chain outputs, 40% of the period, low while
+                          ``scan_en`` is low
 ============  ===  =====  ===========================================================
 
 Hit input (west edge, ``clk``)
@@ -368,8 +368,10 @@ Scan and test
 =============
 
 The block has full scan with K = 8 chains. Chains 0 to 6 are clocked by ``clk`` and
-chain 7 by ``apb_clk``, so no chain mixes clock domains. ``scan_out`` is tied low in the
-RTL until the chains are stitched after placement, and the chain lengths are set then.
+chain 7 by ``apb_clk``, so no chain mixes clock domains. The chains are stitched by
+location after placement, with 601 or 602 flip-flops in each ``clk`` chain and 85 in
+chain 7. Each chain ends at its port through an AND with ``scan_en``, so ``scan_out`` is
+low and quiet in the ``func`` mode.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
 20 ns. ``scan_en`` selects the scan inputs of the flip-flops, enables all clock gates

@@ -658,22 +658,25 @@ Outline
 -------
 
 The core is a rectangle 1.4 times as wide as it is high at 52% starting utilization,
-with the SRAMs counted in the utilization. The outline is fixed at RTL freeze. The first
-synthesis column is taken from the run that set ``LANES`` (units kept apart, slow corner,
-two lanes).
+with the SRAMs counted in the utilization. The floorplan computes it from the
+synthesized netlist: the standard cells, one tie cell for every tied pin (the ties are
+spread to their pins after synthesis) and the SRAMs make up 52% of the core. The
+outline below is the one that the frozen RTL gives, and it is fixed from RTL freeze on.
 
-==============================================  =================  ===============
-Quantity                                        Planning estimate  First synthesis
-==============================================  =================  ===============
-cell count                                      31,000             41,604
-standard-cell area ``Ac``                       0.53 mm²           0.559 mm²
+==============================================  =================  ==================
+Quantity                                        Planning estimate  Frozen RTL
+==============================================  =================  ==================
+cell count (synthesis, logic and buffers)       31,000             40,934
+standard-cell area ``Ac``, ties included        0.53 mm²           0.591 mm²
 SRAM area ``Am`` (4 × 93,181 + 50,489 µm²)      0.423 mm²          0.423 mm²
-core area ``A = (Ac + Am) / 0.52``              1.833 mm²          1.888 mm²
-height ``H = sqrt(A / 1.4)``                    1,144 µm           1,161 µm
-width ``1.4 H``                                 1,602 µm           1,626 µm
-==============================================  =================  ===============
+core area ``A = (Ac + Am) / 0.52``              1.833 mm²          1.951 mm²
+height ``H = sqrt(A / 1.4)``, whole rows        1,144 µm           1,179.36 µm
+width ``A / H``                                 1,602 µm           1,654.56 µm
+die, with 10 µm margins on the cell grid        ..                 1,674.72 × 1,202.04 µm
+==============================================  =================  ==================
 
-The core is therefore about 1,625 by 1,160 µm.
+The core holds 312 rows of 3.78 µm. After the clock tree, repair and the ECO the
+standard cells and SRAMs fill 55.9% of it (final layout, sign-off figure).
 
 SRAM column and channels
 ------------------------
@@ -684,20 +687,25 @@ channel B, and the table (R0) facing the logic below. Buffers 1 and 2, and buffe
 the table, meet back to back. Each channel holds its two memories' capture registers,
 write-data drivers and tie cells, which sit under the pins because each output pin
 drives at most 64 fF. Write data enters a channel from its west end and read data leaves
-from its east end.
+from its east end. The rows keep 2.52 µm from each memory's edge, since the memories'
+NWell on their pin edge against a row's NWell leaves too little PWell for rule NW.b1
+with less.
 
-A channel carries about 110 horizontal signals: the pair's read data after the pair
-select (48), the shared write data (48), the address (8) and the controls. A write bit
-and its read bit cannot share a track, because ``A_DIN[i]`` lies west of ``A_DOUT[i]`` for bits 0 to 31
-and east of it for bits 32 to 63, and both memories of a pair put ``A_DOUT[i]`` at the same
-x. Spread over Metal3 and Metal5 the signals need 55 tracks per layer, 26.4 µm at the
-0.48 µm track pitch. With 45% of the tracks kept for pin access, vias to the capture
-registers and detours, the channel needs 48 µm, which rounds to 13 cell rows of 3.78 µm,
-about 50 µm. The column is then 4 × 118.78 + 64.36 + 2 × 49.14 = 638 µm high, which
-leaves about 520 µm of full-width logic below it.
+The channel is sized from the signals on its two memories' pins. Each memory's read data
+leaves its own capture flops (48 bits each, the buffer select follows the capture
+registers), the write data is shared (48), and each memory has its own address (8) and
+controls, so the floorplan counts 199 signals a channel. A write bit and its read bit
+cannot share a track, because ``A_DIN[i]`` lies west of ``A_DOUT[i]`` for bits 0 to 31
+and east of it for bits 32 to 63, and both memories of a pair put ``A_DOUT[i]`` at the
+same x. Spread over Metal3 and Metal5 at 80% track use the signals need 52.2 µm, and the
+capture registers, drivers and ties of the pair (658 cells) take five rows at 70% fill,
+so each channel is 71.82 µm (19 rows) high. The column is then about 4 × 118.78 + 64.36 +
+2 × 71.82 + clearances, about 690 µm, which leaves about 490 µm of full-width logic below
+it. Global routing of the final layout found no overflow in the channels (run records,
+first route).
 
 The column is offset west so that the east logic region is about twice as wide as the
-west one, about 560 µm against 280 µm. The west region holds the ingress, APB bridge,
+west one, about 580 µm against 290 µm in the final layout. The west region holds the ingress, APB bridge,
 register file, time walk, conversion, first moments and the divider. The east region
 holds the moment unit near the channel exits, the eigensolver below it and the egress at
 the east edge. The centroid crosses from the divider to the moment unit once a frame and
@@ -708,10 +716,11 @@ Bypass corridor
 
 The bypass bus runs south to north in a corridor along the west side of the column, on
 the vertical layers Metal2 and Metal4. It crosses only the write buses, which run east on
-Metal3 and Metal5. Its pins sit at the same x on the south and north edges, at alternate
-Metal4 tracks (0.84 µm), so each edge's 97 pins span about 81 µm and the corridor is
-that wide. The 97 routes need 49 tracks on each of the two layers, about 21 µm, so the
-corridor keeps three quarters of its vertical tracks for the west region. The first stage
+Metal3 and Metal5. Its pins sit at the same x on the south and north edges, 0.96 µm apart
+(two Metal4 tracks of 0.48 µm), so each edge's 97 pins span about 92 µm (197.28 to
+289.44 µm in the final layout) and the corridor is that wide. The 97 routes need 49
+tracks on each of the two layers, about 24 µm, so the corridor keeps about three
+quarters of its vertical tracks for the west region. The first stage
 is placed near the south edge and the second near the north edge.
 
 Pins
@@ -735,9 +744,11 @@ Power grid and clock tree
 
 Metal1 rails follow the rows. TopMetal1 straps run north to south over the whole block
 and are its VDD and VSS pins, so that the chip's TopMetal2 grid can drop onto them at any
-x. Metal5 straps run east to west over the logic and cross the SRAMs' Metal4 supply pins.
-``VDDARRAY!`` is joined to VDD. The channels carry no Metal5 strap, so both horizontal
-layers there serve signals. The static drop is held to 3% per rail.
+x. Metal5 straps run east to west over the SRAMs only (2 µm wide at a 20 µm pitch), where
+they cross the SRAMs' Metal4 supply pins, and TopMetal1 reaches them through the stack.
+``VDDARRAY!`` is joined to VDD. The channels and the logic carry no Metal5 strap, so both
+horizontal layers there serve signals. The TopMetal1 straps are 4 µm wide at a 60 µm
+pitch. The static drop is held to 3% per rail.
 
 The core clock tree is rooted near the centroid of its sinks and limited to a fanout of 8.
 Clock gates sit at two levels. Each unit and the bypass stages have a unit gate near the

@@ -30,6 +30,9 @@ export SHIFT_SDC_FILE = constraints/shift.sdc
 # floorplan
 export PLACE_SITE = CoreSite
 export CORE_UTILIZATION = 52
+# the outline as frozen with the RTL: core 1654.56 x 1179.36 um
+export FROZEN_CORE_ROWS = 312
+export FROZEN_CORE_SITES = 3447
 export MAX_UTILIZATION = 70
 # height over width, 1 / 1.4
 export CORE_ASPECT_RATIO = 0.714286

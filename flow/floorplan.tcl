@@ -85,6 +85,17 @@ set core_area [expr {($cell_area + $memory_area) * 100.0 / $::env(CORE_UTILIZATI
 set rows [expr {round(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height)}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($core_area / $core_height / $site_width)}]
+puts [format "outline: %d rows of %d sites give 52%% to this netlist" $rows $sites]
+
+# From RTL freeze on the outline is fixed in rows and sites, and a netlist that
+# would want another one only shows in the figure above and the utilization below.
+if {[info exists ::env(FROZEN_CORE_ROWS)] && $::env(FROZEN_CORE_ROWS) ne ""} {
+  set rows $::env(FROZEN_CORE_ROWS)
+  set sites $::env(FROZEN_CORE_SITES)
+  set core_height [expr {$rows * $row_height}]
+  puts [format "outline: frozen at %d rows of %d sites, %.2f%% utilization" $rows $sites \
+    [expr {($cell_area + $memory_area) * 100.0 / ($rows * $row_height * $sites * $site_width)}]]
+}
 set core_width [expr {$sites * $site_width}]
 set margin_x [expr {round($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]

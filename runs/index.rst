@@ -6,7 +6,8 @@ slow corner (1.08 V, 125 C) in ``func``, with scan flops and clock gates in,
 5% derates and 0.22 ns setup uncertainty. Before the clock tree the clocks are
 ideal and hold is not yet repaired. Area is the placed standard-cell and macro
 area as the placer reports it. Records of the runs that decided something are
-in the files named in the last column.
+in the files named in the last column. Runs 4 to 7 used the back-end scripts
+while they were being written; commit 621c966 holds them as run 8 used them.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +52,53 @@ in the files named in the last column.
      - not run
      - 1,067,347
      - ``03_capture_gate.rst``
+   * - 4
+     - before 621c966
+     - clock tree variants
+     - -0.955 to +0.096 before repair
+     -
+     -
+     -
+     -
+     -
+     - ``06_clock_tree.rst``
+   * - 5
+     - before 621c966
+     - GDS, timing sign-off
+     - +0.538 (sign-off)
+     - 0
+     - +0.222
+     - 98 edges, 114 tracks (no overflow)
+     - 0
+     - 1,078,654
+     - ``07_first_route.rst``
+   * - 6
+     - before 621c966
+     - ECO, whole sign-off
+     - +0.045 (sign-off)
+     - 0
+     - +0.110
+     - none
+     - 0 router, 2 NW.b1
+     - 1,092,000
+     - ``08_whole_signoff.rst``
+   * - 7
+     - before 621c966
+     - ECO, whole sign-off
+     - +0.305 (sign-off)
+     - 0
+     - +0.116
+     - 29 edges, 31 tracks (no overflow)
+     - 0 router, 1 NW.b1
+     - 1,092,355
+     - ``08_whole_signoff.rst``
+   * - 8
+     - 621c966
+     - ECO, whole sign-off
+     - +0.645 (sign-off)
+     - 0
+     - +0.111
+     - 20 edges, 20 tracks (no overflow)
+     - 0
+     - 1,091,732
+     - ``08_whole_signoff.rst``

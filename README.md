@@ -9,51 +9,66 @@ clock of 137.5 MHz, an asynchronous APB clock, four 256x64 frame buffers and a
 64x64 time-walk table, and it carries a neighbour's 96-bit bypass bus across
 the block.
 
-![Placed layout, units in colour](doc/placed.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed design of run 3 (`make picture-placed`): the SRAM
-column at the north edge with its two channels, the front end and registers
-in the west region, the moment unit (blue) and eigensolver (purple) in the
-east region, the egress (magenta) at the east edge and the two bypass stages
-(olive) at the south and north ends of the corridor.
+The routed layout (`make picture`): the SRAM column at the north edge with its
+two channels, the bypass corridor along its west side, the front end and the
+registers in the west region, the moment unit and the eigensolver in the east
+region. `doc/placed.png` shows the placed cells coloured by unit.
 
 ## Targets and results
 
-Figures are from commit a5a40ab unless a row says otherwise; runs are listed
-in `runs/index.rst`.
+RTL freeze is declared at commit a5a40ab (the last change of `rtl/`); the
+outline is fixed from then on (core 1654.56 x 1179.36 um, die 1674.72 x
+1202.04 um). Layout figures are from the whole sign-off run on the layout of
+commit 621c966 (run 8 in `runs/index.rst`); the own checks' figures name their
+run. Power figures of the sign-off command are for the workload at the typical
+corner.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 7.27 ns, WNS >= 0 | placed WNS +0.929 ns, TNS 0 (estimated wires, ideal clocks) | run 3 |
-| Placed WNS for the trial netlist | no worse than -0.36 ns | +0.929 ns | run 3 |
-| Hold, slow and fast corner | >= 0 | -0.452 ns before the clock tree, not yet repaired | run 3 |
-| Throughput | 1,000 hits per 1,000 cycles | 1,000.0 (160-hit frames) | bench `workload` |
-| Track latency from the last second moment | 160 cycles (two lanes) | 144 cycles | RTL assertion, bench `short` and `workload` |
-| Cells (planned 31,000; size bar 62,000) | | 41,604 at two lanes, 44,859 at three | run 1 |
-| Starting utilization | 52% at W = 1.4 H | core 1628.64 x 1160.46 um from 52% | run 3 floorplan |
-| Equivalence of the placed netlist with the RTL | proved | equivalent | `make equivalence`, run 3 |
-| Bench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | 12 of 12 runs pass; lines 98.3%, branches 97.6%; mutants pass the bars | sign-off `--only lock,design,bench,coverage,mutants` |
-| Early sign-off (constraints) | pass | lock, constrained, exceptions, sdc pass in both modes | `signoff run --early`, run 3 |
-| Idle power | <= 15% of full load | not measured yet | |
-| Quarter-load power | <= 40% of full load | not measured yet | |
-| Clock gating | >= 90% of flops | not measured yet | |
-| Static IR drop | <= 3% per rail | not measured yet | |
-| DRC, LVS, antennas | clean | not run yet (no routed layout) | |
+| Setup, every mode and corner | >= 0 at 7.27 ns, 0.22 ns uncertainty, 5% OCV | +0.645 ns (func, slow) | sign-off, run 8 |
+| Hold, every mode and corner | >= 0, 0.05 ns uncertainty | +0.111 ns (fast) | sign-off, run 8 |
+| Clock-pin slew, typical | <= 150 ps | 136 ps | sign-off, run 8 |
+| Port skew at port registers | within the limits | 0.086 ns | sign-off, run 8 |
+| Throughput | 1,000 hits per 1,000 cycles | 1,000 (160-hit frames) | bench `workload` |
+| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | RTL assertion, bench `short` and `workload` |
+| Cells (planned 31,000; size bar 62,000 x 1.5) | | 40,934 synthesized, 38,724 logic | sign-off, run 8 |
+| Starting utilization | 52% at W = 1.4 H | 52.00% at the floorplan, 55.9% final | own check; sign-off |
+| Static IR drop | <= 3% per rail | 0.035% | sign-off, run 8 |
+| DRC, LVS, antennas, routing | clean | clean, 0 router violations | sign-off, run 8 |
+| Equivalence, RTL to final netlist | proved | pass (equiv and rtl) | sign-off, run 8 |
+| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; lines 98.3%, branches 97.6% | sign-off, run 8 |
+| Clock gating | >= 90% of flops | 99.35% | own check, layout of run 5 |
+| Idle power | <= 15% of full load | 1.7% (0.643 of 38.84 mW) | own check, layout of run 5 |
+| Quarter-load power | <= 40% of full load | 34.7% (13.48 of 38.84 mW) | own check, layout of run 5 |
+| Scan shift | every chain intact | 8 chains, 4,293 flops | own check, layout of run 7 |
+| Four-state reset | no unknown control output | 0 unknown, RTL, synthesized and final netlist | own check, layout of run 7 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape drawn | own check, layout of run 5 |
+| Clock-path slew limit in the SDC | measured where set | no such limit is set | own check |
 
 ## What is closed and what is open
 
-Closed: the specification, the interface manual and the review table; the
-bit-exact model and its tests; the full RTL at two lanes; the self-checking
-bench with its twelve runs, coverage and mutants; the constraints by mode; the
-flow from synthesis through detailed placement with scan stitching, whose
-placed netlist is proved equal to the RTL.
+Closed: the specification, the interface and integration manuals and the
+review table; the bit-exact model and its tests; the full RTL at two lanes,
+frozen; the self-checking bench with its twelve runs, coverage and mutants;
+the constraints by mode; the flow from synthesis to GDS with scan, clock tree,
+routing, a scripted ECO and the hand-off views; the project's own checks. The
+whole sign-off on the layout of run 8 passed every check but the record of its
+figures, which a run with `--record` writes to `runs/signoff.csv`.
 
-Open: the clock tree, routing, the GDS and a whole sign-off run; the power,
-clock-gating, clock-slew, TopMetal2, scan-shift and four-state reset scripts.
-The block is not signed off. Known weaknesses of the arithmetic are listed in
-the specification (Eigensolver, Accuracy): the review's first start-vector
-cases converge slowly in twelve products (4.2 and 36.5 mrad). Mutant
-survivors of the last run are listed in `runs/05_function_checks.rst`.
+Open:
+- The sign-off verdict of the recording run stands in `runs/08_whole_signoff.rst`
+  once it is made; until `runs/signoff.csv` is committed the block is not
+  signed off.
+- The own power and clock-gating figures come from an earlier routed layout
+  (run 5) and are to be taken again on the final one with `make checks`.
+- Known weaknesses of the arithmetic (specification, Eigensolver accuracy):
+  the review's first start-vector cases converge slowly in twelve products
+  (4.2 and 36.5 mrad), and frames just above an eigenvalue ratio of 0.5 near
+  the second review's case can keep the worse iteration (72 of 4,000 such
+  frames, 5 to 21 mrad).
+- Four mutant survivors without a test (`runs/05_function_checks.rst`).
 
 ## Building and testing
 
@@ -65,8 +80,11 @@ It runs the model's tests, the sign-off command's function checks (lock,
 design, bench, coverage, mutants), the flow through placement with its log
 check, equivalence of the placed netlist with the RTL, the sign-off command's
 early checks on the placed design, and the floorplan and scan check with a
-damaged copy that must fail. Other targets: `make synth`, `make floorplan`,
-`make place`, `make equivalence`, `make early`, `make check-floorplan`.
+damaged copy that must fail. `make signoff` builds every stage from a clean
+checkout to the GDS and the hand-off views, ECO included, and runs the
+sign-off command and the own checks (`make checks`; `make check-faults` shows
+each of them failing on its bad input). Stage targets: `synth`, `floorplan`,
+`place`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `views`.
 `tests/run_bench.sh` runs the bench alone.
 
 The project needs the `signoff` command (version 1.6d), which is the project's
@@ -80,12 +98,12 @@ OpenROAD flow's platform files are read where they are installed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/` | the top-level bench, its case generator and cases, unit benches |
+| `tb/`, `tests/` | the top-level bench, its case generator and cases, unit benches, bad inputs of the own checks |
 | `model/` | the bit-exact reference model and its tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one script per layout stage and the flow's settings |
 | `tools/` | the tool layer (commands, synthesis script, hooks) |
-| `scripts/` | the project's own checks and the layout picture |
+| `scripts/` | the project's own checks and the layout pictures |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration, design review |
 | `runs/` | the run table and the records of deciding runs |
