@@ -102,3 +102,23 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 1,091,732
      - ``08_whole_signoff.rst``
+   * - 9
+     - d180b2d
+     - own checks on the final layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``09_own_checks.rst``
+   * - 10
+     - d180b2d
+     - whole sign-off with record, SIGNOFF PASS
+     - +0.645 (sign-off)
+     - 0
+     - +0.111
+     - 20 edges, 20 tracks (no overflow)
+     - 0
+     - 668,521 cells, 1,951,322 core
+     - ``10_signoff_pass.rst``
