@@ -318,6 +318,10 @@ proc scan_loads {net} {
         }
       } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend nets [[$inst findITerm X] getNet] $inverted
+      } elseif {[string match scan_out_gate_* [$inst getName]]
+                && [[$iterm getMTerm] getName] eq "A"} {
+        # the chain's end reaches its port through the AND with scan_en, which repair may resize
+        lappend nets [[$inst findITerm X] getNet] $inverted
       } elseif {[string match sg13g2_inv_* $master]} {
         lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
       }
