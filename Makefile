@@ -49,8 +49,8 @@ $(eval $(call inputs,synth,$(COMMON) tools/synth.tcl $(SDC_FILE) $(VERILOG_FILES
 $(eval $(call inputs,floorplan,$(COMMON) flow/floorplan.tcl $(PIN_ORDER_FILE) $(SDC_FILE),$(SYNTH)/synth.v $(MEMORY_LIBS)))
 $(eval $(call inputs,scan,$(COMMON) flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call inputs,pdn,$(COMMON) flow/pdn.tcl,$(LAYOUT_DIR)/2_scan.odb))
-$(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/3_pdn.odb $(MEMORY_LIBS)))
-$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/3_pdn.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/ties.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
 
 $(SYNTH)/synth.v: $(HASHES)/synth.sha
 	@mkdir -p $(LOGS) $(SYNTH)
@@ -135,10 +135,16 @@ $(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
 
 include flow/views.mk
 
-# a small picture of the routed layout for the README
+# pictures of the final layout for the README: the routed layers, and the
+# placed cells coloured by unit
+.PHONY: picture picture-placed
 picture: doc/layout.png
 doc/layout.png: $(FINAL)/final.gds flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$< -rd png_file=$@ 2>&1 | tee $(LOGS)/picture.log
+
+picture-placed: doc/placed.png
+doc/placed.png: $(FINAL)/final.def scripts/layout_picture.py
+	$(KLAYOUT) -r scripts/layout_picture.py -rd def_file=$< -rd out_file=$@ 2>&1 | tee $(LOGS)/picture_placed.log
 
 # the stages that CI runs, which stop on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal memory placement or an
@@ -158,6 +164,14 @@ check-floorplan-fails: $(LAYOUT_DIR)/5_detail_place.def
 	sed '/u_frame_ram1.u_macro /s/ FS / N /' $< > $(BUILD)/damaged.def
 	! CHECK_DEF=$(BUILD)/damaged.def $(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS_DIR)/check_floorplan_damaged.txt 2>&1
 	grep 'FAIL .*u_frame_ram1.* is placed R0, not MX' $(REPORTS_DIR)/check_floorplan_damaged.txt
+
+# tied pins by what they feed, and the tie cells that serve them; the layout
+# is read as it stands and never remade
+.PHONY: report-ties
+TIE_REPORT_DEF ?= $(FINAL)/final.def
+report-ties: $(MEMORY_LIBS)
+	@mkdir -p $(REPORTS_DIR)
+	CHECK_DEF=$(TIE_REPORT_DEF) $(OPENROAD) -no_splash scripts/tie_report.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/ties.txt
 
 # sign-off's early checks of constraints and placement
 early: $(LAYOUT_DIR)/5_detail_place.def
@@ -196,11 +210,6 @@ ci: model-test function-check
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(BUILD)/signoff_early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
-
-# picture of the placed design, units in colour (doc/placed.png is made by it)
-.PHONY: picture-placed
-picture-placed: $(LAYOUT_DIR)/5_detail_place.def
-	klayout -zz -r scripts/layout_picture.py -rd def_file=$< -rd out_file=doc/placed.png
 
 # sign-off: every stage from a clean checkout to the GDS and the hand-off views,
 # ECO included, then the sign-off command and the project's own checks, each
