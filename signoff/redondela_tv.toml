@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/redondela_tv/final/final"
+netlist = "build/redondela_tv/synth/synth.v"
 
 [files]
-synth = "build/redondela_tv/synth/synth.v"
+synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
@@ -80,3 +81,8 @@ reason = "address, direction and write data are held while the request is up and
 scheme = "qualified"
 from = ["u_reg_file.ack_rdata", "u_reg_file.ack_err"]
 reason = "read data and error are held while the acknowledge is up and are read only after the APB side has seen the synchronized acknowledge"
+
+[[extra_bench]]
+top = "final_read_tb"
+files = ["tests/unit/final_read_tb.sv"]
+plusargs = ["+test=short", "+test=short +gaps=20 +seed=3", "+test=random"]
