@@ -204,6 +204,7 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff_function
 
 ci: model-test function-check
+	$(MAKE) check-moment-pass check-moment-pass-fails
 	$(MAKE) ci-flow
 	$(MAKE) place
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_detail_place.v
@@ -215,6 +216,7 @@ ci: model-test function-check
 # ECO included, then the sign-off command and the project's own checks, each
 # of which must pass; signoff-record also writes runs/signoff.csv
 include scripts/checks.mk
+include tests/unit/unit.mk
 
 .PHONY: signoff signoff-record
 signoff: final views
