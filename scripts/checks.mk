@@ -49,7 +49,7 @@ $(CHECKS_DIR)/layout.v: $(CHECK_LAYOUT) $(MEMORY_LIBS)
 	CHECK_DEF=$(CHECK_LAYOUT) NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(CHECKS_DIR)/layout_netlist.log 2>&1
 
 # parasitics of the layout at the three corners
-$(CHECKS_DIR)/layout_typical.spef: $(CHECK_LAYOUT) $(MEMORY_LIBS)
+$(CHECKS_DIR)/layout_slow.spef $(CHECKS_DIR)/layout_typical.spef $(CHECKS_DIR)/layout_fast.spef &: $(CHECK_LAYOUT) $(MEMORY_LIBS)
 	CHECK_DEF=$(CHECK_LAYOUT) EXTRACT_OUT=$(CHECKS_DIR)/layout_CORNER.spef $(CHECK_OPENROAD) scripts/extract.tcl \
 	  > $(CHECKS_DIR)/layout_extract.log 2>&1
 
@@ -107,8 +107,9 @@ check-tm2-fails: | $(FAULTS)
 	  $(PYTHON_EXE) scripts/tm2_spacing.py $(FAULTS)/$$case.gds | grep '^PASS' || exit 1; \
 	done
 
-# standard-cell power at idle and quarter load against full load
-check-power: $(CHECK_LAYOUT) $(CHECK_NETLIST) $(CHECK_SPEF_TYPICAL) $(MEMORY_LIBS) | $(CHECKS_DIR)
+# standard-cell power at idle and quarter load against full load, judged at
+# the slow corner and reported at the other two
+check-power: $(CHECK_LAYOUT) $(CHECK_NETLIST) $(CHECK_SPEF_SLOW) $(CHECK_SPEF_TYPICAL) $(CHECK_SPEF_FAST) $(MEMORY_LIBS) | $(CHECKS_DIR)
 	POWER_NETLIST=$(CHECK_NETLIST) CHECK_DEF=$(CHECK_LAYOUT) scripts/power_ratio.sh \
 	  | tee $(CHECKS_DIR)/power.txt
 
@@ -117,10 +118,10 @@ check-power: $(CHECK_LAYOUT) $(CHECK_NETLIST) $(CHECK_SPEF_TYPICAL) $(MEMORY_LIB
 $(FAULTS)/gates_open.v: $(CHECK_NETLIST) | $(FAULTS)
 	sed -E '/^ *sg13g2_slgcp_1 .u_[a-z_]*[.]u_clock_gate[.]u_cell /,/;/ s/\.GATE\([^)]*\)/.GATE(1'"'"'b1)/' $< > $@
 
-check-power-fails: $(CHECK_LAYOUT) $(FAULTS)/gates_open.v $(CHECK_SPEF_TYPICAL) $(MEMORY_LIBS)
+check-power-fails: $(CHECK_LAYOUT) $(FAULTS)/gates_open.v $(CHECK_SPEF_SLOW) $(CHECK_SPEF_TYPICAL) $(CHECK_SPEF_FAST) $(MEMORY_LIBS)
 	! POWER_NETLIST=$(FAULTS)/gates_open.v CHECK_DEF=$(CHECK_LAYOUT) CHECKS_DIR=$(FAULTS) scripts/power_ratio.sh \
 	  > $(CHECKS_DIR)/power_fault.txt 2>&1
-	grep '^FAIL power ratio of full load' $(CHECKS_DIR)/power_fault.txt
+	grep '^FAIL power ratio of full load at the slow corner' $(CHECKS_DIR)/power_fault.txt
 
 # a shift through every chain of the layout's netlist
 check-scan: $(CHECK_NETLIST) | $(CHECKS_DIR)

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: POWER_NETLIST=NETLIST CHECK_DEF=LAYOUT [CHECK_SPEF_TYPICAL=SPEF] scripts/power_ratio.sh
+# usage: POWER_NETLIST=NETLIST CHECK_DEF=LAYOUT [CHECK_SPEF_SLOW=SPEF CHECK_SPEF_TYPICAL=SPEF CHECK_SPEF_FAST=SPEF] scripts/power_ratio.sh
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -90,13 +90,93 @@ cat "$out"/{full,quarter,idle}.status
 [[ $failed -ne 0 ]] && exit 2
 echo "simulation took $(( $(date +%s) - start )) s"
 
-POWER_SPEF=${CHECK_SPEF_TYPICAL:-} POWER_SCOPE=activity_window/bench/dut \
-POWER_ACTIVITY="full $out/full.vcd quarter $out/quarter.vcd idle $out/idle.vcd" \
-CHECK_CORNER=typical $openroad scripts/power.tcl > "$out/power.log" 2>&1
-status=$?
-grep -E '^(full|quarter|idle) |^basis|^FIGURE|^PASS|^FAIL|^ERROR' "$out/power.log"
-if [[ $status -gt 1 ]] || ! grep -qE '^(PASS|FAIL) ' "$out/power.log"; then
-  echo "ERROR power analysis did not finish, see $out/power.log"
+# Each corner is analysed in a session of its own, with its own Liberty and
+# parasitics, from the same activity.
+corners=(slow typical fast)
+start=$(date +%s)
+declare -A pid
+for corner in "${corners[@]}"; do
+  spef_variable=CHECK_SPEF_${corner^^}
+  POWER_SPEF=${!spef_variable:-} POWER_SCOPE=activity_window/bench/dut \
+  POWER_ACTIVITY="full $out/full.vcd quarter $out/quarter.vcd idle $out/idle.vcd" \
+  CHECK_CORNER=$corner $openroad scripts/power.tcl > "$out/power_$corner.log" 2>&1 &
+  pid[$corner]=$!
+done
+declare -A status
+for corner in "${corners[@]}"; do
+  wait "${pid[$corner]}"
+  status[$corner]=$?
+done
+for corner in "${corners[@]}"; do
+  log=$out/power_$corner.log
+  grep -E '^(full|quarter|idle) |^basis|^ERROR' "$log" | sed "s/^/$corner: /"
+  last='^REPORTED '
+  [[ $corner == slow ]] && last='^(PASS|FAIL) '
+  if [[ ${status[$corner]} -gt 1 ]] || ! grep -qE "$last" "$log"; then
+    echo "ERROR power analysis at the $corner corner did not finish, see $log"
+    exit 2
+  fi
+done
+echo "power analysis took $(( $(date +%s) - start )) s"
+
+# corners and loads
+table=${CHECKS_DIR:-build/checks}/power_table.txt
+{
+  echo "Standard-cell power in mW by corner and load, with the SRAM power beside it and outside the share of full load"
+  printf '%-8s %-8s %9s %9s %9s %9s %7s\n' corner load dynamic leakage cells SRAM share
+  for corner in "${corners[@]}"; do
+    for run in full quarter idle; do
+      row=()
+      for name in ${run}_dynamic_mw ${run}_leakage_mw ${run}_mw ${run}_sram_mw ${run}_pct; do
+        [[ $name == full_pct ]] && { row+=(100.0); continue; }
+        row+=("$(figure "$out/power_$corner.log" "power_${corner}_$name")")
+        if [[ -z ${row[-1]} ]]; then
+          echo "ERROR no figure power_${corner}_$name in $out/power_$corner.log" >&2
+          exit 2
+        fi
+      done
+      printf '%-8s %-8s %9s %9s %9s %9s %6s%%\n' "$corner" "$run" "${row[@]}"
+    done
+  done
+} > "$table"
+cat "$table"
+
+# units at the slow corner
+units=${CHECKS_DIR:-build/checks}/power_units.txt
+if ! grep -q '^UNIT idle ' "$out/power_slow.log"; then
+  echo "ERROR no breakdown by unit in $out/power_slow.log"
   exit 2
 fi
-exit $status
+grep '^units: ' "$out/power_slow.log"
+awk '
+  $1 == "UNIT" {
+    if (!($3 in count)) order[++units] = $3
+    count[$3] = $4
+    dynamic[$2, $3] = $5
+    leakage[$2, $3] = $6
+  }
+  END {
+    split("full quarter idle", runs, " ")
+    print "Standard-cell power in mW by unit at the slow corner"
+    printf "%-23s  %-19s  %-19s  %s\n", "", "full", "quarter", "idle"
+    printf "%-16s %6s  %9s %9s  %9s %9s  %9s %9s\n", "unit", "cells", "dynamic", "leakage", "dynamic", "leakage", "dynamic", "leakage"
+    for (i = 1; i <= units; i++) {
+      unit = order[i]
+      cells += count[unit]
+      printf "%-16s %6d", unit, count[unit]
+      for (r = 1; r <= 3; r++) {
+        printf "  %9.4f %9.4f", dynamic[runs[r], unit], leakage[runs[r], unit]
+        total_dynamic[r] += dynamic[runs[r], unit]
+        total_leakage[r] += leakage[runs[r], unit]
+      }
+      printf "\n"
+    }
+    printf "%-16s %6d", "all", cells
+    for (r = 1; r <= 3; r++) printf "  %9.4f %9.4f", total_dynamic[r], total_leakage[r]
+    printf "\n"
+  }' "$out/power_slow.log" > "$units"
+cat "$units"
+
+grep -h '^FIGURE' "$out"/power_{slow,typical,fast}.log
+grep -E '^(PASS|FAIL) ' "$out/power_slow.log"
+exit "${status[slow]}"
