@@ -23,10 +23,9 @@ if {$form eq "units"} {
   set_keep_hierarchy -ports $::env(SYNTH_UNITS)
 }
 
-# Registers keep their names and are neither joined nor dropped as constants,
-# so that the RTL check of sign-off pairs every one of them.
+# Registers keep their names, so that the RTL check of sign-off pairs them.
+# Those that hold a constant from their first load on serve no function and go.
 set_register_policy keep
-set_keep_registers
 set_design_rules -same_polarity
 
 # load enables become clock gates with a test enable
