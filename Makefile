@@ -50,7 +50,7 @@ $(eval $(call inputs,floorplan,$(COMMON) flow/floorplan.tcl $(PIN_ORDER_FILE) $(
 $(eval $(call inputs,scan,$(COMMON) flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call inputs,pdn,$(COMMON) flow/pdn.tcl,$(LAYOUT_DIR)/2_scan.odb))
 $(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/3_pdn.odb $(MEMORY_LIBS)))
-$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/ties.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
 
 $(SYNTH)/synth.v: $(HASHES)/synth.sha
 	@mkdir -p $(LOGS) $(SYNTH)
@@ -87,7 +87,7 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 global-route: $(LAYOUT_DIR)/7_global_route.odb
 
 TIMED = $(COMMON) flow/scenes.tcl flow/fences.tcl flow/channels.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
 $(eval $(call inputs,global_route,$(TIMED) flow/global_route.tcl,$(LAYOUT_DIR)/6_cts.odb $(MEMORY_LIBS)))
 
 $(LAYOUT_DIR)/6_cts.odb: $(HASHES)/cts.sha

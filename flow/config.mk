@@ -47,6 +47,13 @@ export BYPASS_PIN_PITCH = 0.96
 export PIN_ORDER_FILE = flow/pins.cfg
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
+# Tied pins share a cell once placed: the Liberty's fanout limit of 8, and a
+# reach of about seven rows, so that a shared tie adds no more wire than a
+# short local net.
+export TIE_CELLS = sg13g2_tielo/L_LO sg13g2_tiehi/L_HI
+export TIE_MAX_FANOUT = 8
+export TIE_MAX_DISTANCE = 25
+export TIE_SEPARATION = 0.5
 
 # scan
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \

@@ -108,6 +108,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 settle_fences
+
+# Ties are shared only now, since the repairs above move many cells. Each
+# shared tie moves to the pin that kept it and is made legal with the rest.
+source flow/ties.tcl
+share_ties
 detailed_placement
 check_placement -verbose
 

@@ -118,9 +118,14 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_pitch 2.28 -y_pitch 2.28 -x_offset 1.64 -y_offset 1.64
 
-# one tie cell for each tied pin, so that each can sit at its pin
-repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+# One tie cell for each tied pin, so that each can sit at its pin. Once the
+# clock tree is in, flow/ties.tcl lets at most TIE_MAX_FANOUT pins within
+# TIE_MAX_DISTANCE um share a cell. The separation keeps the repairs from
+# merging ties by limits of their own.
+puts "ties: shared later by at most $::env(TIE_MAX_FANOUT) pins within $::env(TIE_MAX_DISTANCE) um of their cell"
+foreach tie_pin $::env(TIE_CELLS) {
+  repair_tie_fanout -separation $::env(TIE_SEPARATION) $tie_pin
+}
 
 # memories by master and name
 proc find_memory {master pattern} {

@@ -24,6 +24,9 @@ global_placement {*}$timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 global_placement -incremental {*}$timing_driven -density $::env(PLACE_DENSITY)
 
+source flow/ties.tcl
+hold_ties
+
 source flow/fences.tcl
 
 # buffers for slew, load and fanout, the scan_en tree among them, then setup
