@@ -396,8 +396,10 @@ Let ``r`` be the number of cycles until the eigensolver can take new moments
 read latency of 3 plus centering and product), so that a pass whose first read is in cycle
 ``t₀`` and that never pauses registers its last accumulation in cycle ``t₀ + N + D``.
 
-A pass starts as soon as the head frame's centroid is known. Only its final read waits,
-until the eigensolver has taken the previous frame's sums and
+A pass starts as soon as the head frame's centroid is known, except while the previous
+frame's sums wait to be taken. It then starts only in a cycle in which the eigensolver is
+ready to take them, because its first product meets their transfer in that cycle. Only
+its final read waits, until the eigensolver has taken the previous frame's sums and
 
 .. math::
 
