@@ -213,15 +213,20 @@ ci: model-test function-check
 	$(MAKE) check-floorplan-fails
 
 # sign-off: every stage from a clean checkout to the GDS and the hand-off views,
-# ECO included, then the sign-off command and the project's own checks, each
-# of which must pass; signoff-record also writes runs/signoff.csv
+# ECO included, then the sign-off command and the project's own checks and
+# reports, each of which must pass; signoff-record also writes runs/signoff.csv
 include scripts/checks.mk
+include scripts/reports.mk
 include tests/unit/unit.mk
 
-.PHONY: signoff signoff-record
-signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff_full
-	$(MAKE) -f Makefile checks check-reset-layout
+.PHONY: signoff signoff-record release
+OWN_CHECKS = checks check-reset-layout report-ties report-paths report-clocks
+signoff signoff-record: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) -f Makefile $(OWN_CHECKS) || status=1; \
+	exit $$status
 
-signoff-record: final views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff_full
+# the release bars on the same layout: every check, nothing open
+release: final views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release

@@ -1,0 +1,86 @@
+# Worst paths by class and clock insertion of the final layout. Like the
+# checks, they read the layout as it stands and never remake a flow stage.
+#
+#   make -f Makefile -f scripts/reports.mk report-paths report-clocks
+#   make -f Makefile -f scripts/reports.mk report-paths-fails report-clocks-fails
+
+TIMING_DIR ?= $(BUILD)/timing
+REPORT_SOURCE ?= $(FINAL)/final.def
+REPORT_LAYOUT = $(TIMING_DIR)/layout.def
+REPORT_SPEF_SLOW ?= $(TIMING_DIR)/layout_slow.spef
+REPORT_SPEF_TYPICAL ?= $(TIMING_DIR)/layout_typical.spef
+REPORT_SPEF_FAST ?= $(TIMING_DIR)/layout_fast.spef
+REPORT_THREADS ?= 4
+REPORT_OPENROAD = $(OPENROAD) -no_splash -threads $(REPORT_THREADS)
+
+.PHONY: report-paths report-clocks
+
+$(TIMING_DIR) $(TIMING_DIR)/paths $(TIMING_DIR)/clocks:
+	mkdir -p $@
+
+# The copy keeps the time stamp of its source, so that the extraction below
+# runs again only for a new layout.
+$(REPORT_LAYOUT): FORCE | $(TIMING_DIR)
+	@test -s "$(REPORT_SOURCE)" || { echo "ERROR no layout at '$(REPORT_SOURCE)'"; exit 2; }
+	@cmp -s $(REPORT_SOURCE) $@ || cp -p $(REPORT_SOURCE) $@
+
+$(TIMING_DIR)/layout_slow.spef $(TIMING_DIR)/layout_typical.spef $(TIMING_DIR)/layout_fast.spef &: $(REPORT_LAYOUT) $(MEMORY_LIBS)
+	CHECK_DEF=$(REPORT_LAYOUT) EXTRACT_OUT=$(TIMING_DIR)/layout_CORNER.spef $(REPORT_OPENROAD) scripts/extract.tcl \
+	  > $(TIMING_DIR)/layout_extract.log 2>&1
+
+# mode, constraints, corner, parasitics
+define worst_paths
+	REPORT_MODE=$(1) REPORT_SDC=$(2) CHECK_CORNER=$(3) REPORT_SPEF=$(4) CHECK_DEF=$(REPORT_LAYOUT) \
+	  REPORT_OUT=$(TIMING_DIR)/paths $(REPORT_OPENROAD) scripts/worst_paths.tcl 2>&1 \
+	  | tee $(TIMING_DIR)/paths/$(1)_$(3).log | grep -v '^\['
+endef
+
+report-paths: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(MEMORY_LIBS) | $(TIMING_DIR)/paths
+	rm -f $(TIMING_DIR)/paths/*
+	$(call worst_paths,func,$(SDC_FILE),slow,$(REPORT_SPEF_SLOW))
+	$(call worst_paths,func,$(SDC_FILE),fast,$(REPORT_SPEF_FAST))
+	$(call worst_paths,shift,$(SHIFT_SDC_FILE),slow,$(REPORT_SPEF_SLOW))
+	$(call worst_paths,shift,$(SHIFT_SDC_FILE),fast,$(REPORT_SPEF_FAST))
+	cd $(TIMING_DIR)/paths && awk 'FNR > 1 || NR == 1' paths_func_slow_setup.txt paths_func_fast_hold.txt \
+	  paths_shift_slow_setup.txt paths_shift_fast_hold.txt > ../paths.txt
+
+define clock_insertion
+	REPORT_SDC=$(SDC_FILE) CHECK_CORNER=$(1) REPORT_SPEF=$(2) CHECK_DEF=$(REPORT_LAYOUT) \
+	  REPORT_OUT=$(TIMING_DIR)/clocks $(REPORT_OPENROAD) scripts/clock_insertion.tcl 2>&1 \
+	  | tee $(TIMING_DIR)/clocks/$(1).log | grep -v '^\['
+endef
+
+report-clocks: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_TYPICAL) $(REPORT_SPEF_FAST) $(MEMORY_LIBS) \
+		| $(TIMING_DIR)/clocks
+	rm -f $(TIMING_DIR)/clocks/*
+	$(call clock_insertion,slow,$(REPORT_SPEF_SLOW))
+	$(call clock_insertion,typical,$(REPORT_SPEF_TYPICAL))
+	$(call clock_insertion,fast,$(REPORT_SPEF_FAST))
+	cd $(TIMING_DIR)/clocks && awk 'FNR > 1 || NR == 1' clocks_slow.txt clocks_typical.txt clocks_fast.txt > ../clocks.txt
+
+# Each report fails on a bad input: the hit port's input delays taken out of
+# the functional constraints, so that its class has no timed path, and a
+# clock defined on a data port, which reaches no clock pin.
+.PHONY: report-paths-fails report-clocks-fails
+
+$(TIMING_DIR)/faults:
+	mkdir -p $@
+
+$(TIMING_DIR)/faults/func_hit_free.sdc: $(SDC_FILE) | $(TIMING_DIR)/faults
+	grep -v 'hit_valid hit_data' $< > $@
+
+$(TIMING_DIR)/faults/func_stray_clock.sdc: $(SDC_FILE) | $(TIMING_DIR)/faults
+	cat $< > $@
+	echo 'create_clock -name stray -period 20.0 [get_ports hit_valid]' >> $@
+
+report-paths-fails: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/func_hit_free.sdc $(MEMORY_LIBS)
+	! REPORT_MODE=func REPORT_SDC=$(TIMING_DIR)/faults/func_hit_free.sdc CHECK_CORNER=slow REPORT_SPEF=$(REPORT_SPEF_SLOW) \
+	  CHECK_DEF=$(REPORT_LAYOUT) REPORT_OUT=$(TIMING_DIR)/faults/paths $(REPORT_OPENROAD) scripts/worst_paths.tcl \
+	  > $(TIMING_DIR)/faults/paths.log 2>&1
+	grep '^ERROR class hit_in has no timed setup path' $(TIMING_DIR)/faults/paths.log
+
+report-clocks-fails: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/func_stray_clock.sdc $(MEMORY_LIBS)
+	! REPORT_CLOCKS="clk apb_clk stray" REPORT_SDC=$(TIMING_DIR)/faults/func_stray_clock.sdc CHECK_CORNER=slow \
+	  REPORT_SPEF=$(REPORT_SPEF_SLOW) CHECK_DEF=$(REPORT_LAYOUT) REPORT_OUT=$(TIMING_DIR)/faults/clocks \
+	  $(REPORT_OPENROAD) scripts/clock_insertion.tcl > $(TIMING_DIR)/faults/clocks.log 2>&1
+	grep '^ERROR stray reaches no sink' $(TIMING_DIR)/faults/clocks.log
