@@ -220,7 +220,7 @@ include scripts/reports.mk
 include tests/unit/unit.mk
 
 .PHONY: signoff signoff-record release
-OWN_CHECKS = checks check-reset-layout report-ties report-paths report-clocks
+OWN_CHECKS = checks check-reset-layout check-views report-ties report-paths report-clocks
 signoff signoff-record: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \

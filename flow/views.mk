@@ -1,12 +1,17 @@
-# Hand-off views of the final layout. The SPEF files are sign-off's own
-# extraction, and each Liberty view is written in a session with its corner
-# alone, from an SDC without driving cells.
+# hand-off views, all rebuilt from the final layout
 VIEWS = $(BUILD)/views
-VIEWS_SIGNOFF = $(BUILD)/views_signoff
 VIEW = $(VIEWS)/$(DESIGN_NAME)
-.PHONY: views picture
-views: $(VIEW).gds $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW).v $(VIEW)_slow.spef \
-	$(VIEW)_fast.spef $(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEW)_pins.txt
+VIEW_CHECKS = $(VIEWS)/checks
+VIEW_WORK = $(VIEWS)/work
+VIEW_CORNERS = slow fast typical
+VIEW_MODES = func shift
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef)
+VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(mode)_$(corner).lib))
+STA = sta -no_init -no_splash -exit
+
+.PHONY: views check-views check-views-fails picture
+views: $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW_CHECKS)/lef.txt $(VIEW_SPEF) $(VIEW)_func.sdc $(VIEW)_shift.sdc \
+	$(VIEW_LIBS) $(VIEW)_pins.txt doc/pin_order.rst
 
 $(VIEW).gds: $(FINAL)/final.gds
 	@mkdir -p $(@D)
@@ -16,30 +21,119 @@ $(VIEW).v: $(FINAL)/final.def
 	@mkdir -p $(@D)
 	cp $(FINAL)/final.v $@
 
-$(VIEW)_func.sdc: $(SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
+# parasitics
+$(VIEW_SPEF) &: $(FINAL)/final.def scripts/extract.tcl
+	@mkdir -p $(@D) $(LOGS)
+	CHECK_DEF=$< EXTRACT_OUT=$(VIEW)_CORNER.spef $(OPENROAD) -no_splash scripts/extract.tcl > $(LOGS)/views_extract.log 2>&1
+	@for spef in $(VIEW_SPEF); do test -s $$spef || { echo "ERROR no $$spef"; exit 2; }; done
 
-$(VIEW)_shift.sdc: $(SHIFT_SDC_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
+# hand-off constraints, with the reference registers found on the layout
+VIEW_SOURCE_SDC_func = $(SDC_FILE)
+VIEW_SOURCE_SDC_shift = $(SHIFT_SDC_FILE)
+define handoff_sdc
+$(VIEW)_$(1).sdc: $(VIEW_SOURCE_SDC_$(1)) $(FINAL)/final.def $(VIEW_SPEF) flow/handoff_sdc.tcl $(MEMORY_LIBS)
+	@mkdir -p $(LOGS)
+	HANDOFF_MODE=$(1) HANDOFF_SDC=$(VIEW_SOURCE_SDC_$(1)) HANDOFF_SPEF=$(VIEW)_CORNER.spef CHECK_DEF=$(FINAL)/final.def \
+	  HANDOFF_OUT=$$@ HANDOFF_REFERENCE=$(VIEW)_$(1)_reference.txt \
+	  $$(OPENROAD) -no_splash flow/handoff_sdc.tcl > $(LOGS)/views_$(1)_sdc.log 2>&1
+	cat $(VIEW)_$(1)_reference.txt
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call handoff_sdc,$(mode))))
 
-$(VIEW)_pins.txt: $(FINAL)/final.def flow/pin_order.py
-	@mkdir -p $(@D)
-	python3 flow/pin_order.py $< $@
-
-$(VIEW)_slow.spef $(VIEW)_fast.spef &: $(FINAL)/final.def
-	@mkdir -p $(@D)
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -j 8 --out $(VIEWS_SIGNOFF) 2>&1 | tee $(LOGS)/views_parasitics.log
-	cp $(VIEWS_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(VIEW)_slow.spef
-	cp $(VIEWS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef $(VIEW)_fast.spef
-
-$(VIEWS)/func_no_drivers.sdc: $(SDC_FILE)
+# Liberty, one session for each mode and corner
+$(VIEW_WORK)/%_no_drivers.sdc: $(VIEW)_%.sdc
 	@mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@
 
-$(VIEW)_%.lib: $(FINAL)/final.def $(VIEW)_%.spef $(VIEWS)/func_no_drivers.sdc flow/views.tcl $(MEMORY_LIBS)
-	VIEW_CORNER=$* FINAL_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) $(LAYOUT) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+define liberty_view
+$(VIEW)_$(1)_$(2).lib: $(FINAL)/final.def $(VIEW)_$(2).spef $(VIEW_WORK)/$(1)_no_drivers.sdc flow/views.tcl $(MEMORY_LIBS)
+	@mkdir -p $(LOGS)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_WORK)/$(1)_no_drivers.sdc VIEW_SPEF=$(VIEW)_$(2).spef VIEW_LIB=$$@ \
+	  FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(1)_$(2).log 2>&1
+	@test -s $$@ || { echo "ERROR no $$@, see $(LOGS)/views_$(1)_$(2).log"; exit 2; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
-$(VIEW).lef: $(VIEW)_slow.lib
+# LEF abstract and its check
+$(VIEW_WORK)/abstract.lef: $(FINAL)/final.def flow/views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEW_LEF=$@ FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_lef.log 2>&1
 
+$(VIEW).lef: $(VIEW_WORK)/abstract.lef flow/lef_cover.py
+	$(PYTHON_EXE) flow/lef_cover.py $< $(TECH_LEF) $@
+
+$(VIEW_CHECKS)/lef.txt: $(VIEW).lef $(FINAL)/final.def flow/check_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/check_lef.py $< $(FINAL)/final.def $(TECH_LEF) | tee $@
+
+# edge pin order, also as the committed doc/pin_order.rst
+$(VIEW)_pins.txt doc/pin_order.rst &: $(FINAL)/final.def flow/pin_order.py
+	@mkdir -p $(VIEWS)
+	python3 flow/pin_order.py $< $(VIEW)_pins.txt doc/pin_order.rst
+
+# The hand-off SDCs against the source constraints, and each Liberty view
+# against the routed block, for every mode and corner.
+check-views: $(VIEW_CHECKS)/sdc.txt $(VIEW_CHECKS)/liberty.txt
+
+define view_checks
+$(VIEW_CHECKS)/slacks_source_$(1)_$(2).txt: $(VIEW_SOURCE_SDC_$(1)) $(FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
+	@mkdir -p $$(@D)
+	CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
+	  $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
+
+$(VIEW_CHECKS)/slacks_handoff_$(1)_$(2).txt: $(VIEW)_$(1).sdc $(FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
+	@mkdir -p $$(@D)
+	CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
+	  $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
+
+$(VIEW_CHECKS)/liberty_block_$(1)_$(2).txt: $(VIEW_WORK)/$(1)_no_drivers.sdc $(FINAL)/final.def $(VIEW)_$(2).spef scripts/liberty_check.tcl $(MEMORY_LIBS)
+	@mkdir -p $$(@D)
+	LIBERTY_SIDE=block CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=$(2) LIBERTY_SPEF=$(VIEW)_$(2).spef LIBERTY_MODE=$(1) \
+	  LIBERTY_SDC=$$< LIBERTY_OUT=$$@ $$(OPENROAD) -no_splash scripts/liberty_check.tcl > $$@.log 2>&1
+
+$(VIEW_CHECKS)/liberty_view_$(1)_$(2).txt: $(VIEW)_$(1)_$(2).lib $(VIEW_WORK)/$(1)_no_drivers.sdc scripts/liberty_check.tcl
+	@mkdir -p $$(@D)
+	LIBERTY_SIDE=view LIBERTY_VIEW=$$< CHECK_CORNER=$(2) LIBERTY_MODE=$(1) LIBERTY_SDC=$(VIEW_WORK)/$(1)_no_drivers.sdc \
+	  LIBERTY_OUT=$$@ $(STA) scripts/liberty_check.tcl > $$@.log 2>&1
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_checks,$(mode),$(corner)))))
+
+VIEW_PAIRS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+$(VIEW_CHECKS)/sdc.txt: flow/check_handoff_sdc.py $(foreach pair,$(VIEW_PAIRS),$(VIEW_CHECKS)/slacks_source_$(pair).txt \
+	$(VIEW_CHECKS)/slacks_handoff_$(pair).txt)
+	python3 $< $(filter-out $<,$^) | tee $@
+
+$(VIEW_CHECKS)/liberty.txt: scripts/liberty_check.py $(foreach pair,$(VIEW_PAIRS),$(VIEW_CHECKS)/liberty_block_$(pair).txt \
+	$(VIEW_CHECKS)/liberty_view_$(pair).txt)
+	python3 $< $(filter-out $<,$^) | tee $@
+
+# Each check above on a damaged copy of its view, which it must refuse:
+# the LEF without one bypass pin and with a TopMetal2 shape, the func SDC with
+# the APB budgets taken from the clock pin, the slow func view with 60 ps
+# more setup at hit_data[5], and the layout with one bypass output a pitch off.
+VIEW_FAULTS = $(VIEW_CHECKS)/faults
+check-views-fails: $(VIEW).lef $(VIEW)_func.sdc $(VIEW)_func_slow.lib $(VIEW_CHECKS)/slacks_source_func_slow.txt \
+	$(VIEW_CHECKS)/liberty_block_func_slow.txt tests/faults/damage_view.py
+	@mkdir -p $(VIEW_FAULTS)
+	python3 tests/faults/damage_view.py lef $(VIEW).lef $(VIEW_FAULTS)/damaged.lef
+	! $(PYTHON_EXE) flow/check_lef.py $(VIEW_FAULTS)/damaged.lef $(FINAL)/final.def $(TECH_LEF) > $(VIEW_FAULTS)/lef.txt 2>&1
+	grep '^FAIL 492 signal pins, as the layout.s 493; missing byp_in_data\[5\]' $(VIEW_FAULTS)/lef.txt
+	grep '^FAIL no shape on TopMetal2' $(VIEW_FAULTS)/lef.txt
+	python3 tests/faults/damage_view.py sdc $(VIEW)_func.sdc $(VIEW_FAULTS)/damaged_func.sdc
+	CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=slow PORT_SPEF=$(VIEW)_slow.spef PORT_SDC=$(VIEW_FAULTS)/damaged_func.sdc \
+	  PORT_SLACKS=$(VIEW_FAULTS)/slacks_damaged_func_slow.txt $(OPENROAD) -no_splash flow/port_slacks.tcl \
+	  > $(VIEW_FAULTS)/slacks_damaged_func_slow.log 2>&1
+	! python3 flow/check_handoff_sdc.py $(VIEW_CHECKS)/slacks_source_func_slow.txt $(VIEW_FAULTS)/slacks_damaged_func_slow.txt \
+	  > $(VIEW_FAULTS)/sdc.txt 2>&1
+	grep '^FAIL slow apb_sel: setup slack' $(VIEW_FAULTS)/sdc.txt
+	python3 tests/faults/damage_view.py liberty $(VIEW)_func_slow.lib $(VIEW_FAULTS)/damaged_func_slow.lib
+	LIBERTY_SIDE=view LIBERTY_VIEW=$(VIEW_FAULTS)/damaged_func_slow.lib CHECK_CORNER=slow LIBERTY_MODE=func \
+	  LIBERTY_SDC=$(VIEW_WORK)/func_no_drivers.sdc LIBERTY_OUT=$(VIEW_FAULTS)/liberty_view_func_slow.txt \
+	  $(STA) scripts/liberty_check.tcl > $(VIEW_FAULTS)/liberty_view_func_slow.log 2>&1
+	! python3 scripts/liberty_check.py $(VIEW_CHECKS)/liberty_block_func_slow.txt $(VIEW_FAULTS)/liberty_view_func_slow.txt \
+	  > $(VIEW_FAULTS)/liberty.txt 2>&1
+	grep '^FAIL func slow hit_data\[5\] clk: setup or latest output' $(VIEW_FAULTS)/liberty.txt
+	python3 tests/faults/damage_view.py def $(FINAL)/final.def $(VIEW_FAULTS)/damaged.def
+	! python3 flow/pin_order.py $(VIEW_FAULTS)/damaged.def $(VIEW_FAULTS)/pins.txt $(VIEW_FAULTS)/pin_order.rst \
+	  > $(VIEW_FAULTS)/pins.log 2>&1
+	grep '^FAIL bypass line-up: byp_out_data\[17\] at x = ' $(VIEW_FAULTS)/pins.log
