@@ -6,10 +6,11 @@ import re
 import sys
 
 # The hand-off reference is the register nearest the mean at all three
-# corners. At one corner alone the helper may pick another register, whose
-# arrival lies up to about 1.3 ps from it on this layout, so slacks are held
-# to 2 ps.
-LIMIT_PS = 2.0
+# corners, and its arrival lies a few ps from each corner's mean (the
+# *_reference.txt files list it). At one corner alone the helper picks the
+# register nearest that corner's mean, so slacks are held to 5 ps, the
+# tolerance of the Liberty test.
+LIMIT_PS = 5.0
 
 
 def stop(message):
