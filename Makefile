@@ -103,16 +103,16 @@ $(eval $(call inputs,detail_route,$(TIMED) flow/detail_route.tcl,$(LAYOUT_DIR)/7
 $(LAYOUT_DIR)/8_detail_route.odb: $(HASHES)/detail_route.sha
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(LOGS)/8_detail_route.log
 
-# The ECO repairs the routed layout on sign-off's own extraction of it, one
-# file a corner.
+# The ECO repairs the routed layout on the layout's own extraction, one file a
+# corner, which equals sign-off's.
 .PHONY: eco final
 eco: $(LAYOUT_DIR)/9_eco.odb
-ECO_SIGNOFF = $(BUILD)/eco_signoff
-export ECO_SPEF_DIR = $(ECO_SIGNOFF)/parasitics
-ECO_SPEF = $(ECO_SPEF_DIR)/slow_1p08V_125C.spef $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-$(ECO_SPEF) &: $(LAYOUT_DIR)/8_detail_route.odb
-	signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=$(LAYOUT_DIR)/8_detail_route -j 8 \
-	  --out $(ECO_SIGNOFF) 2>&1 | tee $(LOGS)/9_eco_parasitics.log
+export ECO_SPEF_DIR = $(BUILD)/eco_extraction
+ECO_SPEF = $(ECO_SPEF_DIR)/layout_slow.spef $(ECO_SPEF_DIR)/layout_fast.spef
+$(ECO_SPEF) &: $(LAYOUT_DIR)/8_detail_route.odb scripts/extract.tcl $(MEMORY_LIBS)
+	@mkdir -p $(ECO_SPEF_DIR)
+	CHECK_DEF=$(LAYOUT_DIR)/8_detail_route.def EXTRACT_OUT=$(ECO_SPEF_DIR)/layout_CORNER.spef \
+	  $(OPENROAD) -no_splash scripts/extract.tcl 2>&1 | tee $(LOGS)/9_eco_extraction.log
 $(eval $(call inputs,eco,$(TIMED) flow/eco.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(ECO_SPEF) $(MEMORY_LIBS)))
 
 $(LAYOUT_DIR)/9_eco.odb: $(HASHES)/eco.sha

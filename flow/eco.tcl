@@ -11,9 +11,9 @@ read_db $::env(RESULTS_DIR)/8_detail_route.odb
 set ::clock_tree_built 1
 read_modes
 
-# the sign-off extraction of the routed layout, one file a corner
-read_spef -name slow $::env(ECO_SPEF_DIR)/slow_1p08V_125C.spef
-read_spef -name fast $::env(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+# the layout's own extraction of the routed layout, one file a corner
+read_spef -name slow $::env(ECO_SPEF_DIR)/layout_slow.spef
+read_spef -name fast $::env(ECO_SPEF_DIR)/layout_fast.spef
 foreach mode {func shift} {
   define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef slow
   define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef fast
