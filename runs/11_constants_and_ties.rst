@@ -91,7 +91,9 @@ size,equiv,rtl,structure,crossings,parasitics,slack,clocks,electrical,placement,
 
 The setup slack fell with the new placement, not with the ties: the worst
 path moved to the hit counter's increment, from ``u_hit_ingress.ing_valid``
-to ``u_reg_file.hits[30]``. The power of the changed layout is measured by
-the closing run. The remaining 1,388 ties stay, since each feeds pins that the
+to ``u_reg_file.hits[30]``. Standard-cell power at the slow corner moved
+from 31.19 to 31.84 mW at full load and from 0.538 to 0.552 mW at idle
+(runs 12 and 15), with 0.9% more wire in the new placement; the tie cells
+themselves switch nothing. The remaining 1,388 ties stay, since each feeds pins that the
 kit's cells or the memories need held. The BIST pins are the largest group
 that a memory view without BIST would save.

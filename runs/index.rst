@@ -122,3 +122,63 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 668,521 cells, 1,951,322 core
      - ``10_signoff_pass.rst``
+   * - 11
+     - b7ee096
+     - constant registers dropped, ties shared; ECO, 12 sign-off checks
+     - +0.224 (sign-off)
+     - 0
+     - +0.116
+     - 6 edges (routed clean)
+     - 0
+     - 661,093 cells, 1,951,322 core
+     - ``11_constants_and_ties.rst``
+   * - 12
+     - d180b2d
+     - own power check at three corners, run-10 layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``12_power_slow_corner.rst``
+   * - 13
+     - after b7ee096
+     - ``scan_en`` timed in the flow, three ECO trials, taken back
+     - -0.036 to +0.088 (sign-off)
+     - 0 to 0.036
+     - +0.113
+     -
+     - 0
+     - 666,450 to 666,850 cells
+     - ``13_scan_enable.rst``
+   * - 14
+     - 162bd73
+     - worst paths by class on the run-15 layout
+     - +0.224
+     - 0
+     - +0.116
+     -
+     -
+     -
+     - ``14_worst_paths.rst``
+   * - 15
+     - 162bd73
+     - clean checkout, whole sign-off with record and own checks, SIGNOFF PASS
+     - +0.224 (sign-off)
+     - 0
+     - +0.116
+     - 6 edges (routed clean)
+     - 0
+     - 661,093 cells, 1,951,322 core
+     - ``15_closing_run.rst``
+   * - 16
+     - 162bd73
+     - release bars on the run-15 layout, SIGNOFF PASS
+     - +0.224 (sign-off)
+     - 0
+     - +0.116
+     -
+     - 0
+     - 661,093 cells, 1,951,322 core
+     - ``16_release.rst``
