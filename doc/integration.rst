@@ -6,8 +6,8 @@ REDONDELA-TV is delivered as the flat hard macro ``redondela_tv`` on IHP SG13G2.
 on its west edge and tracks leave on its east edge. The block is configured over APB on a
 separate clock, and it passes the neighbouring block's bypass bus from its south edge to
 its north edge. Its function is given in *REDONDELA-TV specification* and its ports, cycle
-rules and registers in *REDONDELA-TV interface*. Figures below come from the final layout
-of this release unless a sentence says otherwise.
+rules and registers in *REDONDELA-TV interface*. The figures below come from the final
+layout of release 1.0 (run 15 in *Runs*, commit 162bd73), unless a sentence names another run.
 
 Outline and layers
 ==================
@@ -25,47 +25,17 @@ core margin     10.08 µm east and west, 11.34 µm north and south
 ==============  ========================================================
 
 Signals are routed on Metal1 to TopMetal1. Nothing is drawn on TopMetal2, which belongs to
-the chip grid. The LEF abstract carries the block's obstructions on Metal1 to TopMetal1,
-and the chip should route over the block on TopMetal2 only.
-
-Power
-=====
-
-The supply pins VDD and VSS are TopMetal1 straps that run north to south over the whole
-height of the die. The chip's TopMetal2 grid can therefore connect to them anywhere along
-their length. Below them the block has Metal1 rails along the rows and Metal5 straps over
-the SRAMs, whose array supply is joined to VDD.
-
-=====  =========  =======  ======================  =====================  =======
-Net    Layer      Width    First strap (centre x)  Pitch of the same net  Straps
-=====  =========  =======  ======================  =====================  =======
-VSS    TopMetal1  4.0 µm   30.08 µm                60 µm                  28
-VDD    TopMetal1  4.0 µm   60.08 µm                60 µm                  27
-=====  =========  =======  ======================  =====================  =======
-
-VDD and VSS alternate 30 µm apart, and each strap spans the die from y = 0 to 1202.04 µm.
-
-The chip grid above the block must meet the kit's rule TM2.bR, which asks 5 µm between
-TopMetal2 lines where one is wider than 5 µm and they run side by side for more than
-50 µm. The block's check of that rule found no TopMetal2 shape in its layout, and all
-TopMetal2 over the block is the chip's.
-
-The specification's static IR-drop limit is 3% per rail for the block, counted from its
-TopMetal1 straps. The drops of the chip grid and of the block add at each cell. In the
-chip the drop budget is therefore shared out between the levels, and the chip grid must
-leave the block this share. The block's figure comes from the sign-off run and is listed
-in the table of targets and results in the README.
-
-The standard-cell power at the typical corner (1.20 V, 25 °C) is measured by the project's
-power check on the layout with the testbench's activity at full load, quarter load and
-idle. The figures are being measured again on the final layout and stand in the same
-README table. The targets are given in the specification, Power targets.
+the chip grid. The LEF abstract blocks Metal1 to TopMetal1 over the whole die except at
+the pins, so the chip routes over the block on TopMetal2 only.
 
 Pins
 ====
 
-All signal pins lie on the die boundary, with the counts given in the interface manual,
-Pin edges.
+All signal pins lie on the die boundary. *REDONDELA-TV pin order* lists every pin, edge by
+edge, with its order, layer, position and pitch. It is generated from the final layout by
+the flow's pin-order script and written again by ``make views``, which also writes the same
+list as ``redondela_tv_pins.txt``. Neighbouring blocks and the chip's routing should take
+the pin positions from it rather than from this manual.
 
 =====  ======  ======================================================  ================
 Edge   Layer   Ports                                                   Span (µm)
@@ -79,32 +49,15 @@ north  Metal4  ``byp_out_valid``, ``byp_out_data``                     197.28 to
 =====  ======  ======================================================  ================
 
 Spans run between pin centres, from the south end of the west and east edges and from the
-west end of the south and north edges. The flow writes the order of the pins along each
-edge from the final DEF and delivers it as ``redondela_tv_pins.txt``. That file has an
-``edge`` line for each edge, followed by one line per pin with its name, layer and position
-along the edge in µm. Neighbouring blocks and the chip's routing should take the pin
-positions from it rather than from this manual.
-
-Bypass corridor
----------------
-
-The bypass bus (96 data bits and a valid) crosses the block from south to north in a
-corridor along the west side of the SRAM column. Each output pin on the north edge sits at
-the same x as its input pin on the south edge, with the pins 0.96 µm apart. A neighbour
-placed directly south and one directly north can therefore abut with straight routes. In
-the block the bus passes two register stages on ``clk``, which have no reset. Their
-transfer rule and the requirement on ``byp_in_valid`` after power-up are given in the
-interface manual, Bypass bus.
+west end of the south and north edges.
 
 Clocks and port timing
 ======================
 
 The block is closed with ``clk`` at 7.27 ns and ``apb_clk`` at 20 ns, asynchronous to
-``clk``, in the ``func`` mode. In the ``shift`` mode both clocks run at 20 ns. The port
-budgets count from the mean clock arrival at the block's registers, not from the clock
-pin. The SDC expresses this with ``at_mean_arrival``, which follows the built tree. Each
-input is closed for a driver of ``sg13g2_buf_2`` strength and each output for a load of
-20 fF (40 fF on ``trk_valid`` and ``trk_data``). The minimum delay is 0 on all ports.
+``clk``, in the ``func`` mode. In the ``shift`` mode both clocks run at 20 ns. Each input
+is closed for a driver of ``sg13g2_buf_2`` strength and each output for a load of 20 fF
+(40 fF on ``trk_valid`` and ``trk_data``). The minimum delay is 0 on all ports.
 
 ===============  ===========  ================  =================  ================
 Interface        Clock        Chip side (func)  Block side (func)  Chip side (shift)
@@ -121,36 +74,171 @@ The chip side is the external input or output delay, the same for inputs and out
 that is left to the chip's logic. The block side is what the block's logic takes of the
 same period.
 
-Clock latency
--------------
+Budget reference
+----------------
+
+The port budgets count from the mean clock arrival at the block's rising-edge registers,
+not from the clock pin. The constraints that the block was built with find that register
+on the built tree. The hand-off SDCs write it out in plain SDC, as the ``-reference_pin``
+of every ``set_input_delay`` and ``set_output_delay``, and set the clocks propagated. The
+reference register is the one nearest the mean at all three corners, and the insertion
+delay that the reference adds to each budget is its clock arrival:
+
+===========  =====================================  ========  ========  ========
+Clock        Reference register (clock pin)         Slow      Typical   Fast
+===========  =====================================  ========  ========  ========
+``clk``      ``u_eigen_solver.row_bits[17]``        1.671 ns  1.067 ns  0.718 ns
+``apb_clk``  ``u_apb_bridge.rdata_hold[17]``        0.666 ns  0.419 ns  0.278 ns
+===========  =====================================  ========  ========  ========
+
+The reference lies within 1.5 ps of the mean at each corner. Every port slack under the
+hand-off SDCs is within 1.0 ps of the slack under the source constraints (``make
+check-views``, 916 ports in ``func`` and 934 in ``shift`` at each corner).
 
 Since the budgets count from the registers, the chip clock tree must treat each clock pin
-of the block as a sink with the block's insertion delay. The edge then reaches the
-block's registers at the same time as the chip's registers that talk to them.
+of the block as a sink with the block's insertion delay. The edge then reaches the block's
+registers at the same time as the chip's registers that talk to them.
 
-===========  ===============================  ===============================
-Clock        Pin to registers, slow corner    Tree inside the block
-===========  ===============================  ===============================
-``clk``      1.62 to 1.77 ns                  772 buffers, 13 levels
-``apb_clk``  about 0.72 ns                    not given here
-===========  ===============================  ===============================
+Clock insertion delay and skew
+------------------------------
 
-The fast-corner latencies were not measured for this manual. The Liberty views carry the
-tree in their arcs at both corners, so a chip-level analysis with them times the boundary
-correctly. Measured at the clock pin, the core-domain inputs have hold times close to the
-tree latency. The slow view asks 1.08 ns at ``hit_data[0]`` and 0.95 ns at
-``byp_in_data[0]`` after the edge at ``clk``, and the fast view 0.44 ns and 0.40 ns.
-These are met by balancing the tree, not by delay in the chip's data paths.
+The table gives the rising-edge arrival of each clock at every sink of the final layout:
+flip-flops, the clock pins of the clock gates and the SRAM clock pins. Each arrival is
+taken midway between early and late, so that the 5% derates cancel. The sign-off
+command's clock figures count the registers only. These come from ``make report-clocks``
+on the final layout with its own extraction, one corner a session.
+
+===========  =======  =====  ===============================  ===================  =====================  ====================
+Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)       SRAM clock pins (ns)
+===========  =======  =====  ===============================  ===================  =====================  ====================
+``clk``      slow     4257   0.369 / 1.665 / 1.964            0.547                0.369 to 1.440         1.681 to 1.767
+``clk``      typical  4257   0.242 / 1.064 / 1.233            0.318                0.242 to 0.922         1.066 to 1.100
+``clk``      fast     4257   0.168 / 0.717 / 0.812            0.195                0.168 to 0.621         0.708 to 0.720
+``apb_clk``  slow     86     0.071 / 0.658 / 0.673            0.059                0.071                  none
+``apb_clk``  typical  86     0.044 / 0.413 / 0.424            0.051                0.044                  none
+``apb_clk``  fast     86     0.027 / 0.273 / 0.282            0.047                0.027                  none
+===========  =======  =====  ===============================  ===================  =====================  ====================
+
+``clk`` reaches 4,197 flip-flops, 55 clock gates and the five SRAM clock pins, and
+``apb_clk`` 85 flip-flops and one clock gate. The mean over the flip-flops (1.670 ns for
+``clk`` at the slow corner) is the budgets' mean. Most of the flip-flop skew of ``clk``
+comes from the 224 capture registers of the SRAM read data, which sit behind capture gates
+of their own: without them the skew is 0.183 ns at the slow corner. The clock gates sit
+near the root, so the skew over all sinks has no meaning for the chip. With the derates,
+early against late, ``clk`` spreads from 0.351 to 2.062 ns at the slow corner.
 
 Resets
 ======
 
 ``rst_n`` and ``apb_rst_n`` are asynchronous and active low. Each is synchronized inside
 the block on its own clock, so the chip needs no synchronizer in front of them and can
-drive them from any source. Both clocks must run during either reset. The minimum lengths
-and what each reset clears are given in the interface manual, Resets. In the ``shift``
-mode the synchronizers are bypassed and the resets drive the asynchronous clears directly,
-so test must hold both pins high while shifting.
+drive them from any source. Both clocks must run during either reset.
+
+=============  ====================  ============================================================
+Reset          Minimum length        Alone, at the ports
+=============  ====================  ============================================================
+``rst_n``      16 ``clk`` and        ``hit_ready`` and ``trk_valid`` low from the second ``clk``
+               4 ``apb_clk`` cycles  edge after the fall until at least the second edge after the
+                                     rise. ``hit_ready`` then stays low until ``CTRL.enable`` is
+                                     set. APB accesses end with ``apb_slverr`` while the APB side
+                                     sees the core in reset. The bypass keeps running.
+``apb_rst_n``  4 ``apb_clk`` and     ``apb_ready`` low, so no access completes. The core domain,
+               4 ``clk`` cycles      its frames and the bypass keep running.
+=============  ====================  ============================================================
+
+A recommended sequence at power-up is both resets low with both clocks running for the
+longer of the two minimum lengths, then both released in any order, then the table and
+registers written over APB, then ``CTRL.enable`` set. The first track after a core reset
+has its ``first`` bit set. The full rules, including the accesses that are refused around
+a core reset, are given in the interface manual, Resets. In the ``shift`` mode the
+synchronizers are bypassed and the resets drive the asynchronous clears directly, so test
+must hold both pins high while shifting.
+
+Power
+=====
+
+The table gives the standard-cell power of the final layout with the testbench's activity,
+simulated on the final netlist (with clock tree, scan and repair cells) and computed with
+the layout's own extraction at each corner, one corner a session. The specification's
+targets apply at the slow corner, and the shares there are the target figures. The SRAM
+power is given beside it and is not counted in the shares.
+
+=======  =======  ============  ============  ============  ============  =========  ============
+Corner   Load     Dynamic (mW)  Leakage (mW)  Cells (mW)    Share         SRAM (mW)  Basis
+=======  =======  ============  ============  ============  ============  =========  ============
+slow     full     31.806        0.037         31.843        100%          9.970      target
+slow     quarter  10.999        0.037         11.036        34.7% (≤ 40)  0.644      target
+slow     idle     0.514         0.037         0.552         1.7% (≤ 15)   0.006      target
+typical  full     38.898        0.008         38.907        100%          11.975     reported
+typical  quarter  13.454        0.008         13.462        34.6%         0.717      reported
+typical  idle     0.633         0.008         0.641         1.6%          0.001      reported
+fast     full     47.443        0.019         47.462        100%          15.552     reported
+fast     quarter  16.389        0.019         16.407        34.6%         1.058      reported
+fast     idle     0.764         0.019         0.783         1.6%          0.002      reported
+=======  =======  ============  ============  ============  ============  =========  ============
+
+The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C).
+Dynamic power is internal and switching power together. The figures come from the
+project's power check in the closing run (run 15).
+
+The loads are runs of the testbench. Full load is the ``workload`` run, frames of 160
+hits at one hit a clock with ``trk_ready`` high. Quarter load is the ``quarter`` run,
+128-hit frames at one hit per four clocks on average. Idle is the ``idle`` run, the block
+enabled with no hits and the bypass quiet. Each figure is taken over the run's load window
+only. At idle most of the power is the clock trunk from the clock pins to the units' clock
+gates, which runs whenever the clock does.
+
+Power grid
+==========
+
+The supply pins VDD and VSS are TopMetal1 straps that run north to south over the whole
+height of the die, from y = 0 to 1202.04 µm. Below them the block has Metal1 rails along
+the rows, joined to the straps, and Metal5 straps over the SRAMs (2 µm wide at a 20 µm
+pitch), whose array and periphery supplies are joined to VDD.
+
+=====  =========  =======  ======================  =====================  =======
+Net    Layer      Width    First strap (centre x)  Pitch of the same net  Straps
+=====  =========  =======  ======================  =====================  =======
+VSS    TopMetal1  4.0 µm   30.08 µm                60 µm                  28
+VDD    TopMetal1  4.0 µm   60.08 µm                60 µm                  27
+=====  =========  =======  ======================  =====================  =======
+
+VDD and VSS alternate 30 µm apart. The chip's TopMetal2 grid runs east to west over the
+block and connects to the straps with TopVia2 where it crosses them, which it can do
+anywhere along their length. Every strap must be reached, since the block's drop was
+measured with each strap fed.
+
+The chip grid over the block must meet the kit's rule TM2.bR, which asks 5 µm between
+TopMetal2 lines where one is wider than 5 µm and they run side by side for more than
+50 µm. The block draws no TopMetal2 shape (the project's TM2.bR check, run 15), so every
+TopMetal2 line over the block is the chip's.
+
+The specification's static IR-drop limit is 3% per rail. The drop of the chip grid to the
+block's straps and the block's own drop from its straps add at each cell, so the limit is
+shared out between the levels. The block takes 0.5% per rail as its share and measures
+0.054% (0.65 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off, run 15). The chip grid may
+therefore drop up to 2.5% per rail to the block's straps.
+
+Bypass bus
+==========
+
+The bypass bus (96 data bits and a valid) crosses the block from south to north in a
+corridor along the west side of the SRAM column. In the block the bus passes two register
+stages on ``clk``. The first stage is fenced at the south end of the corridor and the
+second at the north end, and the bus runs between them in the corridor. The stages load
+only when their valid is set, have no reset and run through either reset. Their transfer
+rule and the requirement on ``byp_in_valid`` after power-up are given in the interface
+manual, Bypass bus.
+
+Each output pin on the north edge sits at the same x as its input pin on the south edge,
+bit by bit, 0.96 µm apart on Metal4, from 197.28 to 289.44 µm. *REDONDELA-TV pin order*
+shows both edges side by side, and its generator fails if a pair does not line up. A
+neighbour placed directly south and one directly north can therefore abut with straight
+routes.
+
+The input and output budgets are 3.3 ns on each edge. At the slow corner in ``func`` the
+worst bypass input has 2.365 ns of slack, the worst path from stage to stage 4.591 ns and
+the worst bypass output 2.681 ns (``make report-paths``, run 15).
 
 Scan and test
 =============
@@ -160,10 +248,12 @@ The block has full scan in K = 8 chains, and no chain mixes the two clocks.
 =======  ===========  ============
 Chain    Clock        Flip-flops
 =======  ===========  ============
-0 to 5   ``clk``      601 each
-6        ``clk``      602
+0 to 6   ``clk``      599 or 600
 7        ``apb_clk``  85
 =======  ===========  ============
+
+The chains hold 4,282 flip-flops in all, and the project's scan check shifts every chain
+end to end (run 15).
 
 =========  ===========  =============  ==============  ==============
 Mode       ``scan_en``  ``scan_mode``  ``clk``         ``apb_clk``
@@ -176,64 +266,99 @@ Each ``scan_out`` is gated by ``scan_en``, so it is low in functional operation.
 must hold ``scan_en`` and ``scan_mode`` low outside test. The shift behaviour is given in
 the interface manual, Scan and test.
 
+Both modes hold ``scan_en`` constant, so its change between shift and capture is not timed
+by the block's constraints. The ``shift`` Liberty views time it: at the slow corner a
+change of ``scan_en`` must reach the pin 10.81 ns before the next rising edge of ``clk``
+(3.98 ns before ``apb_clk``), because the block distributes it through a deep tree of
+small buffers. The tester should therefore change ``scan_en`` with a dead shift cycle
+before the next active edge.
+
 Hand-off views
 ==============
 
-``make views`` writes the views into ``build/redondela_tv/views/``.
+``make views`` writes the views into ``build/redondela_tv/views/`` from the final layout,
+with the installed layout and timing tools alone.
 
-===========================  ==========================================================
-File                         Content
-===========================  ==========================================================
-``redondela_tv.gds``         layout, with the kit's cells and SRAMs merged in
-``redondela_tv.lef``         LEF abstract with pins, supply straps and obstructions
-``redondela_tv_slow.lib``    Liberty timing view at the slow corner (1.08 V, 125 °C)
-``redondela_tv_fast.lib``    Liberty timing view at the fast corner (1.32 V, −40 °C)
-``redondela_tv.v``           final netlist
-``redondela_tv_slow.spef``   parasitics of the final layout at the slow corner
-``redondela_tv_fast.spef``   parasitics of the final layout at the fast corner
-``redondela_tv_func.sdc``    constraints of the ``func`` mode
-``redondela_tv_shift.sdc``   constraints of the ``shift`` mode
-``redondela_tv_pins.txt``    edge pin order
-===========================  ==========================================================
+=================================  ==========================================================
+File                               Content
+=================================  ==========================================================
+``redondela_tv.gds``               layout, with the kit's cells and SRAMs merged in
+``redondela_tv.lef``               LEF abstract: outline, 493 signal pins, VDD and VSS
+                                   straps, obstructions on Metal1 to TopMetal1
+``redondela_tv_func_CORNER.lib``   Liberty timing view of the ``func`` mode
+``redondela_tv_shift_CORNER.lib``  Liberty timing view of the ``shift`` mode
+``redondela_tv.v``                 final netlist, with scan
+``redondela_tv_CORNER.spef``       parasitics of the final layout
+``redondela_tv_func.sdc``          stand-alone constraints of the ``func`` mode
+``redondela_tv_shift.sdc``         stand-alone constraints of the ``shift`` mode
+``redondela_tv_MODE_reference.txt`` the budgets' reference registers and their arrivals
+``redondela_tv_pins.txt``          edge pin order, as in *REDONDELA-TV pin order*
+=================================  ==========================================================
 
-Each Liberty view is written with only its corner loaded, because with both the fast view
-would take the slow corner's clock-to-output and hide hold misses at the chip level. The
-views are written from the ``func`` constraints without ``set_driving_cell``, which would
-otherwise count the clock port's driver into each arc. They model the ``func`` mode only,
-in which ``scan_en`` and ``scan_mode`` carry no arcs and ``scan_out`` is constant. The
-``shift`` mode is timed at the chip level on the netlist with the SPEF and the ``shift``
-constraints. The SPEF files come from the sign-off command's extraction.
+CORNER is ``slow`` (1.08 V, 125 °C), ``typical`` (1.20 V, 25 °C) or ``fast``
+(1.32 V, −40 °C).
 
-The SDC files are the constraints the block was built with. They source the sign-off
-command's helper for ``at_mean_arrival`` and read only where that command is installed.
+The LEF abstract carries every signal pin with the layer and shape that it has in the
+layout, on its edge, and the supply pins on the TopMetal1 straps. Each of Metal1 to
+TopMetal1 is blocked over the whole die, with the pin shapes cut out at their layer's
+minimum spacing, and nothing is on TopMetal2. A check in ``make views`` compares the LEF
+with the layout item by item.
+
+Each Liberty view is written in a session of its own with only its corner loaded, because
+with several corners loaded the fast view takes the slow corner's clock-to-output and
+hides hold misses at the chip level. The views are written from the hand-off SDC without
+``set_driving_cell``, which would otherwise count the clock port's driver into each arc.
+The clock-to-output arcs are nominal and take the chip's own derates. The setup and hold
+arcs include the block's 5% derates.
+
+The ``shift`` mode has views of its own, one per corner, rather than arcs merged into the
+``func`` views. A merged view would make the chip's functional analysis time ``scan_out``
+and the reset bypass at 7.27 ns and need exceptions to remove them. The ``shift`` views
+carry ``scan_in`` setup and hold, ``scan_out`` clock-to-output, ``scan_en`` setup and hold
+at both clocks and the ``scan_en`` to ``scan_out`` arc. ``scan_mode`` is static during test
+and carries no arc in either view. The chip times functional operation with the ``func``
+views and shift with the ``shift`` views.
+
+``make check-views`` times every port group with each Liberty view and compares its setup
+and clock-to-output with the block's own timing on the final layout with its SPEF, for both
+modes at each corner. Every figure agrees within 5 ps or 2%. Hold and earliest-output
+figures differ by up to 41 ps at ``hit_valid`` and ``apb_sel``, always with the view asking
+more than the block, because the router's timer takes a faster conditional arc of
+``sg13g2_a22oi_1`` for early paths than the sign-off timer does.
+
+The SPEF files come from the flow's own extraction with the kit's rules, with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales
+it. They equal the sign-off command's files line for line except for the date, so the
+worst slacks of both agree exactly.
 
 Rebuilding
 ==========
 
-The targets build from a checkout with the installed tools, which are listed in
-*Tools*, section Steps. ``make final`` and ``make views`` also call the sign-off command
-for the extraction. Results go under ``build/redondela_tv/`` unless ``BUILD`` names
-another folder.
+The targets build from a checkout with the installed tools, which are listed in *Tools*,
+section Steps. Results go under ``build/redondela_tv/`` unless ``BUILD`` names another
+folder.
 
-================================================  ==============================================
-Command                                           Result
-================================================  ==============================================
-``make final``                                    synthesis through the ECO on the routed layout,
-                                                  and the merged GDS
-``make views``                                    the hand-off views above
-``make picture``                                  ``doc/layout.png``, a picture of the layout
-``signoff run signoff/redondela_tv.toml``         the whole sign-off of the block
-``make -f Makefile -f scripts/checks.mk checks``  the project's own checks (power, clock gating,
-                                                  clock slew, TopMetal2, scan shift, reset)
-================================================  ==============================================
+================================  ====================================================
+Command                           Result
+================================  ====================================================
+``make final``                    synthesis through the ECO on the routed layout, and
+                                  the merged GDS
+``make views``                    the hand-off views above
+``make check-views``              the hand-off SDCs and Liberty views against the block
+``make report-clocks``            the clock insertion table above
+``make report-paths``             the worst paths by class
+``make picture picture-placed``   ``doc/layout.png`` and ``doc/placed.png``
+``make signoff``                  all of the above from a clean checkout, the sign-off
+                                  command and the project's own checks
+================================  ====================================================
 
 Chip-level requirements
 =======================
 
 The integrator must provide the following:
 
-* A clock tree that reaches ``clk`` and ``apb_clk`` earlier than the chip's registers at
-  the boundary by the latencies under Clock latency.
+* A clock tree that treats ``clk`` and ``apb_clk`` of the block as sinks with the
+  insertion delays under Clock insertion delay and skew.
 * ``clk`` and ``apb_clk`` declared asynchronous. Their crossings are inside the block and
   closed there, and no chip path is timed between the two clocks at the block's ports.
 * Port timing within the chip side of the budgets, with drivers no weaker than
@@ -241,20 +366,18 @@ The integrator must provide the following:
 * Resets of at least the minimum lengths, asserted while both clocks run. They need no
   synchronizer on the chip.
 * Test control that holds ``scan_en`` and ``scan_mode`` low in functional operation, sets
-  both high for shift with both clocks at 20 ns and both resets high, and connects the
-  eight scan inputs and outputs.
-* A TopMetal2 grid that lands on the TopMetal1 straps, meets TM2.bR and leaves the block
-  its share of the IR-drop budget.
+  both high for shift with both clocks at 20 ns and both resets high, changes ``scan_en``
+  with a dead shift cycle, and connects the eight scan inputs and outputs.
+* A TopMetal2 grid that lands on every TopMetal1 strap, meets TM2.bR and drops at most
+  2.5% per rail to the block's straps.
 
-Known limitations
-=================
+What the views leave out
+========================
 
-These items are open in this release:
-
-* The block is not signed off. A whole sign-off run on the final layout is still open.
-* The power figures are being measured again on the final layout.
-* The project's checks of clock gating, clock slew, scan shift and four-state reset
-  are listed as open in the README.
+* Power counts no glitches, because the netlists are simulated without delays. The SRAM
+  power and timing come from the kit's Liberty models and are estimates. The fast SRAM
+  Liberty is characterized at −55 °C, the fast cell Liberty at −40 °C.
 * No capture mode (``scan_en`` low with ``scan_mode`` high) is constrained. Only ``func``
-  and ``shift`` are timed.
+  and ``shift`` are timed, and ``scan_en`` changes only through the ``shift`` views.
+* The Liberty views are timing models without power or noise data.
 * The known weaknesses of the arithmetic are listed in the specification, Eigensolver.

@@ -11,64 +11,90 @@ the block.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout (`make picture`): the SRAM column at the north edge with its
-two channels, the bypass corridor along its west side, the front end and the
-registers in the west region, the moment unit and the eigensolver in the east
-region. `doc/placed.png` shows the placed cells coloured by unit.
+The routed layout of release 1.0 (`make picture`, run 15): the SRAM column at
+the north edge with its two channels, the bypass corridor along its west side,
+the front end and the registers in the west region, the moment unit and the
+eigensolver in the east region. `doc/placed.png` (`make picture-placed`) shows
+the placed cells of the same layout coloured by unit, with a legend.
+
+## Status
+
+**Signed off, release 1.0.** The whole sign-off of commit 162bd73, built from
+a clean checkout with an empty `build/` by `make signoff-record`, ended
+SIGNOFF PASS (run 15 in `runs/index.rst`), and every own check and report of
+the same run passed. The release bars (`make release`, run 16) ended
+SIGNOFF PASS too (30 checks; above 10,000 cells the release bars leave out
+the kit's extra DRC rules, which run 15 ran clean). RTL freeze is at commit
+a5a40ab, the last change of `rtl/`; the outline is fixed since then (core
+1654.56 x 1179.36 um, die 1674.72 x 1202.04 um). The release note is
+`doc/release_1.0.rst`.
 
 ## Targets and results
 
-**Signed off.** The whole sign-off run of commit d180b2d ended SIGNOFF PASS
-(run 10 in `runs/index.rst`), and the project's own checks pass on the same
-layout (run 9). RTL freeze is declared at commit a5a40ab, the last change of
-`rtl/`; the outline is fixed from then on (core 1654.56 x 1179.36 um, die
-1674.72 x 1202.04 um). All figures below come from commit d180b2d.
+All figures come from the final layout of commit 162bd73, built from a clean
+checkout by `make signoff-record` (run 15 in `runs/index.rst`). Sign-off
+figures are the sign-off command's, own-check figures the project's scripts'
+in the same run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup, every mode and corner | >= 0 at 7.27 ns, 0.22 ns uncertainty, 5% OCV | +0.645 ns (func, slow) | sign-off, run 10 |
-| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.111 ns (fast) | sign-off, run 10 |
-| Clock-pin slew, typical | <= 150 ps | 136 ps | sign-off, run 10 |
-| Port skew at port registers | within the limits | 0.086 ns | sign-off, run 10 |
-| Throughput | 1,000 hits per 1,000 cycles | 1,000 (160-hit frames) | bench `workload`, run 10 |
-| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | RTL assertion, bench `short` and `workload` |
-| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,934 synthesized, 38,724 logic | sign-off, run 10 |
-| Starting utilization | 52% at W = 1.4 H | 52.00% at the floorplan, 55.95% final | own check, run 9 |
-| Static IR drop | <= 3% per rail | 0.035% (0.42 mV) | sign-off, run 10 |
-| DRC (main and extra rules), LVS, antennas, routing | clean | clean, 0 router violations | sign-off, run 10 |
-| Equivalence, RTL to final netlist | proved | pass (equiv and rtl) | sign-off, run 10 |
-| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; lines 98.3%, branches 97.6% | sign-off, run 10 |
-| Clock gating | >= 90% of flops | 99.35% | own check, run 9 |
-| Full-load standard-cell power | | 38.10 mW (typical) | own check, run 9 |
-| Idle power | <= 15% of full load | 1.6% (0.618 mW) | own check, run 9 |
-| Quarter-load power | <= 40% of full load | 34.7% (13.21 mW) | own check, run 9 |
-| Scan shift | every chain intact | 8 chains, 4,293 flops | own check, run 9 |
-| Four-state reset | no unknown control output | 0 unknown on RTL, synthesized and final netlist | own check, run 9 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape drawn | own check, run 9 |
-| Clock-path slew limit in the SDC | measured where set | no such limit is set | own check, run 9 |
+| Setup, every mode and corner | >= 0 at 7.27 ns, 0.22 ns uncertainty, 5% OCV | +0.224 ns (func, slow) | sign-off, run 15 |
+| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.116 ns (fast) | sign-off, run 15 |
+| Clock-pin slew, typical | <= 150 ps | 112 ps | sign-off, run 15 |
+| Port skew at port registers | within the limits | 0.102 ns | sign-off, run 15 |
+| Throughput | 1,000 hits per 1,000 cycles | 1,000 (160-hit frames) | bench `workload`, run 15 |
+| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | RTL assertion, bench `short` and `workload`, run 15 |
+| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 38,575 logic | sign-off, run 15 |
+| Starting utilization | 52% at W = 1.4 H | 51.83% at the floorplan, 55.57% final | own check, run 15 |
+| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | sign-off goal, run 15 |
+| Static IR drop | <= 3% per rail | 0.054% (0.65 mV) | sign-off, run 15 |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean, 0 router violations | sign-off, run 15 |
+| Equivalence, RTL to final netlist | proved | pass (equiv and rtl) | sign-off, run 15 |
+| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; lines 99.3%, branches 98.4%; mutants 93% and 95% | sign-off, run 15 |
+| Clock gating | >= 90% of flops | 99.35% | own check, run 15 |
+| Full-load standard-cell power, slow corner | reference | 31.84 mW (38.91 typical, 47.46 fast) | own check, run 15 |
+| Idle power, slow corner | <= 15% of full load | 1.7% (0.552 mW) | own check, run 15 |
+| Quarter-load power, slow corner | <= 40% of full load | 34.7% (11.04 mW) | own check, run 15 |
+| Scan shift | every chain intact | 8 chains, 4,282 flops | own check, run 15 |
+| Four-state reset | no unknown control output | 0 unknown on RTL, synthesized and final netlist | own check, run 15 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape drawn | own check, run 15 |
+| Clock-path slew limit in the SDC | measured where set | no such limit is set | own check, run 15 |
+| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass, every corner and mode | own check, run 15 |
 
-The sign-off command's power (36.37 mW) counts every cell and the SRAMs over
-the whole workload run; the own power check counts standard cells alone over
-each run's load window, which is why the two full-load figures differ.
+The sign-off command's power (37.00 mW) counts every cell and the SRAMs over
+the whole workload run at the typical corner; the own power check counts
+standard cells alone over each run's load window, at each corner.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface and integration manuals and the
-review table; the bit-exact model and its tests; the full RTL at two lanes,
-frozen; the self-checking bench with its twelve runs, coverage and mutants;
-the constraints by mode; the flow from synthesis to GDS with scan, clock tree,
-routing, a scripted ECO and the hand-off views (`make views`); the project's
-own checks; the sign-off.
+Closed: the specification, the interface and integration manuals, the edge
+pin order and the review table; the bit-exact model and its tests; the full
+RTL at two lanes, frozen; the self-checking bench with its twelve runs, the
+final-read extra bench, coverage and mutants; the constraints by mode; the
+flow from synthesis to GDS with scan, clock tree, tie sharing, routing and a
+scripted ECO on the layout's own extraction; the hand-off views (GDS, LEF,
+Liberty of both modes at three corners, netlist, SPEF, stand-alone SDCs, pin
+order) with their own checks; the project's own checks and reports; the
+sign-off at the specification's corners, power at the slow corner included.
 
-Open:
+Open, and listed in the release note:
 - Known weaknesses of the arithmetic (specification, Eigensolver accuracy):
   the review's first start-vector cases converge slowly in twelve products
   (4.2 and 36.5 mrad), and frames just above an eigenvalue ratio of 0.5 near
   the second review's case can keep the worse iteration (72 of 4,000 such
   frames, 5 to 21 mrad).
-- Four mutant survivors without a test (`runs/05_function_checks.rst`).
-- The hand-off SDCs source the sign-off command's helper script, and the
-  Liberty views model the functional mode only (integration notes).
+- Three mutant survivors without a test that the specification allows
+  (`runs/05_function_checks.rst`, `runs/15_closing_run.rst`). The moment
+  unit's final-read timing is caught by the extra bench, which the release
+  bars do not count.
+- `scan_en` reaches the flip-flops through a deep tree of small buffers
+  (10.81 ns of setup at the slow corner in the shift view), so the tester
+  changes it with a dead shift cycle; the trial that timed it in the flow
+  broke the ECO and was taken back (`runs/13_scan_enable.rst`). No capture
+  mode is constrained.
+- The 1,388 remaining tie cells are mostly reset pins of registers without
+  reset and the memories' BIST pins; a memory view without BIST pins would
+  save about 700 tied pins (`runs/11_constants_and_ties.rst`).
 
 ## Building and testing
 
@@ -77,15 +103,21 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the model's tests, the sign-off command's function checks (lock,
-design, bench, coverage, mutants), the flow through placement with its log
+design, bench with its extra bench, coverage, mutants), the final-read
+benches and their failing case, the flow through placement with its log
 check, equivalence of the placed netlist with the RTL, the sign-off command's
 early checks on the placed design, and the floorplan and scan check with a
-damaged copy that must fail. `make signoff` builds every stage from a clean
-checkout to the GDS and the hand-off views, ECO included, and runs the
-sign-off command and the own checks (`make checks`; `make check-faults` shows
-each of them failing on its bad input). Stage targets: `synth`, `floorplan`,
-`place`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `views`.
-`tests/run_bench.sh` runs the bench alone.
+damaged copy that must fail.
+
+`make signoff` builds every stage from a clean checkout to the GDS and the
+hand-off views, ECO included, and runs the sign-off command, the project's
+own checks (`make checks check-reset-layout check-views`) and reports
+(`make report-ties report-paths report-clocks`); `make signoff-record` also
+writes `runs/signoff.csv`, and `make release` runs the release bars.
+`make check-faults check-views-fails check-moment-pass-fails report-paths-fails
+report-clocks-fails` shows each own check failing on its bad input. Stage
+targets: `synth`, `floorplan`, `place`, `cts`, `global-route`, `detail-route`,
+`eco`, `final`, `views`. `tests/run_bench.sh` runs the bench alone.
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its verdict SIGNOFF PASS signs the block off. The synthesis,
@@ -101,9 +133,9 @@ OpenROAD flow's platform files are read where they are installed.
 | `tb/`, `tests/` | the top-level bench, its case generator and cases, unit benches, bad inputs of the own checks |
 | `model/` | the bit-exact reference model and its tests |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | one script per layout stage and the flow's settings |
+| `flow/` | one script per layout stage, the flow's settings and the hand-off views |
 | `tools/` | the tool layer (commands, synthesis script, hooks) |
-| `scripts/` | the project's own checks and the layout pictures |
+| `scripts/` | the project's own checks and reports, and the placed picture |
 | `signoff/` | the sign-off configuration and the specification's limits |
-| `doc/` | specification, interface, integration, design review |
+| `doc/` | specification, interface, integration, pin order, design review, release note |
 | `runs/` | the run table and the records of deciding runs |
