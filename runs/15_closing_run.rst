@@ -113,7 +113,29 @@ APB bridge's ``busy`` term of its clock-gate enable stuck at 0 (survivor 8),
 reset (108). Each acts only outside what the specification allows, a master
 that breaks APB or a reset shorter than the minimum, so no test is written.
 
-Not run in this record: the bad inputs of the own checks (``make check-faults
-check-views-fails report-paths-fails report-clocks-fails
-check-moment-pass-fails``), which were run on the same commit's layout in a
-working folder, each failing as expected.
+The bad inputs of the own checks ran after the record in the same clone
+(``make check-faults check-views-fails report-paths-fails report-clocks-fails
+check-moment-pass-fails``, 11 minutes), and each check failed on its input as
+expected:
+
+::
+
+    FAIL clock gating: 30.00% of flip-flops behind a clock gate, under 90%
+    FAIL floorplan utilization 64.17% is +12.17 points from 52%, more than 1.0
+    FAIL clock-path slew over its limit in func/fast: 3702 pins, func/slow: 5376 pins, ...
+    FAIL TM2.bR: 1 places where TopMetal2 lines are under 5.0 um apart beside a line wider than 5.0 um over more than 50.0 um
+    FAIL power ratio of full load at the slow corner: idle 69.6% over 15.0%, quarter load 73.2% over 40.0%
+    FAULT chain 3: 500 flops, not 600
+    reset_lost: unknown after reset: trk_valid
+    FAIL 492 signal pins, as the layout's 493; missing byp_in_data[5]
+    FAIL no shape on TopMetal2 or TopVia2
+    FAIL slow apb_sel: setup slack 6.4984 under constraints/func.sdc, 7.1976 under .../damaged_func.sdc
+    FAIL func slow hit_data[5] clk: setup or latest output -0.3547 in the block, -0.2953 in the view
+    FAIL bypass line-up: byp_out_data[17] at x = 215.520 um, its input byp_in_data[17] at 214.560 um
+    ERROR class hit_in has no timed setup path in func at the slow corner
+    ERROR stray reaches no sink
+    ERROR cycle 115: frame 1: final read with eig_remaining 96 and 1 of 1 earlier sums taken
+    ERROR 14274.6 ns: frame 5: first hit in cycle 1725, while frame 1 holds its buffer until its final read in cycle 1813
+
+Not checked: density (neither the sign-off DRC nor the own checks run it),
+glitch power, and the SRAMs beyond their Liberty and LEF views.
