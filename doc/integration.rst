@@ -380,4 +380,6 @@ What the views leave out
 * No capture mode (``scan_en`` low with ``scan_mode`` high) is constrained. Only ``func``
   and ``shift`` are timed, and ``scan_en`` changes only through the ``shift`` views.
 * The Liberty views are timing models without power or noise data.
+* The layout has filler cells but no metal fill, and the sign-off DRC did not check
+  density. The chip's fill and density check must cover the block.
 * The known weaknesses of the arithmetic are listed in the specification, Eigensolver.
