@@ -677,8 +677,10 @@ width ``A / H``                                 1,602 µm           1,654.56 µm
 die, with 10 µm margins on the cell grid        ..                 1,674.72 × 1,202.04 µm
 ==============================================  =================  ==================
 
-The core holds 312 rows of 3.78 µm. After the clock tree, repair and the ECO the
-standard cells and SRAMs fill 55.9% of it (final layout, sign-off figure).
+The core holds 312 rows of 3.78 µm. Synthesis later dropped 11 register bits that hold
+a constant, so the frozen outline now starts at 51.83%, within a point of 52%. After the
+clock tree, repair, tie sharing and the ECO the standard cells and SRAMs fill 55.6% of it
+(final layout of release 1.0, sign-off figure).
 
 SRAM column and channels
 ------------------------
