@@ -108,16 +108,16 @@ taken midway between early and late, so that the 5% derates cancel. The sign-off
 command's clock figures count the registers only. These come from ``make report-clocks``
 on the final layout with its own extraction, one corner a session.
 
-===========  =======  =====  ===============================  ===================  =====================  ====================
-Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)       SRAM clock pins (ns)
-===========  =======  =====  ===============================  ===================  =====================  ====================
-``clk``      slow     4257   0.369 / 1.665 / 1.964            0.547                0.369 to 1.440         1.681 to 1.767
-``clk``      typical  4257   0.242 / 1.064 / 1.233            0.318                0.242 to 0.922         1.066 to 1.100
-``clk``      fast     4257   0.168 / 0.717 / 0.812            0.195                0.168 to 0.621         0.708 to 0.720
-``apb_clk``  slow     86     0.071 / 0.658 / 0.673            0.059                0.071                  none
-``apb_clk``  typical  86     0.044 / 0.413 / 0.424            0.051                0.044                  none
-``apb_clk``  fast     86     0.027 / 0.273 / 0.282            0.047                0.027                  none
-===========  =======  =====  ===============================  ===================  =====================  ====================
+===========  =======  =====  ===============================  ====================  ===================  ====================
+Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)     SRAM clock pins (ns)
+===========  =======  =====  ===============================  ====================  ===================  ====================
+``clk``      slow     4257   0.369 / 1.665 / 1.964            0.547                 0.369 to 1.440       1.681 to 1.767
+``clk``      typical  4257   0.242 / 1.064 / 1.233            0.318                 0.242 to 0.922       1.066 to 1.100
+``clk``      fast     4257   0.168 / 0.717 / 0.812            0.195                 0.168 to 0.621       0.708 to 0.720
+``apb_clk``  slow     86     0.071 / 0.658 / 0.673            0.059                 0.071                none
+``apb_clk``  typical  86     0.044 / 0.413 / 0.424            0.051                 0.044                none
+``apb_clk``  fast     86     0.027 / 0.273 / 0.282            0.047                 0.027                none
+===========  =======  =====  ===============================  ====================  ===================  ====================
 
 ``clk`` reaches 4,197 flip-flops, 55 clock gates and the five SRAM clock pins, and
 ``apb_clk`` 85 flip-flops and one clock gate. The mean over the flip-flops (1.670 ns for
@@ -279,21 +279,21 @@ Hand-off views
 ``make views`` writes the views into ``build/redondela_tv/views/`` from the final layout,
 with the installed layout and timing tools alone.
 
-=================================  ==========================================================
-File                               Content
-=================================  ==========================================================
-``redondela_tv.gds``               layout, with the kit's cells and SRAMs merged in
-``redondela_tv.lef``               LEF abstract: outline, 493 signal pins, VDD and VSS
-                                   straps, obstructions on Metal1 to TopMetal1
-``redondela_tv_func_CORNER.lib``   Liberty timing view of the ``func`` mode
-``redondela_tv_shift_CORNER.lib``  Liberty timing view of the ``shift`` mode
-``redondela_tv.v``                 final netlist, with scan
-``redondela_tv_CORNER.spef``       parasitics of the final layout
-``redondela_tv_func.sdc``          stand-alone constraints of the ``func`` mode
-``redondela_tv_shift.sdc``         stand-alone constraints of the ``shift`` mode
-``redondela_tv_MODE_reference.txt`` the budgets' reference registers and their arrivals
-``redondela_tv_pins.txt``          edge pin order, as in *REDONDELA-TV pin order*
-=================================  ==========================================================
+=====================================  ========================================================
+File                                   Content
+=====================================  ========================================================
+``redondela_tv.gds``                   layout, with the kit's cells and SRAMs merged in
+``redondela_tv.lef``                   LEF abstract: outline, 493 signal pins, VDD and VSS
+                                       straps, obstructions on Metal1 to TopMetal1
+``redondela_tv_func_CORNER.lib``       Liberty timing view of the ``func`` mode
+``redondela_tv_shift_CORNER.lib``      Liberty timing view of the ``shift`` mode
+``redondela_tv.v``                     final netlist, with scan
+``redondela_tv_CORNER.spef``           parasitics of the final layout
+``redondela_tv_func.sdc``              stand-alone constraints of the ``func`` mode
+``redondela_tv_shift.sdc``             stand-alone constraints of the ``shift`` mode
+``redondela_tv_MODE_reference.txt``    the budgets' reference registers and their arrivals
+``redondela_tv_pins.txt``              edge pin order, as in *REDONDELA-TV pin order*
+=====================================  ========================================================
 
 CORNER is ``slow`` (1.08 V, 125 °C), ``typical`` (1.20 V, 25 °C) or ``fast``
 (1.32 V, −40 °C).
