@@ -14,7 +14,7 @@ LAYOUT_DIR = $(BUILD)/layout
 LOGS = $(BUILD)/logs
 HASHES = $(BUILD)/hashes
 
-.PHONY: synth synth-units floorplan scan pdn global-place place ci-flow equivalence early \
+.PHONY: synth synth-units floorplan scan pdn global-place trees place ci-flow equivalence early \
 	check-floorplan check-floorplan-fails versions clean FORCE
 
 synth: $(SYNTH)/synth.v
@@ -23,6 +23,7 @@ floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 scan: $(LAYOUT_DIR)/2_scan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 global-place: $(LAYOUT_DIR)/4_global_place.odb
+trees: $(LAYOUT_DIR)/4_trees.odb
 place: $(LAYOUT_DIR)/5_detail_place.odb
 
 # A stage is redone when the content of its inputs changes: each stage depends
@@ -49,8 +50,9 @@ $(eval $(call inputs,synth,$(COMMON) tools/synth.tcl $(SDC_FILE) $(VERILOG_FILES
 $(eval $(call inputs,floorplan,$(COMMON) flow/floorplan.tcl $(PIN_ORDER_FILE) $(SDC_FILE),$(SYNTH)/synth.v $(MEMORY_LIBS)))
 $(eval $(call inputs,scan,$(COMMON) flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call inputs,pdn,$(COMMON) flow/pdn.tcl,$(LAYOUT_DIR)/2_scan.odb))
-$(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/3_pdn.odb $(MEMORY_LIBS)))
-$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/fences.tcl flow/distribution.tcl $(SDC_FILE),$(LAYOUT_DIR)/3_pdn.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,trees,$(COMMON) flow/trees.tcl flow/fences.tcl flow/clock_gates.tcl flow/distribution.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_trees.odb $(MEMORY_LIBS)))
 
 $(SYNTH)/synth.v: $(HASHES)/synth.sha
 	@mkdir -p $(LOGS) $(SYNTH)
@@ -78,6 +80,9 @@ $(LAYOUT_DIR)/3_pdn.odb: $(HASHES)/pdn.sha
 $(LAYOUT_DIR)/4_global_place.odb: $(HASHES)/global_place.sha
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(LOGS)/4_global_place.log
 
+$(LAYOUT_DIR)/4_trees.odb: $(HASHES)/trees.sha
+	$(LAYOUT) flow/trees.tcl 2>&1 | tee $(LOGS)/4_trees.log
+
 $(LAYOUT_DIR)/5_detail_place.odb: $(HASHES)/detail_place.sha
 	$(LAYOUT) flow/detail_place.tcl 2>&1 | tee $(LOGS)/5_detail_place.log
 
@@ -87,7 +92,7 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 global-route: $(LAYOUT_DIR)/7_global_route.odb
 
 TIMED = $(COMMON) flow/scenes.tcl flow/fences.tcl flow/channels.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl flow/clock_gates.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
 $(eval $(call inputs,global_route,$(TIMED) flow/global_route.tcl,$(LAYOUT_DIR)/6_cts.odb $(MEMORY_LIBS)))
 
 $(LAYOUT_DIR)/6_cts.odb: $(HASHES)/cts.sha

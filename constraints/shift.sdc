@@ -16,8 +16,10 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# scan shift: flops take their scan input, clock gates are open and the reset pins drive the clears
-set_case_analysis 1 [get_ports {scan_en scan_mode}]
+# Test mode: the reset pins drive the clears. scan_en stays free, so that its
+# tree is timed to every SE pin and clock-gate test enable from the port's
+# budget, and the capture cycle at shift speed is timed with the shift.
+set_case_analysis 1 [get_ports scan_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

@@ -74,6 +74,13 @@ export PDN_SRAM_STRAP_OFFSET = 5.0
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 
+# scan_en and reset trees: the Liberty's fanout limit, the kit's signal wire
+# capacitance in fF/um, and each buffer's largest load in fF for an output
+# transition of 0.3 ns at the slow corner
+export TREE_MAX_FANOUT = 8
+export TREE_WIRE_CAP = 0.173
+export TREE_BUFFERS = sg13g2_buf_1 46 sg13g2_buf_2 91 sg13g2_buf_4 180 sg13g2_buf_8 364 sg13g2_buf_16 726
+
 # layout repairs may size scan flops and use the delay cells for hold
 export LAYOUT_DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 \
   sg13g2_dlh* sg13g2_dll* sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp

@@ -8,13 +8,22 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/4_global_place.odb
+read_db $::env(RESULTS_DIR)/4_trees.odb
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 source flow/fences.tcl
+
+# Buffers for slew, load and fanout, then setup. The scan_en and reset trees
+# are held, so that the repairs leave them as built.
+estimate_parasitics -placement
+repair_design
+settle_fences
+estimate_parasitics -placement
+repair_timing -setup
+settle_fences
 
 # legal rows, then repairs of what legalization stretched, and legal rows again
 detailed_placement

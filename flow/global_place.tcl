@@ -14,9 +14,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The flow leaves scan_en free, so that its buffer tree is built and the shift
-# paths are timed along with the functional ones.
-unset_case_analysis [get_ports scan_en]
+source flow/distribution.tcl
+hold_distribution
 
 # first placement, then the chains by location, then placement again with them
 set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
@@ -27,15 +26,6 @@ global_placement -incremental {*}$timing_driven -density $::env(PLACE_DENSITY)
 source flow/ties.tcl
 hold_ties
 
-source flow/fences.tcl
-
-# buffers for slew, load and fanout, the scan_en tree among them, then setup
-estimate_parasitics -placement
-repair_design
-settle_fences
-estimate_parasitics -placement
-repair_timing -setup
-settle_fences
 global_connect
 
 # the flow stops on an unconstrained endpoint or an unconnected supply
@@ -54,8 +44,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-# timing in the functional mode
-set_case_analysis 0 [get_ports scan_en]
+# timing in the functional mode, before the trees and repairs
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max

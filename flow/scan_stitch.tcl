@@ -198,7 +198,11 @@ foreach chain $chains {
   $gate setLocation {*}[$last getLocation]
   $gate setPlacementStatus PLACED
   [$gate findITerm A] connect $previous
-  [$gate findITerm B] connect [port_net scan_en]
+  set enable [port_net scan_en]
+  set held [$enable isDoNotTouch]
+  $enable setDoNotTouch 0
+  [$gate findITerm B] connect $enable
+  $enable setDoNotTouch $held
   set gated [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm X] connect $gated
   $scan_out connect $gated

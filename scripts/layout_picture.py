@@ -25,6 +25,7 @@ classes = [
     ("u_reg_file", "u_reg_file", 0x469990),
     ("u_core_reset", "u_core_reset", 0xff7f7f),
     ("clock", "clock tree and inferred gates", 0x000000),
+    ("tree", "scan-enable and reset trees", 0x00c0c0),
     ("repair", "repair buffers", 0xf2c89b),
     ("hold", "hold buffers", 0x800000),
     ("port", "port buffers and scan-out gates", 0x000075),
@@ -34,6 +35,7 @@ classes = [
 units = [key for key, _, _ in classes[:14]]
 flow_patterns = [
     ("clock", re.compile(r"clkbuf_|clockgate\$")),
+    ("tree", re.compile(r"tree_(scan_en|rst_n|apb_rst_n)_\d+$")),
     ("repair", re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+$")),
     ("hold", re.compile(r"hold\d+$")),
     ("port", re.compile(r"(input|output)\d+$|scan_out_gate_\d+$")),
@@ -127,7 +129,7 @@ for entry in net_text.split("\n    - ")[1:]:
 # unit held by most of its traced neighbours, growing out from the named
 # registers one logic level a pass. Buffers are traced too, to carry the unit
 # across them, but keep their own colour.
-no_trace = {inst for inst, key in flow_class.items() if key in ("clock", "antenna")}
+no_trace = {inst for inst, key in flow_class.items() if key in ("clock", "tree", "antenna")}
 pending = [inst for inst in cells if inst not in label and inst not in no_trace]
 while pending:
     found = {}
