@@ -159,15 +159,14 @@ ci-flow: $(LAYOUT_DIR)/4_global_place.odb
 
 # the placed design against the floorplan and scan settings, and a damaged
 # copy that must fail, with its second frame buffer turned round
-OPENROAD = openroad -no_init -exit
 $(LAYOUT_DIR)/5_detail_place.def: $(LAYOUT_DIR)/5_detail_place.odb
 
 check-floorplan: $(LAYOUT_DIR)/5_detail_place.def
-	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/check_floorplan.txt
+	CHECK_DEF=$< $(LAYOUT_SHELL) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/check_floorplan.txt
 
 check-floorplan-fails: $(LAYOUT_DIR)/5_detail_place.def
 	sed '/u_frame_ram1.u_macro /s/ FS / N /' $< > $(BUILD)/damaged.def
-	! CHECK_DEF=$(BUILD)/damaged.def $(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS_DIR)/check_floorplan_damaged.txt 2>&1
+	! CHECK_DEF=$(BUILD)/damaged.def $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(REPORTS_DIR)/check_floorplan_damaged.txt 2>&1
 	grep 'FAIL .*u_frame_ram1.* is placed R0, not MX' $(REPORTS_DIR)/check_floorplan_damaged.txt
 
 # tied pins by what they feed, and the tie cells that serve them; the layout
@@ -176,7 +175,7 @@ check-floorplan-fails: $(LAYOUT_DIR)/5_detail_place.def
 TIE_REPORT_DEF ?= $(FINAL)/final.def
 report-ties: $(MEMORY_LIBS)
 	@mkdir -p $(REPORTS_DIR)
-	CHECK_DEF=$(TIE_REPORT_DEF) $(OPENROAD) -no_splash scripts/tie_report.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/ties.txt
+	CHECK_DEF=$(TIE_REPORT_DEF) $(LAYOUT_SHELL) -no_splash scripts/tie_report.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/ties.txt
 
 # sign-off's early checks of constraints and placement
 early: $(LAYOUT_DIR)/5_detail_place.def

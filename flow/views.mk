@@ -7,7 +7,6 @@ VIEW_CORNERS = slow fast typical
 VIEW_MODES = func shift
 VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef)
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(mode)_$(corner).lib))
-STA = sta -no_init -no_splash -exit
 
 .PHONY: views check-views check-views-fails picture
 views: $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW_CHECKS)/lef.txt $(VIEW_SPEF) $(VIEW)_func.sdc $(VIEW)_shift.sdc \

@@ -26,7 +26,7 @@ CHECK_SPEF_TYPICAL ?= $(CHECKS_DIR)/layout_typical.spef
 CHECK_SPEF_FAST ?= $(CHECKS_DIR)/layout_fast.spef
 CHECK_SCAN_REPORT ?= $(REPORTS_DIR)/scan_chains.txt
 CHECK_GDS ?= $(FINAL)/final.gds
-CHECK_OPENROAD = $(OPENROAD) -no_splash
+CHECK_SHELL = $(LAYOUT_SHELL) -no_splash
 export CHECK_SPEF_SLOW CHECK_SPEF_TYPICAL CHECK_SPEF_FAST
 
 .PHONY: checks check-faults check-clock-gating check-clock-gating-fails check-utilization \
@@ -46,27 +46,27 @@ $(CHECK_LAYOUT): FORCE | $(CHECKS_DIR)
 	cp $(CHECK_SOURCE) $@
 
 $(CHECKS_DIR)/layout.v: $(CHECK_LAYOUT) $(MEMORY_LIBS)
-	CHECK_DEF=$(CHECK_LAYOUT) NETLIST_OUT=$@ $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(CHECKS_DIR)/layout_netlist.log 2>&1
+	CHECK_DEF=$(CHECK_LAYOUT) NETLIST_OUT=$@ $(CHECK_SHELL) scripts/write_netlist.tcl > $(CHECKS_DIR)/layout_netlist.log 2>&1
 
 # parasitics of the layout at the three corners
 $(CHECKS_DIR)/layout_slow.spef $(CHECKS_DIR)/layout_typical.spef $(CHECKS_DIR)/layout_fast.spef &: $(CHECK_LAYOUT) $(MEMORY_LIBS)
-	CHECK_DEF=$(CHECK_LAYOUT) EXTRACT_OUT=$(CHECKS_DIR)/layout_CORNER.spef $(CHECK_OPENROAD) scripts/extract.tcl \
+	CHECK_DEF=$(CHECK_LAYOUT) EXTRACT_OUT=$(CHECKS_DIR)/layout_CORNER.spef $(OPENROAD) -no_splash scripts/extract.tcl \
 	  > $(CHECKS_DIR)/layout_extract.log 2>&1
 
 # clock gating, on the synthesized netlist and on the layout
 check-clock-gating: $(CHECK_LAYOUT) $(MEMORY_LIBS) | $(CHECKS_DIR)
-	CHECK_NETLIST=$(SYNTH)/synth.v $(CHECK_OPENROAD) scripts/clock_gating.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/clock_gating_synth.txt
-	CHECK_DEF=$(CHECK_LAYOUT) $(CHECK_OPENROAD) scripts/clock_gating.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/clock_gating_layout.txt
+	CHECK_NETLIST=$(SYNTH)/synth.v $(CHECK_SHELL) scripts/clock_gating.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/clock_gating_synth.txt
+	CHECK_DEF=$(CHECK_LAYOUT) $(CHECK_SHELL) scripts/clock_gating.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/clock_gating_layout.txt
 
 check-clock-gating-fails: $(MEMORY_LIBS) | $(CHECKS_DIR)
-	! CHECK_TOP=gating_fault CHECK_NETLIST=tests/faults/clock_gating_free.v $(CHECK_OPENROAD) scripts/clock_gating.tcl \
+	! CHECK_TOP=gating_fault CHECK_NETLIST=tests/faults/clock_gating_free.v $(CHECK_SHELL) scripts/clock_gating.tcl \
 	  > $(CHECKS_DIR)/clock_gating_fault.txt 2>&1
 	grep '^FAIL clock gating: 30.00%' $(CHECKS_DIR)/clock_gating_fault.txt
 
 # utilization: the floorplan at its starting figure, the layout reported
 check-utilization: $(CHECK_LAYOUT) $(MEMORY_LIBS) | $(CHECKS_DIR)
-	CHECK_DEF=$(CHECK_LAYOUT) $(CHECK_OPENROAD) scripts/utilization.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/utilization_layout.txt
-	UTILIZATION_FLOORPLAN=1 CHECK_DEF=$(LAYOUT_DIR)/1_floorplan.def $(CHECK_OPENROAD) scripts/utilization.tcl 2>&1 \
+	CHECK_DEF=$(CHECK_LAYOUT) $(CHECK_SHELL) scripts/utilization.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/utilization_layout.txt
+	UTILIZATION_FLOORPLAN=1 CHECK_DEF=$(LAYOUT_DIR)/1_floorplan.def $(CHECK_SHELL) scripts/utilization.tcl 2>&1 \
 	  | grep -v '^\[' | tee $(CHECKS_DIR)/utilization_floorplan.txt
 
 # the floorplan with its lowest 60 rows taken away, so that the same cells
@@ -75,7 +75,7 @@ $(FAULTS)/floorplan_rows_cut.def: FORCE | $(FAULTS)
 	awk '$$1 == "ROW" && ++rows <= 60 { next } { print }' $(LAYOUT_DIR)/1_floorplan.def > $@
 
 check-utilization-fails: $(FAULTS)/floorplan_rows_cut.def $(MEMORY_LIBS)
-	! UTILIZATION_FLOORPLAN=1 CHECK_DEF=$< $(CHECK_OPENROAD) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_fault.txt 2>&1
+	! UTILIZATION_FLOORPLAN=1 CHECK_DEF=$< $(CHECK_SHELL) scripts/utilization.tcl > $(CHECKS_DIR)/utilization_fault.txt 2>&1
 	grep '^FAIL floorplan utilization' $(CHECKS_DIR)/utilization_fault.txt
 
 # slew on the clock tree at each corner and mode, where the constraints limit it

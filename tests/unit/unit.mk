@@ -19,7 +19,6 @@ FINAL_READ_RUNS = +test=short +test=short+gaps=20+seed=3 +test=random
 moment-pass-cases:
 	python3 tests/unit/moment_pass_vectors.py tests/cases
 
-# the sign-off command builds its benches with Verilator, so these are built the same way
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS = \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -27,9 +26,6 @@ KIT_MODELS = \
 	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
 	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-VERILATE = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --x-initial unique --x-assign unique \
-	-j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 # $(1) top, $(2) build folder, $(3) sources, $(4) more options
 define unit_build
@@ -38,8 +34,8 @@ define unit_build
 		|| { grep -m 20 %Error $(2)/build.log; exit 1; }
 endef
 
-# $(1) command, $(2) runs, $(3) log prefix. Every run must end in BENCH PASS. Verilator's own
-# closing lines start with '- ' and are skipped.
+# $(1) command, $(2) runs, $(3) log prefix. Every run must end in BENCH PASS. The simulator's
+# own closing lines start with '- ' and are skipped.
 define unit_runs
 	@for run in $(2); do \
 	  log=$(3)$${run//[+=]/_}.log; \
@@ -58,7 +54,7 @@ $(UNIT_BUILD)/moment_pass/obj/bench: $(MOMENT_PASS_BENCH) $(addprefix rtl/,$(MOM
 $(UNIT_BUILD)/final_read/obj/bench: $(FINAL_READ_BENCH) $(RTL_FILES)
 	$(call unit_build,final_read_tb,$(UNIT_BUILD)/final_read,$(RTL_FILES) $<)
 
-# in Verilator and in the four-state simulator
+# a two-state build and a four-state simulation of each bench
 check-moment-pass: $(UNIT_BUILD)/moment_pass/obj/bench $(UNIT_BUILD)/final_read/obj/bench $(MOMENT_PASS_CASES)
 	$(call unit_runs,$(UNIT_BUILD)/moment_pass/obj/bench +verilator+seed+1,$(MOMENT_PASS_RUNS),$(UNIT_BUILD)/moment_pass/run)
 	$(call unit_runs,tools/simulate.sh --top moment_pass_tb $(addprefix rtl/,$(MOMENT_PASS_RTL)) $(MOMENT_PASS_BENCH),$(MOMENT_PASS_RUNS),$(UNIT_BUILD)/moment_pass/sim)
