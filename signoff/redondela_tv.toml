@@ -63,6 +63,13 @@ modes = ["func"]
 reason = "APB reset pin into its two-flop reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb_bridge.u_core_reset_sync.stage1"]
+modes = ["shift"]
+reason = "in test mode the core reset pin bypasses its synchronizer, and the APB side samples it through its own two-flop synchronizer of the core reset"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.req", "u_reg_file.ack"]
 reason = "request and acknowledge of the four-phase register handshake, each through a two-flop synchronizer"
