@@ -154,8 +154,8 @@ doc/placed.png: $(FINAL)/final.def scripts/layout_picture.py
 # the stages that CI runs, which stop on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal memory placement or an
 # unconnected supply
-ci-flow: $(LAYOUT_DIR)/4_global_place.odb
-	$(LAYOUT_LOG_CHECK) $(LOGS)/1_floorplan.log $(LOGS)/4_global_place.log
+ci-flow: $(LAYOUT_DIR)/4_trees.odb
+	$(LAYOUT_LOG_CHECK) $(LOGS)/1_floorplan.log $(LOGS)/4_global_place.log $(LOGS)/4_trees.log
 
 # the placed design against the floorplan and scan settings, and a damaged
 # copy that must fail, with its second frame buffer turned round
@@ -224,7 +224,7 @@ include scripts/reports.mk
 include tests/unit/unit.mk
 
 .PHONY: signoff signoff-record release
-OWN_CHECKS = checks check-reset-layout check-views report-ties report-paths report-clocks
+OWN_CHECKS = checks check-reset-layout check-views report-ties report-paths report-clocks report-trees
 signoff signoff-record: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \

@@ -1,8 +1,10 @@
-# Worst paths by class and clock insertion of the final layout. Like the
-# checks, they read the layout as it stands and never remake a flow stage.
+# Worst paths by class, clock insertion and the reset and scan-enable trees
+# of the final layout. Like the checks, they read the layout as it stands and
+# never remake a flow stage.
 #
-#   make -f Makefile -f scripts/reports.mk report-paths report-clocks
-#   make -f Makefile -f scripts/reports.mk report-paths-fails report-clocks-fails
+#   make -f Makefile -f scripts/reports.mk report-paths report-clocks report-trees
+#   make -f Makefile -f scripts/reports.mk report-paths-fails report-clocks-fails report-resets-fails \
+#     report-trees-fails
 
 TIMING_DIR ?= $(BUILD)/timing
 REPORT_SOURCE ?= $(FINAL)/final.def
@@ -13,9 +15,9 @@ REPORT_SPEF_FAST ?= $(TIMING_DIR)/layout_fast.spef
 REPORT_THREADS ?= 4
 REPORT_OPENROAD = $(OPENROAD) -no_splash -threads $(REPORT_THREADS)
 
-.PHONY: report-paths report-clocks
+.PHONY: report-paths report-clocks report-trees
 
-$(TIMING_DIR) $(TIMING_DIR)/paths $(TIMING_DIR)/clocks:
+$(TIMING_DIR) $(TIMING_DIR)/paths $(TIMING_DIR)/clocks $(TIMING_DIR)/trees:
 	mkdir -p $@
 
 # The copy keeps the time stamp of its source, so that the extraction below
@@ -58,10 +60,30 @@ report-clocks: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_TYPICAL) $(REP
 	$(call clock_insertion,fast,$(REPORT_SPEF_FAST))
 	cd $(TIMING_DIR)/clocks && awk 'FNR > 1 || NR == 1' clocks_slow.txt clocks_typical.txt clocks_fast.txt > ../clocks.txt
 
+# The trees are timed with the shift constraints, the only ones that leave
+# scan_en free.
+define tree_report
+	REPORT_SDC=$(SHIFT_SDC_FILE) CHECK_CORNER=$(1) REPORT_SPEF=$(2) CHECK_DEF=$(REPORT_LAYOUT) \
+	  REPORT_OUT=$(TIMING_DIR)/trees $(REPORT_OPENROAD) scripts/tree_report.tcl 2>&1 \
+	  | tee $(TIMING_DIR)/trees/$(1).log | grep -v '^\['
+endef
+
+report-trees: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_TYPICAL) $(REPORT_SPEF_FAST) $(MEMORY_LIBS) \
+		| $(TIMING_DIR)/trees
+	rm -f $(TIMING_DIR)/trees/*
+	$(call tree_report,slow,$(REPORT_SPEF_SLOW))
+	$(call tree_report,typical,$(REPORT_SPEF_TYPICAL))
+	$(call tree_report,fast,$(REPORT_SPEF_FAST))
+	cd $(TIMING_DIR)/trees && awk 'FNR > 1 || NR == 1' trees_slow.txt trees_typical.txt trees_fast.txt > ../trees.txt
+
 # Each report fails on a bad input: the hit port's input delays taken out of
 # the functional constraints, so that its class has no timed path, and a
-# clock defined on a data port, which reaches no clock pin.
-.PHONY: report-paths-fails report-clocks-fails
+# clock defined on a data port, which reaches no clock pin. The reset classes
+# fail on constraints that cut every asynchronous pin, and on constraints that
+# turn the timer's recovery and removal checks off. The tree report fails on a
+# layout in which the clear of a memory capture flag hangs on a net that
+# nothing drives.
+.PHONY: report-paths-fails report-clocks-fails report-resets-fails report-trees-fails
 
 $(TIMING_DIR)/faults:
 	mkdir -p $@
@@ -72,6 +94,17 @@ $(TIMING_DIR)/faults/func_hit_free.sdc: $(SDC_FILE) | $(TIMING_DIR)/faults
 $(TIMING_DIR)/faults/func_stray_clock.sdc: $(SDC_FILE) | $(TIMING_DIR)/faults
 	cat $< > $@
 	echo 'create_clock -name stray -period 20.0 [get_ports hit_valid]' >> $@
+
+$(TIMING_DIR)/faults/func_clears_cut.sdc: $(SDC_FILE) | $(TIMING_DIR)/faults
+	cat $< > $@
+	echo 'set_false_path -to [all_registers -async_pins]' >> $@
+
+$(TIMING_DIR)/faults/func_recovery_off.sdc: $(SDC_FILE) | $(TIMING_DIR)/faults
+	cat $< > $@
+	echo 'set ::sta_recovery_removal_checks_enabled 0' >> $@
+
+$(TIMING_DIR)/faults/layout_undriven_clear.def: $(REPORT_LAYOUT) tests/faults/undriven_clear.py | $(TIMING_DIR)/faults
+	python3 tests/faults/undriven_clear.py $< u_frame_store.u_frame_ram1.read_q RESET_B $@
 
 report-paths-fails: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/func_hit_free.sdc $(MEMORY_LIBS)
 	! REPORT_MODE=func REPORT_SDC=$(TIMING_DIR)/faults/func_hit_free.sdc CHECK_CORNER=slow REPORT_SPEF=$(REPORT_SPEF_SLOW) \
@@ -84,3 +117,21 @@ report-clocks-fails: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/f
 	  REPORT_SPEF=$(REPORT_SPEF_SLOW) CHECK_DEF=$(REPORT_LAYOUT) REPORT_OUT=$(TIMING_DIR)/faults/clocks \
 	  $(REPORT_OPENROAD) scripts/clock_insertion.tcl > $(TIMING_DIR)/faults/clocks.log 2>&1
 	grep '^ERROR stray reaches no sink' $(TIMING_DIR)/faults/clocks.log
+
+define reset_paths_fails
+	! REPORT_MODE=func REPORT_SDC=$(TIMING_DIR)/faults/$(1).sdc CHECK_CORNER=slow REPORT_SPEF=$(REPORT_SPEF_SLOW) \
+	  CHECK_DEF=$(REPORT_LAYOUT) REPORT_OUT=$(TIMING_DIR)/faults/paths_$(1) $(REPORT_OPENROAD) scripts/worst_paths.tcl \
+	  > $(TIMING_DIR)/faults/paths_$(1).log 2>&1
+	grep '^ERROR $(2)' $(TIMING_DIR)/faults/paths_$(1).log
+endef
+
+report-resets-fails: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/func_clears_cut.sdc \
+		$(TIMING_DIR)/faults/func_recovery_off.sdc $(MEMORY_LIBS)
+	$(call reset_paths_fails,func_clears_cut,class reset_flops has no timed recovery path)
+	$(call reset_paths_fails,func_recovery_off,recovery and removal checks are off in the timer)
+
+report-trees-fails: $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/layout_undriven_clear.def $(MEMORY_LIBS)
+	! REPORT_SDC=$(SHIFT_SDC_FILE) CHECK_CORNER=slow REPORT_SPEF=$(REPORT_SPEF_SLOW) \
+	  CHECK_DEF=$(TIMING_DIR)/faults/layout_undriven_clear.def REPORT_OUT=$(TIMING_DIR)/faults/trees \
+	  $(REPORT_OPENROAD) scripts/tree_report.tcl > $(TIMING_DIR)/faults/trees.log 2>&1
+	grep '^ERROR u_frame_store.u_frame_ram1.read_q.*/RESET_B hangs on the undriven net' $(TIMING_DIR)/faults/trees.log

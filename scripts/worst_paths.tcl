@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] read_design.tcl]
+source [file join [file dirname [info script]] tree_sinks.tcl]
 
 if {!$design_is_layout} {
   check_error "path reports need the layout (CHECK_DEF), not a netlist"
@@ -22,6 +23,12 @@ if {$check ni {setup hold}} {
   check_error "unknown check '$check', not setup or hold"
 }
 set delay [expr {$check eq "setup" ? "max" : "min"}]
+set clear_role [expr {$check eq "setup" ? "recovery" : "removal"}]
+set data_roles {setup hold "output setup" "output hold"}
+
+# Recovery and removal are switched on before the constraints, which could
+# turn them off again, and checked after them.
+set ::sta_recovery_removal_checks_enabled 1
 
 # The parasitics go in before the constraints, because the port budgets pick
 # their reference register from the clock arrivals when the SDC is read.
@@ -32,6 +39,9 @@ require_file $::env(REPORT_SDC)
 read_sdc $::env(REPORT_SDC)
 # the two clocks share no period, which the timer repeats at every search
 suppress_message STA 1010
+if {!$::sta_recovery_removal_checks_enabled} {
+  check_error "recovery and removal checks are off in the timer (sta_recovery_removal_checks_enabled)"
+}
 
 # path classes
 set flops {}
@@ -78,11 +88,17 @@ proc input_pins {name cells} {
   return $found
 }
 
+# A class is timed by the checks given and ends on a path of the roles given.
 set classes {}
 proc path_class {name checks args} {
   if {$::check in $checks} {
-    lappend ::classes $name $args
+    lappend ::classes $name $::check $::data_roles $args
   }
+}
+
+# recovery at the slow corner, removal at the fast one
+proc clear_class {name pins} {
+  lappend ::classes $name $::clear_role [list $::clear_role] [list -to $pins]
 }
 
 if {$mode eq "func"} {
@@ -115,21 +131,50 @@ if {$mode eq "func"} {
   path_class core_to_apb {setup} -from [get_clocks clk] -to [get_clocks apb_clk]
   path_class apb_to_core {setup} -from [get_clocks apb_clk] -to [get_clocks clk]
 } else {
-  path_class scan_chain {setup hold} -to [concat [input_pins SCD $flops] [objects ports scan_out*]]
-}
-path_class all {setup hold}
+  # scan_en reaches the scan outputs through their gates, and has classes of its own
+  path_class scan_chain {setup hold} -from [concat $flops [objects ports scan_in*]] \
+    -to [concat [input_pins SCD $flops] [objects ports scan_out*]]
 
-# The worst path of a class that ends on a data check. Recovery and removal
-# at the asynchronous clears are left to the whole-design line.
-proc worst_path {name query} {
-  set data_roles {setup hold "output setup" "output hold"}
+  # the scan enable tree by its loads, which are timed in this mode only
+  set scan_enable [objects ports scan_en]
+  set loads [dict create flops {} gates {} other {}]
+  foreach {kind pin root chain} [fanout_sinks scan_en] {
+    dict lappend loads $kind $pin
+  }
+  foreach kind {flops gates} {
+    if {![llength [dict get $loads $kind]]} {
+      check_error "scan_en reaches no $kind"
+    }
+    path_class scan_en_$kind {setup hold} -from $scan_enable -to [dict get $loads $kind]
+  }
+  if {[llength [dict get $loads other]]} {
+    path_class scan_en_other {setup hold} -from $scan_enable -through [dict get $loads other]
+  }
+}
+
+# asynchronous clears and sets by the kind of register
+set clears [dict create flops {} flags {} syncs {}]
+foreach {kind pin root chain} [clear_sinks] {
+  dict lappend clears $kind $pin
+}
+dict for {kind pins} $clears {
+  if {![llength $pins]} {
+    check_error "no untied clear pin on any register of kind $kind"
+  }
+  clear_class reset_$kind $pins
+}
+lappend classes all $check {} {}
+
+# The worst path of a class that ends on a check of one of its roles, or on
+# any check where no role is given.
+proc worst_path {name label roles query} {
   set ends [find_timing_paths -path_delay $::delay -sort_by_slack -group_path_count 50 -endpoint_path_count 1 {*}$query]
   foreach path_end $ends {
-    if {$name eq "all" || [$path_end check_role] in $data_roles} {
+    if {![llength $roles] || [$path_end check_role] in $roles} {
       return $path_end
     }
   }
-  check_error "class $name has no timed $::check path in $::mode at the $::corner corner"
+  check_error "class $name has no timed $label path in $::mode at the $::corner corner"
 }
 
 # cells between the startpoint and the endpoint, with buffers and inverters
@@ -138,6 +183,7 @@ proc path_levels {path_end} {
   set points [get_property $path_end points]
   set skip {}
   foreach point [list [lindex $points 0] [lindex $points end]] {
+    if {[[$point pin] is_top_level_port]} continue
     set inst [get_cells -quiet -of_objects [$point pin]]
     if {$inst ne ""} {
       lappend skip [get_full_name $inst]
@@ -153,6 +199,8 @@ proc path_levels {path_end} {
       set wire [expr {$wire + [$point arrival] - [$previous arrival]}]
     }
     set previous $point
+    # a port's pin gives the cell beside it
+    if {[$pin is_top_level_port]} continue
     set inst [get_cells -quiet -of_objects $pin]
     if {$inst eq ""} continue
     set name [get_full_name $inst]
@@ -195,12 +243,12 @@ proc pin_name {pin} {
 
 set report_options {-format full_clock_expanded -fields {input slew cap fanout} -digits 3}
 set table [open $out/paths_${mode}_${corner}_${check}.txt w]
-set title [format "%-5s %-7s %-5s %-12s %7s %5s %4s %4s %6s %6s  %s" mode corner check class slack logic buf inv wire skew \
+set title [format "%-5s %-7s %-8s %-13s %7s %5s %4s %4s %6s %6s  %s" mode corner check class slack logic buf inv wire skew \
   "startpoint -> endpoint"]
 puts $title
 puts $table $title
-foreach {name query} $classes {
-  set path_end [worst_path $name $query]
+foreach {name label roles query} $classes {
+  set path_end [worst_path $name $label $roles $query]
   set slack [get_property $path_end slack]
   if {![string is double -strict $slack]} {
     check_error "class $name: no slack on its worst path"
@@ -217,8 +265,8 @@ foreach {name query} $classes {
   sta::redirect_string_begin
   sta::report_path_ends [list $path_end]
   set text [sta::redirect_string_end]
-  set report [open $out/${mode}_${corner}_${check}_${name}.rpt w]
-  puts $report "$mode, $corner corner, $check, class $name ($role)"
+  set report [open $out/${mode}_${corner}_${label}_${name}.rpt w]
+  puts $report "$mode, $corner corner, $label, class $name ($role)"
   puts $report $text
   close $report
 
@@ -234,7 +282,7 @@ foreach {name query} $classes {
     }
     set skew [format %+.3f [expr {$capture - $launch}]]
   }
-  set line [format "%-5s %-7s %-5s %-12s %+7.3f %5d %4d %4d %6.3f %6s  %s -> %s" $mode $corner $check $name $slack \
+  set line [format "%-5s %-7s %-8s %-13s %+7.3f %5d %4d %4d %6.3f %6s  %s -> %s" $mode $corner $label $name $slack \
     $logic $buffers $inverters $wire $skew $start $end]
   puts $line
   puts $table $line
