@@ -39,9 +39,29 @@ proc reset_pin {net} {
   error "distribution: the reset net [$net getName] comes from no reset pin"
 }
 
-# scan_en and the two synchronized resets, by tree name
+# scan_en, its inverted copy and the two synchronized resets, by tree name
 proc distribution_nets {} {
-  set nets [dict create scan_en [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  set scan_en [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set nets [dict create scan_en $scan_en]
+
+  # the copy of scan_en that synthesis takes through inverters to the memory
+  # enables, with its tree after the last inverter
+  set net $scan_en
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  if {$net ne $scan_en} {
+    dict set nets scan_en_mem $net
+  }
+
   set resets [reset_nets]
   if {[llength $resets] != 2} {
     error "distribution: [llength $resets] reset nets, where the core and APB resets make two"
@@ -58,7 +78,7 @@ proc distribution_nets {} {
 proc hold_distribution {} {
   dict for {tree net} [distribution_nets] {
     $net setDoNotTouch 1
-    if {$tree ne "scan_en"} {
+    if {[string match *rst_n $tree]} {
       set driver [$net getFirstOutput]
       set_case_analysis 1 [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
     }

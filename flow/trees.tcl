@@ -22,10 +22,6 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout $::env(TREE_MAX_FANOUT)
 set wire_cap $::env(TREE_WIRE_CAP)
 
-# The unit clock gates go to the clock root now, where the clock tree stage
-# keeps them, so that the scan_en tree reaches their test enables there.
-place_unit_gates
-
 proc master_of {iterm} {
   [[$iterm getInst] getMaster] getName
 }
@@ -36,14 +32,6 @@ proc pin_cap {iterm} {
     error "trees: no Liberty pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   get_property [lindex $pin 0] capacitance
-}
-
-proc sink {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    error "trees: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no place"
-  }
-  list $iterm $x $y
 }
 
 # region of a sink: its fence, else its unit, else the top level
@@ -57,6 +45,69 @@ proc region_of {iterm} {
     return $unit
   }
   return top
+}
+
+# Where a sink will stand once the clock tree is built: the clock builder
+# moves a clock gate to the middle of its registers, and the clock tree stage
+# pulls a cell whose loads all lie in one fence into that fence. The trees are
+# built for those places, which the cells have not yet reached.
+proc fence_of_loads {inst} {
+  set outputs [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+  }]
+  if {[llength $outputs] != 1} {
+    return {}
+  }
+  set group ""
+  set xs {}
+  set ys {}
+  foreach iterm [[[lindex $outputs 0] getNet] getITerms] {
+    if {$iterm eq [lindex $outputs 0]} continue
+    set load_group [[$iterm getInst] getGroup]
+    if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+      return {}
+    }
+    set group $load_group
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$group eq "" || [$group getRegion] eq "NULL"} {
+    return {}
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  list [$group getName] [expr {min(max($x, [$box xMin]), [$box xMax] - 1)}] \
+    [expr {min(max($y, [$box yMin]), [$box yMax] - 1)}]
+}
+
+proc sink {iterm} {
+  set inst [$iterm getInst]
+  if {[is_clock_gate $inst]} {
+    set xs {}
+    set ys {}
+    foreach load [clock_sinks [[$inst findITerm GCLK] getNet]] {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    return [list $iterm $x $y [region_of $iterm]]
+  }
+  if {[$inst getGroup] eq "NULL"} {
+    set pulled [fence_of_loads $inst]
+    if {[llength $pulled]} {
+      lassign $pulled region x y
+      return [list $iterm $x $y $region]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    error "trees: [$inst getName]/[[$iterm getMTerm] getName] has no place"
+  }
+  list $iterm $x $y [region_of $iterm]
 }
 
 # Balanced parts: the sinks are cut across the longer side of their box, in
@@ -151,7 +202,8 @@ proc build_tree {tree net} {
   set regions {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      dict lappend regions [region_of $iterm] [sink $iterm]
+      set found [sink $iterm]
+      dict lappend regions [lindex $found 3] [lrange $found 0 2]
     }
   }
   set roots {}
@@ -225,7 +277,7 @@ proc place_synchronizer {net} {
 # the trees hang from them, so that the repairs can drive the port's wire.
 dict for {tree net} [distribution_nets] {
   $net setDoNotTouch 0
-  if {$tree ne "scan_en"} {
+  if {[string match *rst_n $tree]} {
     place_synchronizer $net
   }
   build_tree $tree $net

@@ -35,7 +35,7 @@ classes = [
 units = [key for key, _, _ in classes[:14]]
 flow_patterns = [
     ("clock", re.compile(r"clkbuf_|clockgate\$")),
-    ("tree", re.compile(r"tree_(scan_en|rst_n|apb_rst_n)_\d+$")),
+    ("tree", re.compile(r"tree_(scan_en|scan_en_mem|rst_n|apb_rst_n)_\d+$")),
     ("repair", re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length|split|wire)\d+$")),
     ("hold", re.compile(r"hold\d+$")),
     ("port", re.compile(r"(input|output)\d+$|scan_out_gate_\d+$")),
