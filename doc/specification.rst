@@ -755,8 +755,10 @@ horizontal layers there serve signals. The TopMetal1 straps are 4 µm wide at a 
 pitch. The static drop is held to 3% per rail.
 
 The core clock tree is rooted near the centroid of its sinks and limited to a fanout of 8.
-Clock gates sit at two levels. Each unit and the bypass stages have a unit gate near the
-root, enabled when the unit has work in this or the next cycle. Register groups have
+Clock gates sit at two levels. Each unit and the bypass stages have a unit gate, enabled
+when the unit has work in this or the next cycle. The clock tree stage places the unit
+gates at the clock root, but the clock builder then moves each gate to the middle of its
+registers, so the ungated trunk reaches into the units. Register groups have
 gates that synthesis infers from load enables. Each gate takes ``scan_en`` as its test
 enable. Every unit gate but the bypass's is also open while its reset is asserted. The
 clears are asynchronous, so silicon does not need this. A simulation that starts with
@@ -764,6 +766,67 @@ the reset already low sees no falling clear, however, and runs the reset of the
 flip-flops behind a gate only on edges of the gated clock. The SRAM clock pins are
 balanced with the register sinks unless a run shows that the read paths need them
 earlier. The APB clock drives only the bridge.
+
+Reset and scan-enable trees
+===========================
+
+``scan_en`` and the two synchronized resets are distributed by balanced buffer trees that
+a layout stage builds after global placement, before any repair. The stage finds the
+sinks by query: every input on ``scan_en`` (scan inputs' SE pins, clock-gate test
+enables, the SRAM enable gates and the scan-out gates), and every input on a net that
+reaches an asynchronous clear and comes from the reset synchronizer's output multiplexer.
+The sinks are grouped by region, a fence where the cell lies in one and otherwise its
+unit. Each group gets a subtree whose branches all have the same number of levels, and
+the group roots are joined by a subtree of their own. Synthesis takes ``scan_en`` through
+two inverters to four of the SRAM enable gates, and the net after them has a small tree of
+its own (``scan_en_mem``).
+
+The Liberty's fanout limit of 8 sets the width of every level, so a group of n sinks
+needs L levels, the smallest L with 8^L ≥ n, and the group roots need as many more as
+their number asks. The sinks of a level are split into equal parts across the longer
+side of their box, and each buffer stands at the centre of its sinks.
+
+===============  =====  =======  ==========================  ======
+Tree             Sinks  Regions  Largest region              Levels
+===============  =====  =======  ==========================  ======
+``scan_en``      4,348  18       ``u_eigen_solver``, 1,564   6
+``scan_en_mem``  4      3        ``channel_b``, 2            2
+``rst_n``        450    14       ``u_reg_file``, 287         5
+``apb_rst_n``    3      1        ``u_apb_bridge``, 3         2
+===============  =====  =======  ==========================  ======
+
+Each buffer takes the smallest size whose load stays within the limit below, which keeps
+its output transition at the slow corner under 0.3 ns with a 0.25 ns input. The load is
+the sinks' pin capacitance and a star of wires from the buffer at 0.173 fF/µm. The star
+overestimates a routed net, which suits trees that no later repair resizes.
+
+=================  ================  ======================================
+Buffer             Largest load      Delay at that load, slow corner
+=================  ================  ======================================
+``sg13g2_buf_1``   46 fF             0.37 ns
+``sg13g2_buf_2``   91 fF             0.40 ns
+``sg13g2_buf_4``   180 fF            0.44 ns
+``sg13g2_buf_8``   364 fF            0.40 ns
+``sg13g2_buf_16``  726 fF            0.40 ns
+=================  ================  ======================================
+
+A level thus costs at most about 0.44 ns at the slow corner, and less where the load is
+below the limit. ``scan_en`` reaches its sinks within 6 × 0.44 = 2.6 ns, well inside the
+12 ns that a 20 ns shift period leaves after the port's 8 ns budget. The core reset's
+recovery path is the synchronizer's clock-to-output of about 0.75 ns, the multiplexer's
+0.6 ns and at most 5 × 0.44 = 2.2 ns of tree, about 3.6 ns against the 6.77 ns that a
+core period leaves after the uncertainty and the recovery time.
+
+The multiplexer and both stages of each reset synchronizer are placed at the centre of
+their clears, so that no branch starts with a long trunk, and the repairs buffer the
+wire from the reset pin to the synchronizer. A clock gate's test enable is reached
+at the middle of its registers, where the clock builder will move the gate, and a cell
+whose loads all lie in one fence at the place where the clock tree stage will pull it into
+that fence. The nets
+are held from global placement on and the trees after they are built, because the
+repairs would otherwise rebuild them as chains of the smallest buffers sized one net at
+a time. The measured delays are given in *REDONDELA-TV integration*, Resets and Scan and
+test.
 
 Power targets
 =============
