@@ -25,7 +25,7 @@ classes = [
     ("u_reg_file", "u_reg_file", 0x469990),
     ("u_core_reset", "u_core_reset", 0xff7f7f),
     ("clock", "clock tree and inferred gates", 0x000000),
-    ("tree", "scan-enable and reset trees", 0x00c0c0),
+    ("tree", "scan-enable and reset trees", 0xffe119),
     ("repair", "repair buffers", 0xf2c89b),
     ("hold", "hold buffers", 0x800000),
     ("port", "port buffers and scan-out gates", 0x000075),
