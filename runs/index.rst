@@ -182,3 +182,34 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 661,093 cells, 1,951,322 core
      - ``16_release.rst``
+   * - 17
+     - 024d6fe to 6d19f34
+     - scan-enable and reset trees, eight trials to sign-off slack and
+       electrical
+     - +0.423 (sign-off)
+     - 0
+     - +0.115
+     -
+     -
+     -
+     - ``17_distribution_trees.rst``
+   * - 18
+     - d935fcb
+     - clean checkout, whole sign-off with record and own checks, SIGNOFF PASS
+     - +0.423 (sign-off)
+     - 0
+     - +0.115
+     - 8 edges (routed clean)
+     - 0
+     - 666,607 cells, 1,951,322 core
+     - ``18_closing_run.rst``
+   * - 19
+     - d935fcb
+     - release bars on the run-18 layout, SIGNOFF PASS
+     - +0.423 (sign-off)
+     - 0
+     - +0.115
+     -
+     - 0
+     - 666,607 cells, 1,951,322 core
+     - ``19_release.rst``

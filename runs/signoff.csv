@@ -6,16 +6,16 @@ redondela_tv,bench_load_start_ns,13836.5
 redondela_tv,bench_max_track_wait,213
 redondela_tv,bench_quarter_hits_per_kcycle,251.7
 redondela_tv,bench_stream_cycles,6772
-redondela_tv,cell_area_um2,661093
+redondela_tv,cell_area_um2,666607
 redondela_tv,core_area_um2,1.95132e+06
 redondela_tv,die_area_um2,2.01308e+06
-redondela_tv,excepted_endpoints,1062
+redondela_tv,excepted_endpoints,1236
 redondela_tv,exceptions,12
-redondela_tv,hold_slack_ns,0.115623
+redondela_tv,hold_slack_ns,0.114592
 redondela_tv,max_delays_ns,30.905
 redondela_tv,period_ns,7.27
-redondela_tv,power_mw,37.0037
-redondela_tv,setup_slack_ns,0.224462
+redondela_tv,power_mw,36.91
+redondela_tv,setup_slack_ns,0.423241
 redondela_tv,synth_cells,40710
-redondela_tv,timed_endpoints,18944
-redondela_tv,wire_length_um,2.41817e+06
+redondela_tv,timed_endpoints,23559
+redondela_tv,wire_length_um,2.36842e+06
