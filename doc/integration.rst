@@ -7,7 +7,7 @@ on its west edge and tracks leave on its east edge. The block is configured over
 separate clock, and it passes the neighbouring block's bypass bus from its south edge to
 its north edge. Its function is given in *REDONDELA-TV specification* and its ports, cycle
 rules and registers in *REDONDELA-TV interface*. The figures below come from the final
-layout of release 1.0 (run 15 in *Runs*, commit 162bd73), unless a sentence names another run.
+layout of release 1.1 (run 18 in *Runs*, commit d935fcb), unless a sentence names another run.
 
 Outline and layers
 ==================
@@ -87,13 +87,13 @@ delay that the reference adds to each budget is its clock arrival:
 ===========  =====================================  ========  ========  ========
 Clock        Reference register (clock pin)         Slow      Typical   Fast
 ===========  =====================================  ========  ========  ========
-``clk``      ``u_eigen_solver.row_bits[17]``        1.671 ns  1.067 ns  0.718 ns
-``apb_clk``  ``u_apb_bridge.rdata_hold[17]``        0.666 ns  0.419 ns  0.278 ns
+``clk``      ``u_bypass_pipe.byp_out_data[64]``     1.827 ns  1.156 ns  0.772 ns
+``apb_clk``  ``u_apb_bridge.rdata_hold[1]``         0.664 ns  0.416 ns  0.275 ns
 ===========  =====================================  ========  ========  ========
 
-The reference lies within 1.5 ps of the mean at each corner. Every port slack under the
-hand-off SDCs is within 1.0 ps of the slack under the source constraints (``make
-check-views``, 916 ports in ``func`` and 934 in ``shift`` at each corner).
+The reference lies within 1.9 ps of the mean at each corner. Every port slack under the
+hand-off SDCs is within 2.0 ps of the slack under the source constraints (``make
+check-views``, 916 ports in ``func`` and 936 in ``shift`` at each corner).
 
 Since the budgets count from the registers, the chip clock tree must treat each clock pin
 of the block as a sink with the block's insertion delay. The edge then reaches the block's
@@ -111,21 +111,22 @@ on the final layout with its own extraction, one corner a session.
 ===========  =======  =====  ===============================  ====================  ===================  ====================
 Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)     SRAM clock pins (ns)
 ===========  =======  =====  ===============================  ====================  ===================  ====================
-``clk``      slow     4257   0.369 / 1.665 / 1.964            0.547                 0.369 to 1.440       1.681 to 1.767
-``clk``      typical  4257   0.242 / 1.064 / 1.233            0.318                 0.242 to 0.922       1.066 to 1.100
-``clk``      fast     4257   0.168 / 0.717 / 0.812            0.195                 0.168 to 0.621       0.708 to 0.720
-``apb_clk``  slow     86     0.071 / 0.658 / 0.673            0.059                 0.071                none
-``apb_clk``  typical  86     0.044 / 0.413 / 0.424            0.051                 0.044                none
-``apb_clk``  fast     86     0.027 / 0.273 / 0.282            0.047                 0.027                none
+``clk``      slow     4257   0.363 / 1.819 / 2.348            0.854                 0.363 to 1.585       1.796 to 1.915
+``clk``      typical  4257   0.237 / 1.155 / 1.449            0.486                 0.237 to 1.005       1.139 to 1.201
+``clk``      fast     4257   0.165 / 0.771 / 0.935            0.285                 0.165 to 0.671       0.745 to 0.794
+``apb_clk``  slow     86     0.073 / 0.658 / 0.670            0.016                 0.073                none
+``apb_clk``  typical  86     0.044 / 0.412 / 0.421            0.021                 0.044                none
+``apb_clk``  fast     86     0.028 / 0.272 / 0.280            0.031                 0.028                none
 ===========  =======  =====  ===============================  ====================  ===================  ====================
 
 ``clk`` reaches 4,197 flip-flops, 55 clock gates and the five SRAM clock pins, and
-``apb_clk`` 85 flip-flops and one clock gate. The mean over the flip-flops (1.670 ns for
+``apb_clk`` 85 flip-flops and one clock gate. The mean over the flip-flops (1.825 ns for
 ``clk`` at the slow corner) is the budgets' mean. Most of the flip-flop skew of ``clk``
 comes from the 224 capture registers of the SRAM read data, which sit behind capture gates
-of their own: without them the skew is 0.183 ns at the slow corner. The clock gates sit
-near the root, so the skew over all sinks has no meaning for the chip. With the derates,
-early against late, ``clk`` spreads from 0.351 to 2.062 ns at the slow corner.
+of their own: without them the skew is 0.220 ns at the slow corner. The clock gates sit
+ahead of their registers, so the skew over all sinks has no meaning for the chip. With
+the derates, early against late, ``clk`` spreads from 0.345 to 2.466 ns at the slow
+corner.
 
 Resets
 ======
@@ -154,6 +155,35 @@ a core reset, are given in the interface manual, Resets. In the ``shift`` mode t
 synchronizers are bypassed and the resets drive the asynchronous clears directly, so test
 must hold both pins high while shifting.
 
+Each synchronizer drives its clears through a balanced tree of at most 8 loads a buffer
+(specification, Reset and scan-enable trees). The synchronizer stands at the centre of
+its clears, and the repairs buffer the wire from the reset pin to it. ``make
+report-trees`` measures the trees from the synchronizer's output multiplexer, and ``make
+report-paths`` the recovery and removal of every clear:
+
+=================  =======  =====  ==========  ======  ===============================  =========
+Tree               Corner   Sinks  Repeaters   Levels  Insertion min / mean / max (ns)  Skew (ns)
+=================  =======  =====  ==========  ======  ===============================  =========
+core (``rst_n``)   slow     444    84          5–7     1.093 / 1.621 / 1.814            0.721
+core (``rst_n``)   fast     444    84          5–7     0.431 / 0.633 / 0.721            0.290
+APB                slow     3      2           2       0.273                            0.000
+APB                fast     3      2           2       0.115                            0.000
+=================  =======  =====  ==========  ======  ===============================  =========
+
+=======  ==================  ==========  ============  ============
+Mode     Check               Flip-flops  SRAM capture  Synchronizer
+                                         flags         flip-flops
+=======  ==================  ==========  ============  ============
+func     recovery, slow      +4.167 ns   +4.856 ns     +4.438 ns
+func     removal, fast       +0.297 ns   +0.628 ns     +0.844 ns
+shift    recovery, slow      +7.722 ns   +8.435 ns     +7.892 ns
+shift    removal, fast       +0.269 ns   +0.990 ns     +1.155 ns
+=======  ==================  ==========  ============  ============
+
+The core tree's levels include the repairs' buffers between the multiplexer and the
+tree's root. The worst removal of the flip-flops is the APB bridge's, whose three clears
+hang close to their synchronizer.
+
 Power
 =====
 
@@ -166,20 +196,20 @@ power is given beside it and is not counted in the shares.
 =======  =======  ============  ============  ============  ============  =========  ============
 Corner   Load     Dynamic (mW)  Leakage (mW)  Cells (mW)    Share         SRAM (mW)  Basis
 =======  =======  ============  ============  ============  ============  =========  ============
-slow     full     31.806        0.037         31.843        100%          9.970      target
-slow     quarter  10.999        0.037         11.036        34.7% (≤ 40)  0.644      target
-slow     idle     0.514         0.037         0.552         1.7% (≤ 15)   0.006      target
-typical  full     38.898        0.008         38.907        100%          11.975     reported
-typical  quarter  13.454        0.008         13.462        34.6%         0.717      reported
-typical  idle     0.633         0.008         0.641         1.6%          0.001      reported
-fast     full     47.443        0.019         47.462        100%          15.552     reported
-fast     quarter  16.389        0.019         16.407        34.6%         1.058      reported
-fast     idle     0.764         0.019         0.783         1.6%          0.002      reported
+slow     full     31.685        0.037         31.722        100%          9.970      target
+slow     quarter  11.004        0.037         11.041        34.8% (≤ 40)  0.644      target
+slow     idle     0.571         0.038         0.609         1.9% (≤ 15)   0.006      target
+typical  full     38.763        0.008         38.772        100%          11.975     reported
+typical  quarter  13.458        0.008         13.467        34.7%         0.717      reported
+typical  idle     0.694         0.008         0.702         1.8%          0.001      reported
+fast     full     47.306        0.019         47.325        100%          15.552     reported
+fast     quarter  16.398        0.019         16.417        34.7%         1.058      reported
+fast     idle     0.830         0.019         0.849         1.8%          0.002      reported
 =======  =======  ============  ============  ============  ============  =========  ============
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C).
 Dynamic power is internal and switching power together. The figures come from the
-project's power check in the closing run (run 15).
+project's power check in the closing run (run 18).
 
 The loads are runs of the testbench. Full load is the ``workload`` run, frames of 160
 hits at one hit a clock with ``trk_ready`` high. Quarter load is the ``quarter`` run,
@@ -210,13 +240,13 @@ measured with each strap fed.
 
 The chip grid over the block must meet the kit's rule TM2.bR, which asks 5 µm between
 TopMetal2 lines where one is wider than 5 µm and they run side by side for more than
-50 µm. The block draws no TopMetal2 shape (the project's TM2.bR check, run 15), so every
+50 µm. The block draws no TopMetal2 shape (the project's TM2.bR check, run 18), so every
 TopMetal2 line over the block is the chip's.
 
 The specification's static IR-drop limit is 3% per rail. The drop of the chip grid to the
 block's straps and the block's own drop from its straps add at each cell, so the limit is
 shared out between the levels. The block takes 0.5% per rail as its share and measures
-0.054% (0.65 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off, run 15). The chip grid may
+0.056% (0.67 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off, run 18). The chip grid may
 therefore drop up to 2.5% per rail to the block's straps.
 
 Bypass bus
@@ -237,8 +267,8 @@ neighbour placed directly south and one directly north can therefore abut with s
 routes.
 
 The input and output budgets are 3.3 ns on each edge. At the slow corner in ``func`` the
-worst bypass input has 2.365 ns of slack, the worst path from stage to stage 4.591 ns and
-the worst bypass output 2.681 ns (``make report-paths``, run 15).
+worst bypass input has 2.310 ns of slack, the worst path from stage to stage 4.473 ns and
+the worst bypass output 2.550 ns (``make report-paths``, run 18).
 
 Scan and test
 =============
@@ -253,7 +283,7 @@ Chain    Clock        Flip-flops
 =======  ===========  ============
 
 The chains hold 4,282 flip-flops in all, and the project's scan check shifts every chain
-end to end (run 15).
+end to end (run 18).
 
 =========  ===========  =============  ==============  ==============
 Mode       ``scan_en``  ``scan_mode``  ``clk``         ``apb_clk``
@@ -266,12 +296,39 @@ Each ``scan_out`` is gated by ``scan_en``, so it is low in functional operation.
 must hold ``scan_en`` and ``scan_mode`` low outside test. The shift behaviour is given in
 the interface manual, Scan and test.
 
-Both modes hold ``scan_en`` constant, so its change between shift and capture is not timed
-by the block's constraints. The ``shift`` Liberty views time it: at the slow corner a
-change of ``scan_en`` must reach the pin 10.81 ns before the next rising edge of ``clk``
-(3.98 ns before ``apb_clk``), because the block distributes it through a deep tree of
-small buffers. The tester should therefore change ``scan_en`` with a dead shift cycle
-before the next active edge.
+``func`` holds ``scan_en`` at 0. ``shift`` holds only ``scan_mode``, so it times
+``scan_en`` from the port's budget of 8 ns to every SE pin, clock-gate test enable and
+SRAM enable gate, and times the capture cycle at shift speed with the shift. The
+``shift`` Liberty views carry the result. A change of ``scan_en`` must reach the pin at
+least this long before the next rising edge of the clock and be held this long after it:
+
+=======  =====================  =====================  ========================  ========================
+Corner   Setup to ``clk``       Hold after ``clk``     Setup to ``apb_clk``      Hold after ``apb_clk``
+=======  =====================  =====================  ========================  ========================
+slow     1.976 ns               0.952 ns               1.535 ns                  -0.855 ns
+typical  1.189 ns               0.598 ns               0.954 ns                  -0.527 ns
+fast     0.747 ns               0.400 ns               0.628 ns                  -0.340 ns
+=======  =====================  =====================  ========================  ========================
+
+A shift period of 20 ns leaves 11.78 ns after the port's 8 ns budget and the 0.22 ns
+uncertainty, so at the slow corner ``scan_en`` can change in any shift cycle with 9.80 ns
+to spare, and the tester needs no dead cycle. The hold after ``clk`` comes from the SRAM
+enables, whose clock arrives late and whose hold time is long, and the chip must meet it
+like any other hold at the block's pins. The block distributes ``scan_en`` through a
+balanced tree of at most 8 loads a buffer, described in the specification, Reset and
+scan-enable trees. ``make report-trees`` measures it on the final layout:
+
+=======  =====  ==========  ======  ===============================  =========  =========
+Corner   Sinks  Repeaters   Levels  Insertion min / mean / max (ns)  Skew (ns)  Sink slew
+=======  =====  ==========  ======  ===============================  =========  =========
+slow     4,351  683 + 4     5–10    0.973 / 1.748 / 2.089            1.116      0.402 ns
+typical  4,351  683 + 4     5–10    0.603 / 1.100 / 1.281            0.677      0.249 ns
+fast     4,351  683 + 4     5–10    0.395 / 0.726 / 0.828            0.433      0.154 ns
+=======  =====  ==========  ======  ===============================  =========  =========
+
+The repeaters are 683 buffers and 4 inverters. Levels count every repeater from the
+pin, the repairs' repeaters at the port and the two inverters that synthesis put before
+four of the SRAM enable gates among them.
 
 Hand-off views
 ==============
@@ -322,8 +379,8 @@ views and shift with the ``shift`` views.
 ``make check-views`` times every port group with each Liberty view and compares its setup
 and clock-to-output with the block's own timing on the final layout with its SPEF, for both
 modes at each corner. Every figure agrees within 5 ps or 2%. Hold and earliest-output
-figures differ by up to 41 ps at ``hit_valid`` and ``apb_sel``, always with the view asking
-more than the block, because the router's timer takes a faster conditional arc of
+figures differ by up to 40 ps at ``hit_valid`` and ``apb_sel`` (16 such figures in run 18),
+always with the view asking more than the block, because the router's timer takes a faster conditional arc of
 ``sg13g2_a22oi_1`` for early paths than the sign-off timer does.
 
 The SPEF files come from the flow's own extraction with the kit's rules, with the
@@ -366,8 +423,9 @@ The integrator must provide the following:
 * Resets of at least the minimum lengths, asserted while both clocks run. They need no
   synchronizer on the chip.
 * Test control that holds ``scan_en`` and ``scan_mode`` low in functional operation, sets
-  both high for shift with both clocks at 20 ns and both resets high, changes ``scan_en``
-  with a dead shift cycle, and connects the eight scan inputs and outputs.
+  both high for shift with both clocks at 20 ns and both resets high, drives ``scan_en``
+  within its setup and hold under Scan and test, and connects the eight scan inputs and
+  outputs.
 * A TopMetal2 grid that lands on every TopMetal1 strap, meets TM2.bR and drops at most
   2.5% per rail to the block's straps.
 
@@ -377,8 +435,9 @@ What the views leave out
 * Power counts no glitches, because the netlists are simulated without delays. The SRAM
   power and timing come from the kit's Liberty models and are estimates. The fast SRAM
   Liberty is characterized at −55 °C, the fast cell Liberty at −40 °C.
-* No capture mode (``scan_en`` low with ``scan_mode`` high) is constrained. Only ``func``
-  and ``shift`` are timed, and ``scan_en`` changes only through the ``shift`` views.
+* The capture cycle is timed only at shift speed, inside ``shift`` with ``scan_en`` free.
+  No capture mode at the functional clock (``scan_en`` low with ``scan_mode`` high and
+  ``clk`` at 7.27 ns) is constrained.
 * The Liberty views are timing models without power or noise data.
 * The layout has filler cells but no metal fill, and the sign-off DRC did not check
   density. The chip's fill and density check must cover the block.
