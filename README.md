@@ -25,9 +25,11 @@ a clean checkout with an empty `build/` by `make signoff-record`, ended
 SIGNOFF PASS (run 18 in `runs/index.rst`), and every own check and report of
 the same run passed. The release bars (`make release`, run 19) ended
 SIGNOFF PASS too (30 checks; above 10,000 cells the release bars leave out
-the kit's extra DRC rules, which run 18 ran clean). Release 1.1 distributes `scan_en` and the two synchronized
-resets through balanced buffer trees and times `scan_en` in the shift mode;
-its release note is `doc/release_1.1.rst`.
+the kit's extra DRC rules, which run 18 ran clean). Release 1.1 distributes
+`scan_en` and the two synchronized resets through balanced buffer trees and
+times `scan_en` in the shift mode; its release note is `doc/release_1.1.rst`.
+The commits after d935fcb change only the documents, the run records, the
+pictures and the placed picture's colours.
 
 Release 1.0 is commit 162bd73 (runs 15 and 16, `doc/release_1.0.rst`) and
 rebuilds from that commit with its own `make signoff`. RTL freeze is at
