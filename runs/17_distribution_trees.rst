@@ -75,6 +75,17 @@ bypass fence, so the tree stage only takes the sinks at those places and
 moves nothing. Synthesis takes ``scan_en`` through two inverters to the four
 gates of the memory enables, and the net after them had no tree until trial 8.
 
+Run 13's trial, which freed ``scan_en`` on the release-1.0 flow, broke the
+ECO because the recovery path from the core reset synchronizer to the SRAM
+capture flags ran through about 55 buffers and missed by 0.036 ns, and each
+ECO round that repaired it rerouted wires near the memory pins into new
+capacitance and slew misses. With the trees, that path has 6 repeaters and
+4.86 ns of recovery slack at the slow corner, so the ECO has nothing to chase
+there. In the closing run (run 18) the ECO found no input over its slew limit
+before or after its round, repaired 3 slew violations and the hold of the
+memory inputs with 568 cells, and left no capacitance, slew or fanout miss;
+sign-off's electrical check passed with every margin as before.
+
 On trial 8 the tree report gives, at the slow corner:
 
 ::
