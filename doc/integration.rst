@@ -161,14 +161,14 @@ its clears, and the repairs buffer the wire from the reset pin to it. ``make
 report-trees`` measures the trees from the synchronizer's output multiplexer, and ``make
 report-paths`` the recovery and removal of every clear:
 
-=================  =======  =====  ==========  ======  ===============================  =========
-Tree               Corner   Sinks  Repeaters   Levels  Insertion min / mean / max (ns)  Skew (ns)
-=================  =======  =====  ==========  ======  ===============================  =========
-core (``rst_n``)   slow     444    84          5–7     1.093 / 1.621 / 1.814            0.721
-core (``rst_n``)   fast     444    84          5–7     0.431 / 0.633 / 0.721            0.290
-APB                slow     3      2           2       0.273                            0.000
-APB                fast     3      2           2       0.115                            0.000
-=================  =======  =====  ==========  ======  ===============================  =========
+=================  =======  ======  ==========  ======  ===============================  =========
+Tree               Corner   Clears  Repeaters   Levels  Insertion min / mean / max (ns)  Skew (ns)
+=================  =======  ======  ==========  ======  ===============================  =========
+core (``rst_n``)   slow     444     84          5–7     1.093 / 1.621 / 1.814            0.721
+core (``rst_n``)   fast     444     84          5–7     0.431 / 0.633 / 0.721            0.290
+APB                slow     3       2           2       0.273                            0.000
+APB                fast     3       2           2       0.115                            0.000
+=================  =======  ======  ==========  ======  ===============================  =========
 
 =======  ==================  ==========  ============  ============
 Mode     Check               Flip-flops  SRAM capture  Synchronizer
@@ -180,8 +180,9 @@ shift    recovery, slow      +7.722 ns   +8.435 ns     +7.892 ns
 shift    removal, fast       +0.269 ns   +0.990 ns     +1.155 ns
 =======  ==================  ==========  ============  ============
 
-The core tree's levels include the repairs' buffers between the multiplexer and the
-tree's root. The worst removal of the flip-flops is the APB bridge's, whose three clears
+The core tree also reaches six logic inputs that read the reset, which the table does
+not count. Its levels include the repairs' buffers between the multiplexer and the tree's
+root. The worst removal of the flip-flops is the APB bridge's, whose three clears
 hang close to their synchronizer.
 
 Power
