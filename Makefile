@@ -138,17 +138,74 @@ $(FINAL)/final.def: $(LAYOUT_DIR)/9_eco.odb
 $(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
 	$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(LOGS)/stream.log
 
+# Release 1.2: power and area recovery on the routed 1.1 layout, which the
+# stages above rebuild unchanged. The recovery reads the 1.1 layout and its
+# extraction and writes a layout of its own.
+include eco/config.mk
+RECOVERY_FINAL = $(RECOVERY_DIR)/final
+RECOVERY_SPEF = $(RECOVERY_SPEF_DIR)/start_slow.spef $(RECOVERY_SPEF_DIR)/start_fast.spef
+.PHONY: power-eco
+power-eco: $(RECOVERY_FINAL)/final.def $(RECOVERY_FINAL)/final.gds
+
+$(eval $(call inputs,power_eco_extraction,$(COMMON) scripts/extract.tcl,$(FINAL)/final.def $(MEMORY_LIBS)))
+$(RECOVERY_SPEF) &: $(HASHES)/power_eco_extraction.sha
+	@mkdir -p $(RECOVERY_SPEF_DIR) $(LOGS)
+	CHECK_DEF=$(FINAL)/final.def EXTRACT_OUT=$(RECOVERY_SPEF_DIR)/start_CORNER.spef \
+	  $(OPENROAD) -no_splash scripts/extract.tcl 2>&1 | tee $(LOGS)/10_power_eco_extraction.log
+
+$(eval $(call inputs,power_eco,$(TIMED) eco/config.mk eco/procs.tcl eco/power_eco.tcl,$(FINAL)/final.def $(RECOVERY_SPEF) $(MEMORY_LIBS)))
+$(RECOVERY_DIR)/10_recovery.def: $(HASHES)/power_eco.sha
+	@mkdir -p $(@D)
+	$(LAYOUT) eco/power_eco.tcl 2>&1 | tee $(LOGS)/10_recovery.log
+
+# Each repair round reads a fresh extraction of the round before and mends
+# what the rerouted wires broke; a round with nothing to mend passes the
+# layout on as it is.
+define extraction
+$(eval $(call inputs,$(1)_extraction,$(COMMON) scripts/extract.tcl,$(RECOVERY_DIR)/$(1).def))
+$(RECOVERY_DIR)/$(1)_slow.spef $(RECOVERY_DIR)/$(1)_fast.spef &: $(HASHES)/$(1)_extraction.sha
+	CHECK_DEF=$(RECOVERY_DIR)/$(1).def EXTRACT_OUT=$(RECOVERY_DIR)/$(1)_CORNER.spef $$(OPENROAD) -no_splash scripts/extract.tcl \
+	  > $(LOGS)/$(1)_extraction.log 2>&1
+endef
+define repair_round
+$(eval $(call inputs,$(2),$(TIMED) eco/config.mk eco/procs.tcl eco/repair_round.tcl,$(RECOVERY_DIR)/$(1).def \
+  $(RECOVERY_DIR)/$(1)_slow.spef $(RECOVERY_DIR)/$(1)_fast.spef $(MEMORY_LIBS)))
+$(RECOVERY_DIR)/$(2).def: $(HASHES)/$(2).sha
+	ROUND_IN=$(1) ROUND_OUT=$(2) $$(LAYOUT) eco/repair_round.tcl 2>&1 | tee $(LOGS)/$(2).log
+endef
+$(eval $(call extraction,10_recovery))
+$(eval $(call repair_round,10_recovery,11_repair))
+$(eval $(call extraction,11_repair))
+$(eval $(call repair_round,11_repair,12_repair))
+$(eval $(call extraction,12_repair))
+$(eval $(call repair_round,12_repair,13_repair))
+
+$(RECOVERY_FINAL)/final.def: $(RECOVERY_DIR)/13_repair.def
+	@mkdir -p $(@D)
+	cp $(RECOVERY_DIR)/13_repair.odb $(RECOVERY_FINAL)/final.odb
+	cp $(RECOVERY_DIR)/13_repair.v $(RECOVERY_FINAL)/final.v
+	cp $< $@
+
+$(RECOVERY_FINAL)/final.gds: $(RECOVERY_FINAL)/final.def flow/stream_gds.py
+	$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(LOGS)/power_eco_stream.log
+
+# the released layout: the hand-off views, the pictures, the own checks and
+# reports are made from it
+RELEASE_FINAL = $(RECOVERY_FINAL)
+include scripts/frozen.mk
+include scripts/power_classes.mk
+
 include flow/views.mk
 
 # pictures of the final layout for the README: the routed layers, and the
 # placed cells coloured by unit
 .PHONY: picture picture-placed
 picture: doc/layout.png
-doc/layout.png: $(FINAL)/final.gds flow/picture.py
+doc/layout.png: $(RELEASE_FINAL)/final.gds flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$< -rd png_file=$@ 2>&1 | tee $(LOGS)/picture.log
 
 picture-placed: doc/placed.png
-doc/placed.png: $(FINAL)/final.def scripts/layout_picture.py
+doc/placed.png: $(RELEASE_FINAL)/final.def scripts/layout_picture.py
 	$(KLAYOUT) -r scripts/layout_picture.py -rd def_file=$< -rd out_file=$@ 2>&1 | tee $(LOGS)/picture_placed.log
 
 # the stages that CI runs, which stop on an unconstrained endpoint, a
@@ -172,7 +229,7 @@ check-floorplan-fails: $(LAYOUT_DIR)/5_detail_place.def
 # tied pins by what they feed, and the tie cells that serve them; the layout
 # is read as it stands and never remade
 .PHONY: report-ties
-TIE_REPORT_DEF ?= $(FINAL)/final.def
+TIE_REPORT_DEF ?= $(RELEASE_FINAL)/final.def
 report-ties: $(MEMORY_LIBS)
 	@mkdir -p $(REPORTS_DIR)
 	CHECK_DEF=$(TIE_REPORT_DEF) $(LAYOUT_SHELL) -no_splash scripts/tie_report.tcl 2>&1 | grep -v '^\[' | tee $(REPORTS_DIR)/ties.txt
@@ -217,20 +274,26 @@ ci: model-test function-check
 	$(MAKE) check-floorplan-fails
 
 # sign-off: every stage from a clean checkout to the GDS and the hand-off views,
-# ECO included, then the sign-off command and the project's own checks and
-# reports, each of which must pass; signoff-record also writes runs/signoff.csv
+# both ECOs included, then the sign-off command on the 1.1 layout and on the
+# recovered one, and the project's own checks and reports on the recovered
+# one, each of which must pass; signoff-record also writes runs/signoff.csv
 include scripts/checks.mk
 include scripts/reports.mk
 include tests/unit/unit.mk
 
 .PHONY: signoff signoff-record release
-OWN_CHECKS = checks check-reset-layout check-views report-ties report-paths report-clocks report-trees
+OWN_CHECKS = checks report-power-classes check-reset-layout check-views check-frozen report-ties report-paths report-clocks report-trees
+ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
 signoff signoff-record: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_eco || status=1; \
 	$(MAKE) -f Makefile $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-# the release bars on the same layout: every check, nothing open
+# the release bars on both layouts: every check, nothing open
 release: final views
-	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_eco_release || status=1; \
+	exit $$status

@@ -1,4 +1,4 @@
-# hand-off views, all rebuilt from the final layout
+# hand-off views, all rebuilt from the released layout
 VIEWS = $(BUILD)/views
 VIEW = $(VIEWS)/$(DESIGN_NAME)
 VIEW_CHECKS = $(VIEWS)/checks
@@ -12,16 +12,16 @@ VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW
 views: $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW_CHECKS)/lef.txt $(VIEW_SPEF) $(VIEW)_func.sdc $(VIEW)_shift.sdc \
 	$(VIEW_LIBS) $(VIEW)_pins.txt doc/pin_order.rst
 
-$(VIEW).gds: $(FINAL)/final.gds
+$(VIEW).gds: $(RELEASE_FINAL)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEW).v: $(FINAL)/final.def
+$(VIEW).v: $(RELEASE_FINAL)/final.def
 	@mkdir -p $(@D)
-	cp $(FINAL)/final.v $@
+	cp $(RELEASE_FINAL)/final.v $@
 
 # parasitics
-$(VIEW_SPEF) &: $(FINAL)/final.def scripts/extract.tcl
+$(VIEW_SPEF) &: $(RELEASE_FINAL)/final.def scripts/extract.tcl
 	@mkdir -p $(@D) $(LOGS)
 	CHECK_DEF=$< EXTRACT_OUT=$(VIEW)_CORNER.spef $(OPENROAD) -no_splash scripts/extract.tcl > $(LOGS)/views_extract.log 2>&1
 	@for spef in $(VIEW_SPEF); do test -s $$spef || { echo "ERROR no $$spef"; exit 2; }; done
@@ -30,9 +30,9 @@ $(VIEW_SPEF) &: $(FINAL)/final.def scripts/extract.tcl
 VIEW_SOURCE_SDC_func = $(SDC_FILE)
 VIEW_SOURCE_SDC_shift = $(SHIFT_SDC_FILE)
 define handoff_sdc
-$(VIEW)_$(1).sdc: $(VIEW_SOURCE_SDC_$(1)) $(FINAL)/final.def $(VIEW_SPEF) flow/handoff_sdc.tcl $(MEMORY_LIBS)
+$(VIEW)_$(1).sdc: $(VIEW_SOURCE_SDC_$(1)) $(RELEASE_FINAL)/final.def $(VIEW_SPEF) flow/handoff_sdc.tcl $(MEMORY_LIBS)
 	@mkdir -p $(LOGS)
-	HANDOFF_MODE=$(1) HANDOFF_SDC=$(VIEW_SOURCE_SDC_$(1)) HANDOFF_SPEF=$(VIEW)_CORNER.spef CHECK_DEF=$(FINAL)/final.def \
+	HANDOFF_MODE=$(1) HANDOFF_SDC=$(VIEW_SOURCE_SDC_$(1)) HANDOFF_SPEF=$(VIEW)_CORNER.spef CHECK_DEF=$(RELEASE_FINAL)/final.def \
 	  HANDOFF_OUT=$$@ HANDOFF_REFERENCE=$(VIEW)_$(1)_reference.txt \
 	  $$(OPENROAD) -no_splash flow/handoff_sdc.tcl > $(LOGS)/views_$(1)_sdc.log 2>&1
 	cat $(VIEW)_$(1)_reference.txt
@@ -45,28 +45,28 @@ $(VIEW_WORK)/%_no_drivers.sdc: $(VIEW)_%.sdc
 	sed '/set_driving_cell/d' $< > $@
 
 define liberty_view
-$(VIEW)_$(1)_$(2).lib: $(FINAL)/final.def $(VIEW)_$(2).spef $(VIEW_WORK)/$(1)_no_drivers.sdc flow/views.tcl $(MEMORY_LIBS)
+$(VIEW)_$(1)_$(2).lib: $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef $(VIEW_WORK)/$(1)_no_drivers.sdc flow/views.tcl $(MEMORY_LIBS)
 	@mkdir -p $(LOGS)
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_SDC=$(VIEW_WORK)/$(1)_no_drivers.sdc VIEW_SPEF=$(VIEW)_$(2).spef VIEW_LIB=$$@ \
-	  FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(1)_$(2).log 2>&1
+	  FINAL_DIR=$(RELEASE_FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_$(1)_$(2).log 2>&1
 	@test -s $$@ || { echo "ERROR no $$@, see $(LOGS)/views_$(1)_$(2).log"; exit 2; }
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_view,$(mode),$(corner)))))
 
 # LEF abstract and its check
-$(VIEW_WORK)/abstract.lef: $(FINAL)/final.def flow/views.tcl
+$(VIEW_WORK)/abstract.lef: $(RELEASE_FINAL)/final.def flow/views.tcl
 	@mkdir -p $(@D) $(LOGS)
-	VIEW_LEF=$@ FINAL_DIR=$(FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_lef.log 2>&1
+	VIEW_LEF=$@ FINAL_DIR=$(RELEASE_FINAL) $(LAYOUT) flow/views.tcl > $(LOGS)/views_lef.log 2>&1
 
 $(VIEW).lef: $(VIEW_WORK)/abstract.lef flow/lef_cover.py
 	$(PYTHON_EXE) flow/lef_cover.py $< $(TECH_LEF) $@
 
-$(VIEW_CHECKS)/lef.txt: $(VIEW).lef $(FINAL)/final.def flow/check_lef.py
+$(VIEW_CHECKS)/lef.txt: $(VIEW).lef $(RELEASE_FINAL)/final.def flow/check_lef.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) flow/check_lef.py $< $(FINAL)/final.def $(TECH_LEF) | tee $@
+	$(PYTHON_EXE) flow/check_lef.py $< $(RELEASE_FINAL)/final.def $(TECH_LEF) | tee $@
 
 # edge pin order, also as the committed doc/pin_order.rst
-$(VIEW)_pins.txt doc/pin_order.rst &: $(FINAL)/final.def flow/pin_order.py
+$(VIEW)_pins.txt doc/pin_order.rst &: $(RELEASE_FINAL)/final.def flow/pin_order.py
 	@mkdir -p $(VIEWS)
 	python3 flow/pin_order.py $< $(VIEW)_pins.txt doc/pin_order.rst
 
@@ -75,19 +75,19 @@ $(VIEW)_pins.txt doc/pin_order.rst &: $(FINAL)/final.def flow/pin_order.py
 check-views: $(VIEW_CHECKS)/sdc.txt $(VIEW_CHECKS)/liberty.txt
 
 define view_checks
-$(VIEW_CHECKS)/slacks_source_$(1)_$(2).txt: $(VIEW_SOURCE_SDC_$(1)) $(FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
+$(VIEW_CHECKS)/slacks_source_$(1)_$(2).txt: $(VIEW_SOURCE_SDC_$(1)) $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
 	@mkdir -p $$(@D)
-	CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
+	CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
 	  $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
 
-$(VIEW_CHECKS)/slacks_handoff_$(1)_$(2).txt: $(VIEW)_$(1).sdc $(FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
+$(VIEW_CHECKS)/slacks_handoff_$(1)_$(2).txt: $(VIEW)_$(1).sdc $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
 	@mkdir -p $$(@D)
-	CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
+	CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
 	  $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
 
-$(VIEW_CHECKS)/liberty_block_$(1)_$(2).txt: $(VIEW_WORK)/$(1)_no_drivers.sdc $(FINAL)/final.def $(VIEW)_$(2).spef scripts/liberty_check.tcl $(MEMORY_LIBS)
+$(VIEW_CHECKS)/liberty_block_$(1)_$(2).txt: $(VIEW_WORK)/$(1)_no_drivers.sdc $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef scripts/liberty_check.tcl $(MEMORY_LIBS)
 	@mkdir -p $$(@D)
-	LIBERTY_SIDE=block CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=$(2) LIBERTY_SPEF=$(VIEW)_$(2).spef LIBERTY_MODE=$(1) \
+	LIBERTY_SIDE=block CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=$(2) LIBERTY_SPEF=$(VIEW)_$(2).spef LIBERTY_MODE=$(1) \
 	  LIBERTY_SDC=$$< LIBERTY_OUT=$$@ $$(OPENROAD) -no_splash scripts/liberty_check.tcl > $$@.log 2>&1
 
 $(VIEW_CHECKS)/liberty_view_$(1)_$(2).txt: $(VIEW)_$(1)_$(2).lib $(VIEW_WORK)/$(1)_no_drivers.sdc scripts/liberty_check.tcl
@@ -115,11 +115,11 @@ check-views-fails: $(VIEW).lef $(VIEW)_func.sdc $(VIEW)_func_slow.lib $(VIEW_CHE
 	$(VIEW_CHECKS)/liberty_block_func_slow.txt tests/faults/damage_view.py
 	@mkdir -p $(VIEW_FAULTS)
 	python3 tests/faults/damage_view.py lef $(VIEW).lef $(VIEW_FAULTS)/damaged.lef
-	! $(PYTHON_EXE) flow/check_lef.py $(VIEW_FAULTS)/damaged.lef $(FINAL)/final.def $(TECH_LEF) > $(VIEW_FAULTS)/lef.txt 2>&1
+	! $(PYTHON_EXE) flow/check_lef.py $(VIEW_FAULTS)/damaged.lef $(RELEASE_FINAL)/final.def $(TECH_LEF) > $(VIEW_FAULTS)/lef.txt 2>&1
 	grep '^FAIL 492 signal pins, as the layout.s 493; missing byp_in_data\[5\]' $(VIEW_FAULTS)/lef.txt
 	grep '^FAIL no shape on TopMetal2' $(VIEW_FAULTS)/lef.txt
 	python3 tests/faults/damage_view.py sdc $(VIEW)_func.sdc $(VIEW_FAULTS)/damaged_func.sdc
-	CHECK_DEF=$(FINAL)/final.def CHECK_CORNER=slow PORT_SPEF=$(VIEW)_slow.spef PORT_SDC=$(VIEW_FAULTS)/damaged_func.sdc \
+	CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=slow PORT_SPEF=$(VIEW)_slow.spef PORT_SDC=$(VIEW_FAULTS)/damaged_func.sdc \
 	  PORT_SLACKS=$(VIEW_FAULTS)/slacks_damaged_func_slow.txt $(OPENROAD) -no_splash flow/port_slacks.tcl \
 	  > $(VIEW_FAULTS)/slacks_damaged_func_slow.log 2>&1
 	! python3 flow/check_handoff_sdc.py $(VIEW_CHECKS)/slacks_source_func_slow.txt $(VIEW_FAULTS)/slacks_damaged_func_slow.txt \
@@ -132,7 +132,7 @@ check-views-fails: $(VIEW).lef $(VIEW)_func.sdc $(VIEW)_func_slow.lib $(VIEW_CHE
 	! python3 scripts/liberty_check.py $(VIEW_CHECKS)/liberty_block_func_slow.txt $(VIEW_FAULTS)/liberty_view_func_slow.txt \
 	  > $(VIEW_FAULTS)/liberty.txt 2>&1
 	grep '^FAIL func slow hit_data\[5\] clk: setup or latest output' $(VIEW_FAULTS)/liberty.txt
-	python3 tests/faults/damage_view.py def $(FINAL)/final.def $(VIEW_FAULTS)/damaged.def
+	python3 tests/faults/damage_view.py def $(RELEASE_FINAL)/final.def $(VIEW_FAULTS)/damaged.def
 	! python3 flow/pin_order.py $(VIEW_FAULTS)/damaged.def $(VIEW_FAULTS)/pins.txt $(VIEW_FAULTS)/pin_order.rst \
 	  > $(VIEW_FAULTS)/pins.log 2>&1
 	grep '^FAIL bypass line-up: byp_out_data\[17\] at x = ' $(VIEW_FAULTS)/pins.log

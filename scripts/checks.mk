@@ -8,16 +8,17 @@ CHECKS_DIR = build/checks
 FAULTS = $(CHECKS_DIR)/faults
 export CHECKS_DIR
 
-# The checks judge the final layout, or the flow's last stage until it exists,
-# and simulate a netlist written from that layout, clock tree included. They
-# read the flow's results as they stand and never remake them, so that a
-# check run starts no layout stage. Each run takes its own copy of the layout,
-# so that a flow run beside it cannot change the layout between two checks.
+# The checks judge the released layout, which the power ECO writes, or the
+# flow's last stage until it exists, and simulate a netlist written from that
+# layout, clock tree included. They read the flow's results as they stand and
+# never remake them, so that a check run starts no layout stage. Each run takes
+# its own copy of the layout, so that a flow run beside it cannot change the
+# layout between two checks.
 # The parasitics of each corner are extracted from the copy unless
 # CHECK_SPEF_SLOW, _TYPICAL and _FAST name others; set empty, they are
 # estimated from the placement, as an unrouted layout needs.
 LAYOUT_STAGES = $(LAYOUT_DIR)/5_detail_place.def $(LAYOUT_DIR)/6_cts.def $(LAYOUT_DIR)/7_global_route.def \
-  $(LAYOUT_DIR)/8_detail_route.def $(LAYOUT_DIR)/9_eco.def $(FINAL)/final.def
+  $(LAYOUT_DIR)/8_detail_route.def $(LAYOUT_DIR)/9_eco.def $(FINAL)/final.def $(RELEASE_FINAL)/final.def
 CHECK_SOURCE ?= $(lastword $(wildcard $(LAYOUT_STAGES)))
 CHECK_LAYOUT = $(CHECKS_DIR)/layout.def
 CHECK_NETLIST ?= $(CHECKS_DIR)/layout.v
@@ -25,7 +26,7 @@ CHECK_SPEF_SLOW ?= $(CHECKS_DIR)/layout_slow.spef
 CHECK_SPEF_TYPICAL ?= $(CHECKS_DIR)/layout_typical.spef
 CHECK_SPEF_FAST ?= $(CHECKS_DIR)/layout_fast.spef
 CHECK_SCAN_REPORT ?= $(REPORTS_DIR)/scan_chains.txt
-CHECK_GDS ?= $(FINAL)/final.gds
+CHECK_GDS ?= $(RELEASE_FINAL)/final.gds
 CHECK_SHELL = $(LAYOUT_SHELL) -no_splash
 export CHECK_SPEF_SLOW CHECK_SPEF_TYPICAL CHECK_SPEF_FAST
 

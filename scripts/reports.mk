@@ -7,7 +7,7 @@
 #     report-trees-fails
 
 TIMING_DIR ?= $(BUILD)/timing
-REPORT_SOURCE ?= $(FINAL)/final.def
+REPORT_SOURCE ?= $(RELEASE_FINAL)/final.def
 REPORT_LAYOUT = $(TIMING_DIR)/layout.def
 REPORT_SPEF_SLOW ?= $(TIMING_DIR)/layout_slow.spef
 REPORT_SPEF_TYPICAL ?= $(TIMING_DIR)/layout_typical.spef
