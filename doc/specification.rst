@@ -847,6 +847,65 @@ full-load standard-cell power     reference           160-hit frames at one hit 
 
 Each figure is taken from the routed design with the bench's activity.
 
+Power and area recovery
+=======================
+
+Release 1.2 is the routed 1.1 layout with an ECO that gives back the slack that the
+repairs and synthesis left in the data and control logic. The stages up to the 1.1 ECO
+rebuild the 1.1 database unchanged, and the recovery reads it and writes a layout of its
+own. It resizes cells of the data and control logic, removes repair buffers, removes hold
+buffers that the routed wires no longer need, and adds the slew and hold buffers that the
+changed wires ask for. The clock network, the scan-enable and reset trees with the cells
+that feed them, the ties, the registers, the scan-out gates and the port buffers keep
+their cells, places and wires, and so do the ports, the pins and the outline.
+
+A repair buffer is removed where the setup slack through it is at least 0.3 ns and its
+driver then drives no more than the Liberty's fanout limit of 8, so that the limit, and
+not timing, holds every buffer that stays. A hold buffer is removed where the hold slack
+past it, less its own delay, still leaves the flow's hold margin of 0.1 ns and 0.02 ns
+more. Downsizing then gives every path's slack above the setup guard to smaller cells.
+Hold is repaired afterwards at the flow's margin of 0.1 ns.
+
+The guard is set on the flow's timer, so it carries the difference between that timer and
+sign-off's. On the 1.1 layout, with the same extraction, the two read:
+
+=====================  ==========  =========  ==========
+Slack, 1.1 layout      Flow        Sign-off   Difference
+=====================  ==========  =========  ==========
+setup, func, slow      0.4231 ns   0.4232 ns  −0.1 ps
+setup, shift, slow     0.5224 ns   0.5046 ns  +17.8 ps
+hold, fast             0.1043 ns   0.1146 ns  −10.3 ps
+=====================  ==========  =========  ==========
+
+The flow reads setup in shift mode 17.8 ps better than sign-off, so a guard of 0.10 ns at
+sign-off needs 0.118 ns on the flow's timer. The recovery works to 0.12 ns, and the
+timer's downsizing, which stops a few picoseconds under the margin that it is given and is
+then taken back whole, is tried again at 0.13 and 0.14 ns. Hold needs no allowance, since
+the flow reads it more pessimistically than sign-off.
+
+The recovery times a changed net on the wire that it estimates and every other net on the
+1.1 extraction. Routed again on the finished layout, some changed nets go round the
+memories and other crowded places, so their wires come out far longer than estimated. The
+nets on memory pins therefore keep their wires through the recovery, and three repair
+rounds follow it. Each round extracts the layout afresh in a session of its own, buffers
+a memory input that is over its slew limit beside the pin, repairs slew, capacitance,
+setup to the guard and hold to the flow's margin, and routes the changed nets again. A
+round with nothing to repair passes the layout on unchanged.
+
+================================  =================================================
+Target of release 1.2             Against release 1.1, slow corner unless named
+================================  =================================================
+full-load standard-cell power     at least 5% lower, at most 30.13 mW
+quarter-load standard-cell power  no higher, at most 11.04 mW
+idle standard-cell power          no higher, at most 0.609 mW
+standard-cell area                at least 2% lower, at most 653,300 µm²
+setup slack, func and shift       at least 0.10 ns as sign-off reads it
+every other target                as for release 1.1
+================================  =================================================
+
+The power figures come from the same bench runs, windows, corner and method as those of
+release 1.1, with the activity simulated on the recovered netlist.
+
 Verification
 ============
 
