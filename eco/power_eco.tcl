@@ -41,7 +41,7 @@ foreach inst [$::block getInsts] {
   lappend candidates [list $name [get_property [get_pins $name/X] slack_max]]
 }
 set removed 0
-set kept [dict create slack 0 port 0 fanout 0]
+set kept [dict create slack 0 port 0 fanout 0 refused 0]
 foreach candidate [lsort -real -decreasing -index 1 $candidates] {
   lassign $candidate name slack
   if {$slack < $::env(RECOVERY_REMOVE_SLACK)} {
@@ -59,10 +59,15 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
     dict incr kept fanout
     continue
   }
+  set cells [llength [$::block getInsts]]
   remove_buffers $name
-  incr removed
+  if {[llength [$::block getInsts]] < $cells} {
+    incr removed
+  } else {
+    dict incr kept refused
+  }
 }
-puts "eco: $removed of [llength $candidates] buffers removed, kept for [join [dict keys $kept] {, }]: [join [dict values $kept] {, }]"
+puts "eco: $removed of [llength $candidates] repair buffers removed, kept for [join [dict keys $kept] {, }]: [join [dict values $kept] {, }]"
 report_step buffers_removed
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
@@ -92,8 +97,11 @@ foreach inst [$::block getInsts] {
   set output [get_pins $name/X]
   set delay [expr {[get_property $output arrival_min] - [get_property [get_pins $name/A] arrival_min]}]
   if {[get_property $output slack_min] - $delay < $::env(HOLD_SLACK_MARGIN) + $::env(RECOVERY_HOLD_SPARE)} continue
+  set cells [llength [$::block getInsts]]
   remove_buffers $name
-  incr hold_removed
+  if {[llength [$::block getInsts]] < $cells} {
+    incr hold_removed
+  }
 }
 puts "eco: $hold_removed hold buffers removed"
 report_step hold_removed
