@@ -19,3 +19,24 @@ redondela_tv,setup_slack_ns,0.423241
 redondela_tv,synth_cells,40710
 redondela_tv,timed_endpoints,23559
 redondela_tv,wire_length_um,2.36842e+06
+redondela_tv_eco,bench_cycles,8744
+redondela_tv_eco,bench_hits_per_kcycle,1000
+redondela_tv_eco,bench_load_end_ns,63061.7
+redondela_tv_eco,bench_load_start_ns,13836.5
+redondela_tv_eco,bench_max_track_wait,213
+redondela_tv_eco,bench_quarter_hits_per_kcycle,251.7
+redondela_tv_eco,bench_stream_cycles,6772
+redondela_tv_eco,cell_area_um2,657261
+redondela_tv_eco,cell_power_mw,30.5836
+redondela_tv_eco,core_area_um2,1.95132e+06
+redondela_tv_eco,die_area_um2,2.01308e+06
+redondela_tv_eco,excepted_endpoints,1236
+redondela_tv_eco,exceptions,12
+redondela_tv_eco,hold_slack_ns,0.117319
+redondela_tv_eco,max_delays_ns,30.905
+redondela_tv_eco,period_ns,7.27
+redondela_tv_eco,power_mw,36.6519
+redondela_tv_eco,setup_slack_ns,0.223866
+redondela_tv_eco,synth_cells,40710
+redondela_tv_eco,timed_endpoints,23559
+redondela_tv_eco,wire_length_um,2.36548e+06
