@@ -6,8 +6,18 @@ REDONDELA-TV is delivered as the flat hard macro ``redondela_tv`` on IHP SG13G2.
 on its west edge and tracks leave on its east edge. The block is configured over APB on a
 separate clock, and it passes the neighbouring block's bypass bus from its south edge to
 its north edge. Its function is given in *REDONDELA-TV specification* and its ports, cycle
-rules and registers in *REDONDELA-TV interface*. The figures below come from the final
-layout of release 1.1 (run 18 in *Runs*, commit d935fcb), unless a sentence names another run.
+rules and registers in *REDONDELA-TV interface*.
+
+These notes describe the hand-off views of the release-1.2 layout (run 22 in *Runs*,
+commit 775e169), which they call the final layout. Release 1.2 recovers power and area
+on the routed release-1.1 layout and changes only the sizes and buffers of the data and
+control logic (*REDONDELA-TV specification*, Power and area recovery). The two
+releases share the pins and their order, the outline, the clock tree, the scan chains, the
+reset and scan-enable trees and the constraints. Release 1.2 is not signed off, because it
+misses two targets. Its full-load power is 0.83% under release 1.1 where the target asks
+for 5%, and its cell area 1.40% under where the target asks for 2%. Release 1.1 (commit
+d935fcb) remains the signed-off release, and the integration notes of that commit give
+its own figures.
 
 Outline and layers
 ==================
@@ -82,18 +92,20 @@ not from the clock pin. The constraints that the block was built with find that 
 on the built tree. The hand-off SDCs write it out in plain SDC, as the ``-reference_pin``
 of every ``set_input_delay`` and ``set_output_delay``, and set the clocks propagated. The
 reference register is the one nearest the mean at all three corners, and the insertion
-delay that the reference adds to each budget is its clock arrival:
+delay that the reference adds to each budget is its clock arrival in run 22:
 
 ===========  =====================================  ========  ========  ========
 Clock        Reference register (clock pin)         Slow      Typical   Fast
 ===========  =====================================  ========  ========  ========
-``clk``      ``u_bypass_pipe.byp_out_data[64]``     1.827 ns  1.156 ns  0.772 ns
+``clk``      ``u_bypass_pipe.byp_out_data[66]``     1.826 ns  1.158 ns  0.774 ns
 ``apb_clk``  ``u_apb_bridge.rdata_hold[1]``         0.664 ns  0.416 ns  0.275 ns
 ===========  =====================================  ========  ========  ========
 
-The reference lies within 1.9 ps of the mean at each corner. Every port slack under the
-hand-off SDCs is within 2.0 ps of the slack under the source constraints (``make
-check-views``, 916 ports in ``func`` and 936 in ``shift`` at each corner).
+The reference lies within 0.9 ps of the mean at each corner. The ``clk`` reference is not
+release 1.1's (``byp_out_data[64]``), because the mean moved by about 1 ps. Every port
+slack under the hand-off SDCs is within 1.0 ps of the slack under the source constraints
+(``make check-views`` in run 22, 916 ports in ``func`` and 936 in ``shift`` at each
+corner).
 
 Since the budgets count from the registers, the chip clock tree must treat each clock pin
 of the block as a sink with the block's insertion delay. The edge then reaches the block's
@@ -106,26 +118,26 @@ The table gives the rising-edge arrival of each clock at every sink of the final
 flip-flops, the clock pins of the clock gates and the SRAM clock pins. Each arrival is
 taken midway between early and late, so that the 5% derates cancel. The sign-off
 command's clock figures count the registers only. These come from ``make report-clocks``
-on the final layout with its own extraction, one corner a session.
+in run 22, on the release-1.2 layout with its own extraction, one corner a session.
 
 ===========  =======  =====  ===============================  ====================  ===================  ====================
 Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)     SRAM clock pins (ns)
 ===========  =======  =====  ===============================  ====================  ===================  ====================
-``clk``      slow     4257   0.363 / 1.819 / 2.348            0.854                 0.363 to 1.585       1.796 to 1.915
-``clk``      typical  4257   0.237 / 1.155 / 1.449            0.486                 0.237 to 1.005       1.139 to 1.201
-``clk``      fast     4257   0.165 / 0.771 / 0.935            0.285                 0.165 to 0.671       0.745 to 0.794
+``clk``      slow     4257   0.365 / 1.820 / 2.342            0.847                 0.365 to 1.579       1.795 to 1.907
+``clk``      typical  4257   0.238 / 1.155 / 1.445            0.483                 0.238 to 1.002       1.139 to 1.197
+``clk``      fast     4257   0.166 / 0.772 / 0.932            0.283                 0.166 to 0.669       0.742 to 0.791
 ``apb_clk``  slow     86     0.073 / 0.658 / 0.670            0.016                 0.073                none
-``apb_clk``  typical  86     0.044 / 0.412 / 0.421            0.021                 0.044                none
+``apb_clk``  typical  86     0.044 / 0.412 / 0.421            0.020                 0.044                none
 ``apb_clk``  fast     86     0.028 / 0.272 / 0.280            0.031                 0.028                none
 ===========  =======  =====  ===============================  ====================  ===================  ====================
 
 ``clk`` reaches 4,197 flip-flops, 55 clock gates and the five SRAM clock pins, and
-``apb_clk`` 85 flip-flops and one clock gate. The mean over the flip-flops (1.825 ns for
+``apb_clk`` 85 flip-flops and one clock gate. The mean over the flip-flops (1.826 ns for
 ``clk`` at the slow corner) is the budgets' mean. Most of the flip-flop skew of ``clk``
 comes from the 224 capture registers of the SRAM read data, which sit behind capture gates
-of their own: without them the skew is 0.220 ns at the slow corner. The clock gates sit
+of their own: without them the skew is 0.218 ns at the slow corner. The clock gates sit
 ahead of their registers, so the skew over all sinks has no meaning for the chip. With
-the derates, early against late, ``clk`` spreads from 0.345 to 2.466 ns at the slow
+the derates, early against late, ``clk`` spreads from 0.346 to 2.459 ns at the slow
 corner.
 
 Resets
@@ -159,13 +171,13 @@ Each synchronizer drives its clears through a balanced tree of at most 8 loads a
 (specification, Reset and scan-enable trees). The synchronizer stands at the centre of
 its clears, and the repairs buffer the wire from the reset pin to it. ``make
 report-trees`` measures the trees from the synchronizer's output multiplexer, and ``make
-report-paths`` the recovery and removal of every clear:
+report-paths`` the recovery and removal of every clear, both in run 22:
 
 =================  =======  ======  ==========  ======  ===============================  =========
 Tree               Corner   Clears  Repeaters   Levels  Insertion min / mean / max (ns)  Skew (ns)
 =================  =======  ======  ==========  ======  ===============================  =========
-core (``rst_n``)   slow     444     84          5–7     1.093 / 1.621 / 1.814            0.721
-core (``rst_n``)   fast     444     84          5–7     0.431 / 0.633 / 0.721            0.290
+core (``rst_n``)   slow     444     84          5–7     1.146 / 1.670 / 1.864            0.719
+core (``rst_n``)   fast     444     84          5–7     0.448 / 0.648 / 0.736            0.288
 APB                slow     3       2           2       0.273                            0.000
 APB                fast     3       2           2       0.115                            0.000
 =================  =======  ======  ==========  ======  ===============================  =========
@@ -174,10 +186,10 @@ APB                fast     3       2           2       0.115                   
 Mode     Check               Flip-flops  SRAM capture  Synchronizer
                                          flags         flip-flops
 =======  ==================  ==========  ============  ============
-func     recovery, slow      +4.167 ns   +4.856 ns     +4.438 ns
-func     removal, fast       +0.297 ns   +0.628 ns     +0.844 ns
-shift    recovery, slow      +7.722 ns   +8.435 ns     +7.892 ns
-shift    removal, fast       +0.269 ns   +0.990 ns     +1.155 ns
+func     recovery, slow      +4.210 ns   +4.893 ns     +4.485 ns
+func     removal, fast       +0.297 ns   +0.609 ns     +0.819 ns
+shift    recovery, slow      +8.415 ns   +9.123 ns     +8.589 ns
+shift    removal, fast       +0.269 ns   +0.734 ns     +0.893 ns
 =======  ==================  ==========  ============  ============
 
 The core tree also reaches six logic inputs that read the reset, which the table does
@@ -188,29 +200,31 @@ hang close to their synchronizer.
 Power
 =====
 
-The table gives the standard-cell power of the final layout with the testbench's activity,
-simulated on the final netlist (with clock tree, scan and repair cells) and computed with
-the layout's own extraction at each corner, one corner a session. The specification's
-targets apply at the slow corner, and the shares there are the target figures. The SRAM
-power is given beside it and is not counted in the shares.
+The table gives the standard-cell power of the release-1.2 layout with the testbench's
+activity, simulated on the final netlist (with clock tree, scan and repair cells) and
+computed with the layout's own extraction at each corner, one corner a session. The
+specification's targets apply at the slow corner, and the shares there are the target
+figures. The SRAM power is given beside it and is not counted in the shares.
 
 =======  =======  ============  ============  ============  ============  =========  ============
 Corner   Load     Dynamic (mW)  Leakage (mW)  Cells (mW)    Share         SRAM (mW)  Basis
 =======  =======  ============  ============  ============  ============  =========  ============
-slow     full     31.685        0.037         31.722        100%          9.970      target
-slow     quarter  11.004        0.037         11.041        34.8% (≤ 40)  0.644      target
-slow     idle     0.571         0.038         0.609         1.9% (≤ 15)   0.006      target
-typical  full     38.763        0.008         38.772        100%          11.975     reported
-typical  quarter  13.458        0.008         13.467        34.7%         0.717      reported
-typical  idle     0.694         0.008         0.702         1.8%          0.001      reported
-fast     full     47.306        0.019         47.325        100%          15.552     reported
-fast     quarter  16.398        0.019         16.417        34.7%         1.058      reported
-fast     idle     0.830         0.019         0.849         1.8%          0.002      reported
+slow     full     31.421        0.036         31.457        100%          9.970      target
+slow     quarter  10.907        0.036         10.944        34.8% (≤ 40)  0.644      target
+slow     idle     0.572         0.037         0.608         1.9% (≤ 15)   0.006      target
+typical  full     38.428        0.008         38.436        100%          11.975     reported
+typical  quarter  13.337        0.008         13.345        34.7%         0.717      reported
+typical  idle     0.694         0.008         0.703         1.8%          0.001      reported
+fast     full     46.889        0.019         46.908        100%          15.552     reported
+fast     quarter  16.249        0.019         16.267        34.7%         1.058      reported
+fast     idle     0.831         0.019         0.849         1.8%          0.002      reported
 =======  =======  ============  ============  ============  ============  =========  ============
 
 The corners are slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C).
 Dynamic power is internal and switching power together. The figures come from the
-project's power check in the closing run (run 18).
+project's power check in run 22. At full load on the slow corner, the clock buffers, the
+clock gates and the registers' clock pins take 58% of the standard-cell power (``make
+report-power-classes``, run 22).
 
 The loads are runs of the testbench. Full load is the ``workload`` run, frames of 160
 hits at one hit a clock with ``trk_ready`` high. Quarter load is the ``quarter`` run,
@@ -241,14 +255,14 @@ measured with each strap fed.
 
 The chip grid over the block must meet the kit's rule TM2.bR, which asks 5 µm between
 TopMetal2 lines where one is wider than 5 µm and they run side by side for more than
-50 µm. The block draws no TopMetal2 shape (the project's TM2.bR check, run 18), so every
+50 µm. The block draws no TopMetal2 shape (the project's TM2.bR check, run 22), so every
 TopMetal2 line over the block is the chip's.
 
 The specification's static IR-drop limit is 3% per rail. The drop of the chip grid to the
 block's straps and the block's own drop from its straps add at each cell, so the limit is
 shared out between the levels. The block takes 0.5% per rail as its share and measures
-0.056% (0.67 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off, run 18). The chip grid may
-therefore drop up to 2.5% per rail to the block's straps.
+0.055% (0.66 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off of release
+1.2, run 22). The chip grid may therefore drop up to 2.5% per rail to the block's straps.
 
 Bypass bus
 ==========
@@ -268,8 +282,8 @@ neighbour placed directly south and one directly north can therefore abut with s
 routes.
 
 The input and output budgets are 3.3 ns on each edge. At the slow corner in ``func`` the
-worst bypass input has 2.310 ns of slack, the worst path from stage to stage 4.473 ns and
-the worst bypass output 2.550 ns (``make report-paths``, run 18).
+worst bypass input has 2.300 ns of slack, the worst path from stage to stage 4.481 ns and
+the worst bypass output 2.565 ns (``make report-paths``, run 22).
 
 Scan and test
 =============
@@ -284,7 +298,7 @@ Chain    Clock        Flip-flops
 =======  ===========  ============
 
 The chains hold 4,282 flip-flops in all, and the project's scan check shifts every chain
-end to end (run 18).
+end to end (run 22).
 
 =========  ===========  =============  ==============  ==============
 Mode       ``scan_en``  ``scan_mode``  ``clk``         ``apb_clk``
@@ -300,31 +314,32 @@ the interface manual, Scan and test.
 ``func`` holds ``scan_en`` at 0. ``shift`` holds only ``scan_mode``, so it times
 ``scan_en`` from the port's budget of 8 ns to every SE pin, clock-gate test enable and
 SRAM enable gate, and times the capture cycle at shift speed with the shift. The
-``shift`` Liberty views carry the result. A change of ``scan_en`` must reach the pin at
-least this long before the next rising edge of the clock and be held this long after it:
+``shift`` Liberty views of run 22 carry the result. A change of ``scan_en`` must reach the
+pin at least this long before the next rising edge of the clock and be held this long
+after it:
 
 =======  =====================  =====================  ========================  ========================
 Corner   Setup to ``clk``       Hold after ``clk``     Setup to ``apb_clk``      Hold after ``apb_clk``
 =======  =====================  =====================  ========================  ========================
-slow     1.976 ns               0.952 ns               1.535 ns                  -0.855 ns
-typical  1.189 ns               0.598 ns               0.954 ns                  -0.527 ns
-fast     0.747 ns               0.400 ns               0.628 ns                  -0.340 ns
+slow     1.957 ns               0.939 ns               1.534 ns                  -0.853 ns
+typical  1.178 ns               0.599 ns               0.950 ns                  -0.523 ns
+fast     0.740 ns               0.398 ns               0.628 ns                  -0.340 ns
 =======  =====================  =====================  ========================  ========================
 
 A shift period of 20 ns leaves 11.78 ns after the port's 8 ns budget and the 0.22 ns
-uncertainty, so at the slow corner ``scan_en`` can change in any shift cycle with 9.80 ns
+uncertainty, so at the slow corner ``scan_en`` can change in any shift cycle with 9.82 ns
 to spare, and the tester needs no dead cycle. The hold after ``clk`` comes from the SRAM
 enables, whose clock arrives late and whose hold time is long, and the chip must meet it
 like any other hold at the block's pins. The block distributes ``scan_en`` through a
 balanced tree of at most 8 loads a buffer, described in the specification, Reset and
-scan-enable trees. ``make report-trees`` measures it on the final layout:
+scan-enable trees. ``make report-trees`` measures it in run 22:
 
 =======  =====  ==========  ======  ===============================  =========  =========
 Corner   Sinks  Repeaters   Levels  Insertion min / mean / max (ns)  Skew (ns)  Sink slew
 =======  =====  ==========  ======  ===============================  =========  =========
-slow     4,351  683 + 4     5–10    0.973 / 1.748 / 2.089            1.116      0.402 ns
-typical  4,351  683 + 4     5–10    0.603 / 1.100 / 1.281            0.677      0.249 ns
-fast     4,351  683 + 4     5–10    0.395 / 0.726 / 0.828            0.433      0.154 ns
+slow     4,351  683 + 4     5–10    0.972 / 1.747 / 2.075            1.103      0.393 ns
+typical  4,351  683 + 4     5–10    0.603 / 1.100 / 1.272            0.670      0.244 ns
+fast     4,351  683 + 4     5–10    0.395 / 0.726 / 0.824            0.429      0.151 ns
 =======  =====  ==========  ======  ===============================  =========  =========
 
 The repeaters are 683 buffers and 4 inverters. Levels count every repeater from the
@@ -380,9 +395,9 @@ views and shift with the ``shift`` views.
 ``make check-views`` times every port group with each Liberty view and compares its setup
 and clock-to-output with the block's own timing on the final layout with its SPEF, for both
 modes at each corner. Every figure agrees within 5 ps or 2%. Hold and earliest-output
-figures differ by up to 40 ps at ``hit_valid`` and ``apb_sel`` (16 such figures in run 18),
-always with the view asking more than the block, because the router's timer takes a faster conditional arc of
-``sg13g2_a22oi_1`` for early paths than the sign-off timer does.
+figures differ by up to 41 ps at ``hit_valid`` and ``apb_sel`` (16 such figures in run
+22), always with the view asking more than the block, because the router's timer takes a
+faster conditional arc of ``sg13g2_a22oi_1`` for early paths than the sign-off timer does.
 
 The SPEF files come from the flow's own extraction with the kit's rules, with the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, as sign-off scales
@@ -400,7 +415,9 @@ folder.
 Command                           Result
 ================================  ====================================================
 ``make final``                    synthesis through the ECO on the routed layout, and
-                                  the merged GDS
+                                  the merged GDS (release 1.1)
+``make power-eco``                the power and area recovery on that layout, and its
+                                  GDS (release 1.2)
 ``make views``                    the hand-off views above
 ``make check-views``              the hand-off SDCs and Liberty views against the block
 ``make report-clocks``            the clock insertion table above
