@@ -213,3 +213,45 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 666,607 cells, 1,951,322 core
      - ``19_release.rst``
+   * - 20
+     - 12c4c2e
+     - power by class of cell on the run-18 layout, the recovery's plan
+     -
+     -
+     -
+     -
+     -
+     - 666,607 cells
+     - ``20_power_breakdown.rst``
+   * - 21
+     - fa374fe to 775e169
+     - power and area recovery on the 1.1 layout, six trials and four routed
+       attempts to sign-off slack, electrical and frozen
+     - +0.224 (sign-off)
+     - 0
+     - +0.117
+     -
+     - 0
+     - 657,261 cells, 1,951,322 core
+     - ``21_power_eco.rst``
+   * - 22
+     - 775e169
+     - clean checkout, whole sign-off of both layouts with record and own
+       checks; 1.1 SIGNOFF PASS, 1.2 SIGNOFF OPEN on two goals
+     - +0.224 (sign-off)
+     - 0
+     - +0.117
+     - 0 (routed clean)
+     - 0
+     - 657,261 cells, 1,951,322 core
+     - ``22_closing_run.rst``
+   * - 23
+     - 775e169
+     - release bars on the run-22 layouts
+     - +0.224 (sign-off)
+     - 0
+     - +0.117
+     -
+     - 0
+     - 657,261 cells, 1,951,322 core
+     - ``23_release.rst``
