@@ -241,8 +241,10 @@ early: $(LAYOUT_DIR)/5_detail_place.def
 versions:
 	@$(TOOL_VERSIONS)
 
-# equivalence of the last netlist of the flow with the RTL, in functional mode
-EQ_NETLIST ?= $(LAYOUT_DIR)/4_global_place.v
+# equivalence of a netlist with the RTL, in functional mode: by default the
+# released layout's, and any stage's with EQ_NETLIST
+EQ_NETLIST ?= $(RELEASE_FINAL)/final.v
+$(RELEASE_FINAL)/final.v: $(RELEASE_FINAL)/final.def
 $(LAYOUT_DIR)/4_global_place.v: $(LAYOUT_DIR)/4_global_place.odb
 $(LAYOUT_DIR)/5_detail_place.v: $(LAYOUT_DIR)/5_detail_place.odb
 

@@ -48,8 +48,9 @@ The figures below come from commit 775e169, built from a clean checkout
 with an empty `build/` by `make signoff-record` (run 22): the 1.1 column from
 its sign-off of the rebuilt 1.1 layout and from run 18, the 1.2 column from
 the sign-off, own checks and reports of the recovered layout. The commits
-after 775e169 change only documents, records, pictures and the wording of
-one pending reason.
+after 775e169 change only documents, records, pictures, the wording of one
+pending reason, and the netlist that `make equivalence` takes by default (now
+the released one, which run 23 proved with the same command given the path).
 
 ## Targets and results
 
