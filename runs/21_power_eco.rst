@@ -8,6 +8,10 @@ after them ran the whole recovery, and sign-off's slack, electrical and frozen
 checks and the project's power check judged each routed result. The trial
 scripts were scratch copies of the recovery and are not kept; their figures are.
 
+The recovery's sign-off configuration was first read by ``signoff validate``,
+which found its keys and limits valid, and ``signoff lock`` passed with it
+beside the main configuration.
+
 Trials, before routing
 ----------------------
 
