@@ -1,4 +1,12 @@
-set core_period 7.27
+# The core period is the grade's: 7.27 ns in the standard grade, or
+# CORE_PERIOD_NS where a faster grade's settings and sign-off configuration
+# give it. The crossing bounds, the reset wire bound and the scan-port budgets
+# below follow it; the other port budgets stay in nanoseconds.
+if {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  set core_period 7.27
+}
 set apb_period 20.0
 
 # clocks

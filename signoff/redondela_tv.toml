@@ -9,3 +9,13 @@ netlist = "build/redondela_tv/synth/synth.v"
 synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# the standard grade's modes, whose constraints take the core period of
+# 7.27 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -10,6 +10,16 @@ synth = "$netlist"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# the standard grade's modes, whose constraints take the core period of
+# 7.27 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [frozen]
 start = "build/redondela_tv/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
