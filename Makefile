@@ -5,6 +5,22 @@ SHELL = /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
+# Speed grades: the standard grade at 137.5 MHz, with the settings above, and
+# the faster grades, each with the few settings of its own in
+# flow/grade_NAME.mk and a build folder of its own. GRADE=150 runs the 150 MHz
+# grade alone; without GRADE, a target serves the standard grade, and
+# signoff, signoff-record and release serve every grade.
+GRADES = 150
+GRADE ?=
+ifneq ($(GRADE),)
+GRADE_FILE = flow/grade_$(GRADE).mk
+include $(GRADE_FILE)
+else
+GRADE_FILE =
+unexport CORE_PERIOD_NS
+endif
+export DESIGN_JSON ?= design.json
+
 BUILD ?= build/$(DESIGN_NAME)
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -45,7 +61,7 @@ $(MEMORY_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
-COMMON = flow/config.mk tools/tools.mk
+COMMON = flow/config.mk tools/tools.mk $(GRADE_FILE)
 $(eval $(call inputs,synth,$(COMMON) tools/synth.tcl $(SDC_FILE) $(VERILOG_FILES),$(MEMORY_LIBS)))
 $(eval $(call inputs,floorplan,$(COMMON) flow/floorplan.tcl $(PIN_ORDER_FILE) $(SDC_FILE),$(SYNTH)/synth.v $(MEMORY_LIBS)))
 $(eval $(call inputs,scan,$(COMMON) flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
@@ -118,7 +134,7 @@ $(ECO_SPEF) &: $(LAYOUT_DIR)/8_detail_route.odb scripts/extract.tcl $(MEMORY_LIB
 	@mkdir -p $(ECO_SPEF_DIR)
 	CHECK_DEF=$(LAYOUT_DIR)/8_detail_route.def EXTRACT_OUT=$(ECO_SPEF_DIR)/layout_CORNER.spef \
 	  $(OPENROAD) -no_splash scripts/extract.tcl 2>&1 | tee $(LOGS)/9_eco_extraction.log
-$(eval $(call inputs,eco,$(TIMED) flow/eco.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(ECO_SPEF) $(MEMORY_LIBS)))
+$(eval $(call inputs,eco,$(TIMED) flow/eco.tcl flow/capture_clocks.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(ECO_SPEF) $(MEMORY_LIBS)))
 
 $(LAYOUT_DIR)/9_eco.odb: $(HASHES)/eco.sha
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
@@ -191,7 +207,7 @@ $(RECOVERY_FINAL)/final.gds: $(RECOVERY_FINAL)/final.def flow/stream_gds.py
 
 # the released layout: the hand-off views, the pictures, the own checks and
 # reports are made from it
-RELEASE_FINAL = $(RECOVERY_FINAL)
+RELEASE_FINAL ?= $(RECOVERY_FINAL)
 include scripts/frozen.mk
 include scripts/power_classes.mk
 
@@ -236,7 +252,7 @@ report-ties: $(MEMORY_LIBS)
 
 # sign-off's early checks of constraints and placement
 early: $(LAYOUT_DIR)/5_detail_place.def
-	signoff run signoff/$(DESIGN_NAME).toml --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/signoff_early
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -258,7 +274,7 @@ clean:
 # continuous integration: the bench and its mutants, the model's tests, the flow
 # through placement with its log check, equivalence, the early sign-off checks
 # and the floorplan check with its failing copy
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 .PHONY: ci model-test function-check
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -274,6 +290,38 @@ ci: model-test function-check
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(BUILD)/signoff_early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
+	$(MAKE) check-grade-design check-grade-design-fails
+	for grade in $(GRADES); do $(MAKE) GRADE=$$grade ci-grade || exit 1; done
+
+# a faster grade in CI: its flow through placement with the log check, the
+# early sign-off checks of its configuration and equivalence
+.PHONY: ci-grade
+ci-grade: ci-flow
+	$(MAKE) GRADE=$(GRADE) place
+	$(MAKE) GRADE=$(GRADE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_detail_place.v
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(BUILD)/signoff_early
+
+# Each grade's design description is design.json with its core period, as
+# scripts/grade_design.py writes it; the committed copy must equal a fresh one,
+# and a copy with another period must not.
+.PHONY: check-grade-design check-grade-design-fails
+check-grade-design:
+	@mkdir -p $(BUILD)
+	for grade in $(GRADES); do \
+	  period=$$($(MAKE) -s --no-print-directory GRADE=$$grade print-CORE_PERIOD_NS); \
+	  json=$$($(MAKE) -s --no-print-directory GRADE=$$grade print-DESIGN_JSON); \
+	  python3 scripts/grade_design.py $$period $(BUILD)/grade_$$grade.json || exit 2; \
+	  cmp $$json $(BUILD)/grade_$$grade.json || { echo "FAIL $$json is not design.json at $$period ns"; exit 1; }; \
+	  echo "PASS $$json is design.json with clk at $$period ns"; \
+	done
+
+check-grade-design-fails:
+	@mkdir -p $(BUILD)
+	python3 scripts/grade_design.py 6.6 $(BUILD)/grade_wrong.json
+	! cmp -s design_150.json $(BUILD)/grade_wrong.json
+
+print-%:
+	@echo $($*)
 
 # sign-off: every stage from a clean checkout to the GDS and the hand-off views,
 # both ECOs included, then the sign-off command on the 1.1 layout and on the
@@ -284,18 +332,37 @@ include scripts/reports.mk
 include tests/unit/unit.mk
 
 .PHONY: signoff signoff-record release
-OWN_CHECKS = checks report-power-classes check-reset-layout check-views check-frozen report-ties report-paths report-clocks report-trees
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+ifeq ($(GRADE),)
+# the standard grade: the 1.1 layout and its recovery, then every faster grade
+OWN_CHECKS = checks report-power-classes check-reset-layout check-views check-frozen report-ties report-paths report-clocks report-trees
 signoff signoff-record: final views
+	@date -u +"start %FT%TZ" | tee $(BUILD)/signoff_time.txt
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_eco || status=1; \
 	$(MAKE) -f Makefile $(OWN_CHECKS) || status=1; \
+	for grade in $(GRADES); do $(MAKE) -f Makefile GRADE=$$grade $@ || status=1; done; \
+	date -u +"end %FT%TZ" | tee -a $(BUILD)/signoff_time.txt; \
 	exit $$status
 
-# the release bars on both layouts: every check, nothing open
+# the release bars on every layout: every check, nothing open
 release: final views
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_eco_release || status=1; \
+	for grade in $(GRADES); do $(MAKE) -f Makefile GRADE=$$grade $@ || status=1; done; \
 	exit $$status
+else
+# a faster grade alone: its own layout, which no recovery follows, so that the
+# frozen check against release 1.1 does not apply
+OWN_CHECKS = checks report-power-classes check-reset-layout check-views report-ties report-paths report-clocks report-trees
+signoff signoff-record: final views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) -f Makefile GRADE=$(GRADE) $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+release: final views
+	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release
+endif

@@ -52,14 +52,41 @@ proc buffer_slow_inputs {} {
     if {$pin eq "" || [get_property $pin direction] ne "input"} continue
     set split [string last / $name]
     set iterm [[$::block findInst [string range $name 0 $split-1]] findITerm [string range $name $split+1 end]]
-    lassign [$iterm getAvgXY] found x y
+    lassign [pin_buffer_location $iterm] x y
     insert_buffer -buffer_cell $::env(ECO_PIN_BUFFER) -load_pins $pin \
       -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
       -buffer_name eco_slew -net_name eco_slew
     incr count
   }
   puts "eco: $count buffers at input pins over their slew limit"
+  # a buffer that lies in a fence joins it, so that legalization keeps it
+  # beside its pin
+  if {$count} {
+    settle_fences
+  }
   return $count
+}
+
+# The buffer stands at the pin's shape. At a memory pin, that lies on the
+# memory's edge, so the buffer goes 2 um outside the nearest edge, into the
+# channel that the pins face.
+proc pin_buffer_location {iterm} {
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [list $x $y]
+  }
+  set outline [$inst getBBox]
+  set gap [expr {2 * $::dbu}]
+  set edges [list \
+    [list [expr {$y - [$outline yMin]}] $x [expr {[$outline yMin] - $gap}]] \
+    [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $gap}]] \
+    [list [expr {$x - [$outline xMin]}] [expr {[$outline xMin] - $gap}] $y] \
+    [list [expr {[$outline xMax] - $x}] [expr {[$outline xMax] + $gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list $x $y]
 }
 
 # Cells that stood before the edits are locked, so that legalization moves only
@@ -133,6 +160,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 remove_fillers
 set before [placements]
 global_route -start_incremental
+# In a grade that asks for it, each memory is clocked with its capture
+# registers (flow/capture_clocks.tcl).
+if {[info exists ::env(ECO_BALANCE_MEMORY_CLOCKS)] && $::env(ECO_BALANCE_MEMORY_CLOCKS)} {
+  source flow/capture_clocks.tcl
+  balance_memory_clocks
+}
 buffer_slow_inputs
 
 # Slew is repaired again after hold, since a hold cell can stand far from the

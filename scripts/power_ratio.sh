@@ -16,7 +16,7 @@ rm -rf "$out"
 mkdir -p "$out"
 
 design() {
-  python3 -c "import json; d = json.load(open('design.json')); $1"
+  python3 -c "import json; d = json.load(open('${DESIGN_JSON:-design.json}')); $1"
 }
 mapfile -t rtl < <(design "print('\n'.join(d['files']))")
 mapfile -t bench < <(design "print('\n'.join(d['bench']['files']))")
@@ -28,7 +28,7 @@ for entry in full=workload quarter=quarter idle=idle; do
   run=${entry%%=*}
   plusargs[$run]=$(design "print(next(p for p in d['bench']['plusargs'] if p.split()[0] == '+test=${entry#*=}'))" 2>/dev/null)
   if [[ -z "${plusargs[$run]}" ]]; then
-    echo "ERROR design.json has no +test=${entry#*=} run"
+    echo "ERROR ${DESIGN_JSON:-design.json} has no +test=${entry#*=} run"
     exit 2
   fi
 done
