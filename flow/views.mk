@@ -10,7 +10,7 @@ VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW
 
 .PHONY: views check-views check-views-fails picture
 views: $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW_CHECKS)/lef.txt $(VIEW_SPEF) $(VIEW)_func.sdc $(VIEW)_shift.sdc \
-	$(VIEW_LIBS) $(VIEW)_pins.txt doc/pin_order.rst
+	$(VIEW_LIBS) $(VIEW)_pins.txt $(PIN_ORDER_DOC)
 
 $(VIEW).gds: $(RELEASE_FINAL)/final.gds
 	@mkdir -p $(@D)
@@ -65,14 +65,31 @@ $(VIEW_CHECKS)/lef.txt: $(VIEW).lef $(RELEASE_FINAL)/final.def flow/check_lef.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/check_lef.py $< $(RELEASE_FINAL)/final.def $(TECH_LEF) | tee $@
 
-# edge pin order, also as the committed doc/pin_order.rst
-$(VIEW)_pins.txt doc/pin_order.rst &: $(RELEASE_FINAL)/final.def flow/pin_order.py
+# edge pin order, also as the committed doc/pin_order.rst; a faster grade
+# writes its copy into its own views, and its pin order must equal the
+# standard grade's
+PIN_ORDER_DOC = $(if $(GRADE),$(VIEWS)/pin_order.rst,doc/pin_order.rst)
+$(VIEW)_pins.txt $(PIN_ORDER_DOC) &: $(RELEASE_FINAL)/final.def flow/pin_order.py
 	@mkdir -p $(VIEWS)
-	python3 flow/pin_order.py $< $(VIEW)_pins.txt doc/pin_order.rst
+	python3 flow/pin_order.py $< $(VIEW)_pins.txt $(PIN_ORDER_DOC)
 
 # The hand-off SDCs against the source constraints, and each Liberty view
 # against the routed block, for every mode and corner.
 check-views: $(VIEW_CHECKS)/sdc.txt $(VIEW_CHECKS)/liberty.txt
+
+# A faster grade is a drop-in for the standard grade: its abstract and pin
+# order against the standard grade's, which make views builds first.
+STANDARD_VIEW = build/$(DESIGN_NAME)/views/$(DESIGN_NAME)
+ifneq ($(GRADE),)
+check-views: $(VIEW_CHECKS)/standard.txt
+$(VIEW_CHECKS)/standard.txt: $(VIEW).lef $(VIEW)_pins.txt flow/compare_lef.py FORCE
+	@mkdir -p $(@D)
+	@test -s $(STANDARD_VIEW).lef -a -s $(STANDARD_VIEW)_pins.txt || \
+	  { echo "ERROR no standard-grade abstract at $(STANDARD_VIEW).lef: run make views first"; exit 2; }
+	python3 flow/compare_lef.py $(STANDARD_VIEW).lef $(VIEW).lef | tee $@
+	cmp $(STANDARD_VIEW)_pins.txt $(VIEW)_pins.txt
+	echo "PASS pin order equals the standard grade's ($(words $(shell cat $(VIEW)_pins.txt)) words in $(VIEW)_pins.txt)" | tee -a $@
+endif
 
 define view_checks
 $(VIEW_CHECKS)/slacks_source_$(1)_$(2).txt: $(VIEW_SOURCE_SDC_$(1)) $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
@@ -136,3 +153,5 @@ check-views-fails: $(VIEW).lef $(VIEW)_func.sdc $(VIEW)_func_slow.lib $(VIEW_CHE
 	! python3 flow/pin_order.py $(VIEW_FAULTS)/damaged.def $(VIEW_FAULTS)/pins.txt $(VIEW_FAULTS)/pin_order.rst \
 	  > $(VIEW_FAULTS)/pins.log 2>&1
 	grep '^FAIL bypass line-up: byp_out_data\[17\] at x = ' $(VIEW_FAULTS)/pins.log
+	$(if $(GRADE),! python3 flow/compare_lef.py $(STANDARD_VIEW).lef $(VIEW_FAULTS)/damaged.lef > $(VIEW_FAULTS)/standard.txt 2>&1)
+	$(if $(GRADE),grep '^FAIL 494 pins against 495; missing byp_in_data\[5\]' $(VIEW_FAULTS)/standard.txt)
