@@ -46,6 +46,24 @@ report-paths: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(MEMORY_
 	cd $(TIMING_DIR)/paths && awk 'FNR > 1 || NR == 1' paths_func_slow_setup.txt paths_func_fast_hold.txt \
 	  paths_shift_slow_setup.txt paths_shift_fast_hold.txt > ../paths.txt
 
+# the same classes on the placed layout of any stage before the clock tree
+# (PLACED_SOURCE), with parasitics estimated from the placement and ideal
+# clocks, at the slow corner for setup and the fast one for hold
+PLACED_SOURCE ?= $(LAYOUT_DIR)/5_detail_place.def
+PLACED_DIR = $(TIMING_DIR)/placed
+.PHONY: report-paths-placed
+report-paths-placed: $(MEMORY_LIBS)
+	@test -s "$(PLACED_SOURCE)" || { echo "ERROR no layout at '$(PLACED_SOURCE)'"; exit 2; }
+	rm -rf $(PLACED_DIR) && mkdir -p $(PLACED_DIR)
+	cp -p $(PLACED_SOURCE) $(PLACED_DIR)/layout.def
+	$(foreach mode_corner,func:slow func:fast shift:slow shift:fast, \
+	  REPORT_MODE=$(word 1,$(subst :, ,$(mode_corner))) CHECK_CORNER=$(word 2,$(subst :, ,$(mode_corner))) \
+	  REPORT_SDC=$(if $(filter func:%,$(mode_corner)),$(SDC_FILE),$(SHIFT_SDC_FILE)) REPORT_SPEF=placement \
+	  CHECK_DEF=$(PLACED_DIR)/layout.def REPORT_OUT=$(PLACED_DIR) $(REPORT_OPENROAD) scripts/worst_paths.tcl 2>&1 \
+	  | tee $(PLACED_DIR)/$(subst :,_,$(mode_corner)).log | grep -v '^\[';)
+	cd $(PLACED_DIR) && awk 'FNR > 1 || NR == 1' paths_func_slow_setup.txt paths_func_fast_hold.txt \
+	  paths_shift_slow_setup.txt paths_shift_fast_hold.txt > ../paths_placed.txt
+
 define clock_insertion
 	REPORT_SDC=$(SDC_FILE) CHECK_CORNER=$(1) REPORT_SPEF=$(2) CHECK_DEF=$(REPORT_LAYOUT) \
 	  REPORT_OUT=$(TIMING_DIR)/clocks $(REPORT_OPENROAD) scripts/clock_insertion.tcl 2>&1 \

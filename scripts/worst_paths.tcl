@@ -32,9 +32,19 @@ set ::sta_recovery_removal_checks_enabled 1
 
 # The parasitics go in before the constraints, because the port budgets pick
 # their reference register from the clock arrivals when the SDC is read.
-require_file $::env(REPORT_SPEF)
-read_spef $::env(REPORT_SPEF)
-set ::clock_tree_built 1
+# REPORT_SPEF=placement times a placed layout before its clock tree: wire
+# parasitics estimated from the placement with the kit's layer values, and
+# ideal clocks, as the flow sees them at that stage.
+if {$::env(REPORT_SPEF) eq "placement"} {
+  require_file $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  set ::clock_tree_built 0
+} else {
+  require_file $::env(REPORT_SPEF)
+  read_spef $::env(REPORT_SPEF)
+  set ::clock_tree_built 1
+}
 require_file $::env(REPORT_SDC)
 read_sdc $::env(REPORT_SDC)
 # the two clocks share no period, which the timer repeats at every search
@@ -275,7 +285,7 @@ foreach {name label roles query} $classes {
   # because an arrival query frees the path ends found before it and the
   # timer then crashes on them.
   set skew -
-  if {$launch_pin ne ""} {
+  if {$launch_pin ne "" && $::clock_tree_built} {
     set launch [get_property $launch_pin arrival_${delay}_rise]
     if {![string is double -strict $launch]} {
       check_error "unread clock arrival at [get_full_name $launch_pin]"
