@@ -215,9 +215,11 @@ include flow/views.mk
 
 # pictures of the final layout for the README: the routed layers, and the
 # placed cells coloured by unit
+# (a faster grade's routed layers as doc/layout_GRADE.png)
 .PHONY: picture picture-placed
-picture: doc/layout.png
-doc/layout.png: $(RELEASE_FINAL)/final.gds flow/picture.py
+PICTURE = $(if $(GRADE),doc/layout_$(GRADE).png,doc/layout.png)
+picture: $(PICTURE)
+$(PICTURE): $(RELEASE_FINAL)/final.gds flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$< -rd png_file=$@ 2>&1 | tee $(LOGS)/picture.log
 
 picture-placed: doc/placed.png
