@@ -348,6 +348,22 @@ signoff signoff-record: final views
 	date -u +"end %FT%TZ" | tee -a $(BUILD)/signoff_time.txt; \
 	exit $$status
 
+# The standard grade's 1.1 layout against every faster grade's: the path
+# classes and clock report of the 1.1 layout and its power, utilization and
+# power classes, beside those that signoff made for each grade, read from the
+# sign-off reports and the own checks into doc/grade_comparison.rst.
+STANDARD_TIMING = $(BUILD)/timing_1.1
+STANDARD_CHECKS = $(BUILD)/checks_1.1
+.PHONY: compare-grades
+compare-grades:
+	$(MAKE) -f Makefile report-paths report-clocks REPORT_SOURCE=$(FINAL)/final.def TIMING_DIR=$(STANDARD_TIMING)
+	$(MAKE) -f Makefile check-utilization check-power report-power-classes CHECK_SOURCE=$(FINAL)/final.def \
+	  CHECKS_DIR=$(STANDARD_CHECKS)
+	python3 scripts/grade_table.py \
+	  --column "1.1, 137.5 MHz" $(BUILD)/signoff_full/report.json $(STANDARD_TIMING) $(STANDARD_CHECKS) \
+	  $(foreach grade,$(GRADES),--column "1.3, $(grade) MHz" build/redondela_tv_$(grade)/signoff_full/report.json \
+	    build/redondela_tv_$(grade)/timing build/redondela_tv_$(grade)/checks) > doc/grade_comparison.rst
+
 # the release bars on every layout: every check, nothing open
 release: final views
 	status=0; \
