@@ -523,12 +523,13 @@ quarter load keeps 128-hit frames.
 Clocks, resets and modes
 ========================
 
-=====  ===========  ===================  =========  ============================================
-Clock  Port         ``func``             ``shift``  Domain
-=====  ===========  ===================  =========  ============================================
-core   ``clk``      7.27 ns              20 ns      datapath units, register file, bypass stages
-APB    ``apb_clk``  20 ns, asynchronous  20 ns      ``apb_bridge``
-=====  ===========  ===================  =========  ============================================
+=====  ===========  =======================  =========  ============================================
+Clock  Port         ``func``                 ``shift``  Domain
+=====  ===========  =======================  =========  ============================================
+core   ``clk``      7.27 ns (150 MHz grade:  20 ns      datapath units, register file, bypass stages
+                    6.667 ns)
+APB    ``apb_clk``  20 ns, asynchronous      20 ns      ``apb_bridge``
+=====  ===========  =======================  =========  ============================================
 
 Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns in both modes. In ``func``
 ``scan_en`` and ``scan_mode`` are low. In ``shift`` both are high, and both clocks run
@@ -764,8 +765,9 @@ enable. Every unit gate but the bypass's is also open while its reset is asserte
 clears are asynchronous, so silicon does not need this. A simulation that starts with
 the reset already low sees no falling clear, however, and runs the reset of the
 flip-flops behind a gate only on edges of the gated clock. The SRAM clock pins are
-balanced with the register sinks unless a run shows that the read paths need them
-earlier. The APB clock drives only the bridge.
+balanced with the register sinks in the standard grade. In the 150 MHz grade each SRAM
+clock pin is balanced with its own capture registers instead (Speed grades). The APB
+clock drives only the bridge.
 
 Reset and scan-enable trees
 ===========================
@@ -905,6 +907,44 @@ every other target                as for release 1.1
 
 The power figures come from the same bench runs, windows, corner and method as those of
 release 1.1, with the activity simulated on the recovered netlist.
+
+Speed grades
+============
+
+The block comes in two speed grades of the same RTL, outline, pins, pin order, memories
+and LEF abstract, so that the chip can take either:
+
+==================================  ===============  ==============================================
+Grade                               ``clk``, func    Sign-off configuration and build folder
+==================================  ===============  ==============================================
+standard (``redondela_tv``)         7.27 ns          ``redondela_tv``, ``build/redondela_tv``
+150 MHz (``redondela_tv_150``)      6.667 ns         ``redondela_tv_150``, ``build/redondela_tv_150``
+==================================  ===============  ==============================================
+
+Both grades read one set of constraints, in which the core period is the only parameter.
+The crossing bounds between ``clk`` and ``apb_clk`` (one core period), the reset wire
+bound (half a core period) and the scan-port budgets in ``func`` (40% of the core period)
+follow it. The other port budgets stay in nanoseconds, as the limits give them. The
+shift mode runs both clocks at 20 ns in both grades. The bench takes the grade's period.
+
+The 150 MHz grade is a separate implementation by the same flow: synthesis, placement,
+the tree and every repair see the faster clock. It differs from the standard grade in
+one step. Each memory's read data goes straight into capture registers behind a gate of
+their own, and the tree builder clocks those registers up to 0.5 ns before the memory,
+which the read path loses, because the memory's clock-to-output (5.47 ns at the slow
+corner) does not scale with the period. The ECO on the routed layout therefore moves
+each memory clock pin that lies later than the mean of its capture registers up its own
+clock path, onto the tree net whose driver switches nearest that mean, less 30 ps for
+the new wire. The memory's inputs, whose paths keep over a nanosecond, are then captured
+earlier, and their hold eases. The capture registers keep their place in the tree, so
+the flip-flop skew of the clock stays at about 1 ns; moving them down to the memories
+instead put 224 registers later than the scan flops that shift into them, and the hold
+cells for those links overfilled the memory channels.
+
+The 150 MHz grade has no power recovery. Its targets are those of the standard grade at
+its own period: setup of at least 0 at every corner in ``func``, every other timing,
+electrical, layout and power target as for the standard grade, and idle and quarter-load
+power against its own full load.
 
 Verification
 ============
