@@ -97,7 +97,18 @@ dict for {variable reference} $references {
     fail "\$$variable is set by at_mean_arrival but never used"
   }
 }
-foreach word {at_mean_arrival mean_clock_arrival clock_tree_built "\{*\}"} {
+# A grade's core period is written out as a number, so that the hand-off SDC
+# holds the grade's period without the variable that selects it.
+set pattern {(?:#[^\n]*\n)*if \{\[info exists ::env\(CORE_PERIOD_NS\)\]\} \{\n\s*set core_period \$::env\(CORE_PERIOD_NS\)\n\} else \{\n\s*set core_period ([0-9.]+)\n\}\n}
+if {[regexp $pattern $text -> default]} {
+  set period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : $default}]
+  if {![string is double -strict $period]} {
+    fail "core period '$period' is not a number"
+  }
+  regsub $pattern $text [string map {\\ \\\\ & \\&} "# core period of this grade\nset core_period $period\n"] text
+  puts "hand-off SDC: core period $period ns"
+}
+foreach word {at_mean_arrival mean_clock_arrival clock_tree_built "\{*\}" "::env("} {
   if {[string first $word $text] >= 0} {
     fail "'$word' is left in the hand-off SDC"
   }

@@ -97,10 +97,12 @@ $(VIEW_CHECKS)/slacks_source_$(1)_$(2).txt: $(VIEW_SOURCE_SDC_$(1)) $(RELEASE_FI
 	CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
 	  $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
 
+# The hand-off SDC stands alone, so it is read without the grade's period in
+# the environment.
 $(VIEW_CHECKS)/slacks_handoff_$(1)_$(2).txt: $(VIEW)_$(1).sdc $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef flow/port_slacks.tcl $(MEMORY_LIBS)
 	@mkdir -p $$(@D)
-	CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< PORT_SLACKS=$$@ \
-	  $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
+	env -u CORE_PERIOD_NS CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=$(2) PORT_SPEF=$(VIEW)_$(2).spef PORT_SDC=$$< \
+	  PORT_SLACKS=$$@ $$(OPENROAD) -no_splash flow/port_slacks.tcl > $$@.log 2>&1
 
 $(VIEW_CHECKS)/liberty_block_$(1)_$(2).txt: $(VIEW_WORK)/$(1)_no_drivers.sdc $(RELEASE_FINAL)/final.def $(VIEW)_$(2).spef scripts/liberty_check.tcl $(MEMORY_LIBS)
 	@mkdir -p $$(@D)
@@ -155,3 +157,17 @@ check-views-fails: $(VIEW).lef $(VIEW)_func.sdc $(VIEW)_func_slow.lib $(VIEW_CHE
 	grep '^FAIL bypass line-up: byp_out_data\[17\] at x = ' $(VIEW_FAULTS)/pins.log
 	$(if $(GRADE),! python3 flow/compare_lef.py $(STANDARD_VIEW).lef $(VIEW_FAULTS)/damaged.lef > $(VIEW_FAULTS)/standard.txt 2>&1)
 	$(if $(GRADE),grep '^FAIL 494 pins against 495; missing byp_in_data\[5\]' $(VIEW_FAULTS)/standard.txt)
+	$(if $(GRADE),$(MAKE) -f Makefile GRADE=$(GRADE) check-views-period-fails)
+
+# a grade's hand-off SDC that takes its period from the environment again,
+# which read stand-alone gives the standard grade's period
+.PHONY: check-views-period-fails
+check-views-period-fails: $(VIEW)_func.sdc $(VIEW_CHECKS)/slacks_source_func_slow.txt
+	@mkdir -p $(VIEW_FAULTS)
+	python3 tests/faults/period_from_environment.py $(VIEW)_func.sdc $(VIEW_FAULTS)/period_func.sdc
+	env -u CORE_PERIOD_NS CHECK_DEF=$(RELEASE_FINAL)/final.def CHECK_CORNER=slow PORT_SPEF=$(VIEW)_slow.spef \
+	  PORT_SDC=$(VIEW_FAULTS)/period_func.sdc PORT_SLACKS=$(VIEW_FAULTS)/slacks_period_func_slow.txt \
+	  $(OPENROAD) -no_splash flow/port_slacks.tcl > $(VIEW_FAULTS)/slacks_period_func_slow.log 2>&1
+	! python3 flow/check_handoff_sdc.py $(VIEW_CHECKS)/slacks_source_func_slow.txt $(VIEW_FAULTS)/slacks_period_func_slow.txt \
+	  > $(VIEW_FAULTS)/period.txt 2>&1
+	grep '^FAIL slow ' $(VIEW_FAULTS)/period.txt | head -1
