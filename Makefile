@@ -17,9 +17,9 @@ GRADE_FILE = flow/grade_$(GRADE).mk
 include $(GRADE_FILE)
 else
 GRADE_FILE =
-unexport CORE_PERIOD_NS
+export DESIGN_JSON = design.json
+unexport CORE_PERIOD_NS ECO_BALANCE_MEMORY_CLOCKS MEMORY_CLOCK_WIRE_ALLOWANCE
 endif
-export DESIGN_JSON ?= design.json
 
 BUILD ?= build/$(DESIGN_NAME)
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -161,7 +161,12 @@ include eco/config.mk
 RECOVERY_FINAL = $(RECOVERY_DIR)/final
 RECOVERY_SPEF = $(RECOVERY_SPEF_DIR)/start_slow.spef $(RECOVERY_SPEF_DIR)/start_fast.spef
 .PHONY: power-eco
-power-eco: $(RECOVERY_FINAL)/final.def $(RECOVERY_FINAL)/final.gds
+power-eco: $(if $(GRADE),standard-grade-only,$(RECOVERY_FINAL)/final.def $(RECOVERY_FINAL)/final.gds)
+
+# the recovery and its frozen check belong to the standard grade
+.PHONY: standard-grade-only
+standard-grade-only:
+	@echo "ERROR $(MAKECMDGOALS): the power recovery and its frozen check serve the standard grade only"; exit 2
 
 $(eval $(call inputs,power_eco_extraction,$(COMMON) scripts/extract.tcl,$(FINAL)/final.def $(MEMORY_LIBS)))
 $(RECOVERY_SPEF) &: $(HASHES)/power_eco_extraction.sha
@@ -222,8 +227,9 @@ picture: $(PICTURE)
 $(PICTURE): $(RELEASE_FINAL)/final.gds flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$< -rd png_file=$@ 2>&1 | tee $(LOGS)/picture.log
 
-picture-placed: doc/placed.png
-doc/placed.png: $(RELEASE_FINAL)/final.def scripts/layout_picture.py
+PLACED_PICTURE = $(if $(GRADE),doc/placed_$(GRADE).png,doc/placed.png)
+picture-placed: $(PLACED_PICTURE)
+$(PLACED_PICTURE): $(RELEASE_FINAL)/final.def scripts/layout_picture.py
 	$(KLAYOUT) -r scripts/layout_picture.py -rd def_file=$< -rd out_file=$@ 2>&1 | tee $(LOGS)/picture_placed.log
 
 # the stages that CI runs, which stop on an unconstrained endpoint, a
@@ -311,7 +317,7 @@ check-grade-design:
 	@mkdir -p $(BUILD)
 	for grade in $(GRADES); do \
 	  period=$$($(MAKE) -s --no-print-directory GRADE=$$grade print-CORE_PERIOD_NS); \
-	  json=$$($(MAKE) -s --no-print-directory GRADE=$$grade print-DESIGN_JSON); \
+	  json=$${GRADE_JSON_CHECKED:-$$($(MAKE) -s --no-print-directory GRADE=$$grade print-DESIGN_JSON)}; \
 	  python3 scripts/grade_design.py $$period $(BUILD)/grade_$$grade.json || exit 2; \
 	  cmp $$json $(BUILD)/grade_$$grade.json || { echo "FAIL $$json is not design.json at $$period ns"; exit 1; }; \
 	  echo "PASS $$json is design.json with clk at $$period ns"; \
@@ -320,7 +326,9 @@ check-grade-design:
 check-grade-design-fails:
 	@mkdir -p $(BUILD)
 	python3 scripts/grade_design.py 6.6 $(BUILD)/grade_wrong.json
-	! cmp -s design_150.json $(BUILD)/grade_wrong.json
+	! GRADE_JSON_CHECKED=$(BUILD)/grade_wrong.json $(MAKE) -s --no-print-directory check-grade-design \
+	  > $(BUILD)/grade_wrong.txt 2>&1
+	grep '^FAIL $(BUILD)/grade_wrong.json is not design.json at 6.667 ns' $(BUILD)/grade_wrong.txt
 
 print-%:
 	@echo $($*)
@@ -362,7 +370,8 @@ compare-grades:
 	python3 scripts/grade_table.py \
 	  --column "1.1, 137.5 MHz" $(BUILD)/signoff_full/report.json $(STANDARD_TIMING) $(STANDARD_CHECKS) \
 	  $(foreach grade,$(GRADES),--column "1.3, $(grade) MHz" build/redondela_tv_$(grade)/signoff_full/report.json \
-	    build/redondela_tv_$(grade)/timing build/redondela_tv_$(grade)/checks) > doc/grade_comparison.rst
+	    build/redondela_tv_$(grade)/timing build/redondela_tv_$(grade)/checks) > $(BUILD)/grade_comparison.rst
+	mv $(BUILD)/grade_comparison.rst doc/grade_comparison.rst
 
 # the release bars on every layout: every check, nothing open
 release: final views

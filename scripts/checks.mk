@@ -22,9 +22,18 @@ LAYOUT_STAGES = $(LAYOUT_DIR)/5_detail_place.def $(LAYOUT_DIR)/6_cts.def $(LAYOU
 CHECK_SOURCE ?= $(lastword $(wildcard $(LAYOUT_STAGES)))
 CHECK_LAYOUT = $(CHECKS_DIR)/layout.def
 CHECK_NETLIST ?= $(CHECKS_DIR)/layout.v
-CHECK_SPEF_SLOW ?= $(CHECKS_DIR)/layout_slow.spef
-CHECK_SPEF_TYPICAL ?= $(CHECKS_DIR)/layout_typical.spef
-CHECK_SPEF_FAST ?= $(CHECKS_DIR)/layout_fast.spef
+# Parasitics named on make's command line are used as given. Values in the
+# environment are not, because a calling make exports its own layout's, which
+# a grade's sub-make or a check of another layout must not read.
+ifneq ($(origin CHECK_SPEF_SLOW),command line)
+CHECK_SPEF_SLOW = $(CHECKS_DIR)/layout_slow.spef
+endif
+ifneq ($(origin CHECK_SPEF_TYPICAL),command line)
+CHECK_SPEF_TYPICAL = $(CHECKS_DIR)/layout_typical.spef
+endif
+ifneq ($(origin CHECK_SPEF_FAST),command line)
+CHECK_SPEF_FAST = $(CHECKS_DIR)/layout_fast.spef
+endif
 CHECK_SCAN_REPORT ?= $(REPORTS_DIR)/scan_chains.txt
 CHECK_GDS ?= $(RELEASE_FINAL)/final.gds
 CHECK_SHELL = $(LAYOUT_SHELL) -no_splash
