@@ -1,23 +1,13 @@
 # Memory clocks, balanced with their capture registers.
 #
 # Each memory's read data goes straight into capture registers behind a clock
-# gate of their own, while the memory's clock pin is a sink of its unit's
-# tree. The tree builder balances the gated branch only coarsely, and the
-# repairs after it change both branches, so that on the routed layout the
-# capture registers of three memories are clocked 0.3 to 0.5 ns before the
-# memory, and the read path, whose clock-to-output does not scale with the
-# period, loses that time.
-#
-# balance_memory_clocks runs in the ECO on the routed layout's extraction. It
-# moves each memory's clock pin that lies later than the mean of its capture
-# registers up its own clock path, onto the net whose driver switches nearest
-# that mean, less an allowance for the new wire. No cell is added; a tree
-# buffer left without a load is removed. The memory's inputs, whose paths have
-# time to spare, are then captured earlier, which also eases their hold; the
-# ECO's repairs that follow see both. Moving the capture gates down to the
-# memory's level instead was tried: it clocked 224 registers later than the
-# scan flops that shift into them, and their hold cells overfilled the memory
-# channels.
+# gate of their own, which the tree builder clocks up to half a nanosecond
+# before the memory. The read path loses that time, since the memory's
+# clock-to-output does not scale with the period. On the routed extraction,
+# each memory clock pin that lies later than the mean of its capture registers
+# moves up its own clock path, onto the net whose driver switches nearest that
+# mean less an allowance for the new wire. No cell is added, and a tree buffer
+# left without a load is removed.
 
 proc is_buffer_inst {inst} {
   string match {sg13g2_buf_*} [[$inst getMaster] getName]
@@ -97,6 +87,7 @@ proc balance_memory_clocks {} {
     }
   }
   set moves {}
+  set planned {}
   foreach inst $memories {
     set memory [$inst getName]
     set prefix [string range $memory 0 [string last . $memory]]
@@ -124,7 +115,8 @@ proc balance_memory_clocks {} {
     set best_miss [expr {abs($arrival - $capture)}]
     foreach net [clock_path_nets $memory_clock] {
       if {$net eq [$memory_clock getNet]} continue
-      if {[net_loads $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+      set added [expr {[dict exists $planned $net] ? [dict get $planned $net] : 0}]
+      if {[net_loads $net] + $added >= $::env(CTS_CLUSTER_SIZE)} continue
       set driver [net_driver $net]
       set switch [late_arrival $driver]
       set miss [expr {abs($switch - $want)}]
@@ -139,6 +131,7 @@ proc balance_memory_clocks {} {
       continue
     }
     lappend moves $memory_clock $best
+    dict incr planned $best
     puts [format "%s; the pin moves to %s, whose driver switches at %.3f ns" $line [$best getName] $best_switch]
   }
   # the moves are made once every arrival is read, so that no reading sees
