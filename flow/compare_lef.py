@@ -27,6 +27,7 @@ def parse(path):
     except OSError as error:
         stop(f"cannot read {path}: {error}")
     macro = None
+    preamble = []
     header = []
     pins = {}
     order = []
@@ -45,6 +46,7 @@ def parse(path):
             section = "macro"
             continue
         if macro is None:
+            preamble.append(line)
             continue
         if section == "macro" and words[0] == "PIN":
             pin = words[1]
@@ -87,7 +89,7 @@ def parse(path):
         stop(f"{path} ends inside its macro ({section})")
     if not pins:
         stop(f"{path} gives no pin")
-    return {"macro": macro, "header": header, "pins": pins, "order": order, "obs": obs}
+    return {"macro": macro, "preamble": preamble, "header": header, "pins": pins, "order": order, "obs": obs}
 
 
 def antenna_summary(lines):
@@ -111,10 +113,12 @@ def main():
         print(("PASS " if ok else "FAIL ") + text)
         failed = failed or not ok
 
+    verdict(standard["preamble"] == grade["preamble"], "version, bus and divider characters, units")
     verdict(standard["macro"] == grade["macro"], f"macro name: {grade['macro']} against {standard['macro']}")
     differ = [line for line in grade["header"] if line not in standard["header"]]
     differ += [line for line in standard["header"] if line not in grade["header"]]
-    verdict(not differ, "class, origin, size, symmetry and site" + (f": differ in {differ}" if differ else
+    same = not differ and standard["header"] == grade["header"]
+    verdict(same, "class, origin, size, symmetry and site" + (f": differ in {differ or 'order'}" if not same else
             ": " + "; ".join(line.rstrip(" ;") for line in grade["header"] if line.startswith("SIZE"))))
     missing = [name for name in standard["order"] if name not in grade["pins"]]
     extra = [name for name in grade["order"] if name not in standard["pins"]]
@@ -128,6 +132,20 @@ def main():
              and standard["pins"][name]["other"] != grade["pins"][name]["other"]]
     verdict(not other, "direction, use and shape of every pin" + (f"; differ on {' '.join(other[:5])}" if other else ""))
     verdict(standard["obs"] == grade["obs"], f"obstructions ({len(grade['obs'])} lines against {len(standard['obs'])})")
+
+    # An input keeps its gate area and an output its diffusion area, whatever
+    # the values; a diode may add a diffusion area to an input.
+    kinds = []
+    for name in standard["order"]:
+        if name not in grade["pins"]:
+            continue
+        before = {key[0] for key in antenna_summary(standard["pins"][name]["antenna"])}
+        after = {key[0] for key in antenna_summary(grade["pins"][name]["antenna"])}
+        for kind in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            if kind in before and kind not in after:
+                kinds.append(f"{name} {kind}")
+    verdict(not kinds, "gate and diffusion areas on every pin that has them" +
+            (f"; missing {' '.join(kinds[:5])}" if kinds else ""))
 
     # the antenna figures, which the grade's own port cells and pin wires set
     changed = 0

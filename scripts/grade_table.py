@@ -25,6 +25,13 @@ CLOCKS_HEADER = "clock corner group sinks min mean max skew".split()
 CLASSES_HEADER = "class cells internal switching leakage total total total share".split()
 POWER_HEADER = "corner load dynamic leakage cells SRAM share".split()
 
+REQUIRED_PATHS = (
+    ("func", "slow", "setup", "all"),
+    ("func", "fast", "hold", "all"),
+    ("shift", "slow", "setup", "all"),
+    ("shift", "fast", "hold", "all"),
+)
+
 # the power class table lists these pins without a cell count
 PIN_CLASSES = ("register clock pins",)
 
@@ -151,6 +158,10 @@ class Column:
             slacks[key] = float(slack)
         if not slacks:
             raise Stop(f"{path}: no paths")
+        # every report gives the whole design's worst path of each mode and check
+        for key in REQUIRED_PATHS:
+            if key not in slacks:
+                raise Stop(f"{path}: no line for {' '.join(key)}")
         return slacks
 
     # clock arrivals by group

@@ -1,8 +1,6 @@
-"""deliberate test bug: a hand-off SDC whose core period comes from the
-environment again, with the standard grade's period as its default.
-
-usage: period_from_environment.py HANDOFF.sdc OUT.sdc
-"""
+# usage: period_from_environment.py HANDOFF.sdc OUT.sdc
+# deliberate test bug: the hand-off SDC takes its core period from the
+# environment again, with the standard grade's period as its default
 import re
 import sys
 
