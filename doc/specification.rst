@@ -911,8 +911,10 @@ release 1.1, with the activity simulated on the recovered netlist.
 Speed grades
 ============
 
-The block comes in two speed grades of the same RTL, outline, pins, pin order, memories
-and LEF abstract, so that the chip can take either:
+The block comes in two speed grades of the same RTL, outline, pins, pin order and
+memories. Their LEF abstracts differ only in the antenna figures of the pins, which
+follow each layout's port buffers and pin wires, so that the chip can take either grade
+in the same place:
 
 ==================================  ===============  ==============================================
 Grade                               ``clk``, func    Sign-off configuration and build folder

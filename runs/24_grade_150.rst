@@ -111,10 +111,11 @@ Trial 3: trial 2 with each memory's capture registers as one scan run
 
 Cause addressed: the hold cells on the scan links into the later capture
 registers. The stitching kept each memory's capture registers together in one
-run, so that only the links into and out of a run crossed clocks. Global
-route stopped: ``DPL-0036 Detailed placement failed, 45 sites short`` after
-``RSZ-9913 No room was found in the rows for more hold cells``. The stitching
-change was taken back with trial 2's gate moves.
+run, so that only the links into and out of a run crossed clocks. The global
+route stage stopped in its detailed placement, 45 sites short, after its hold
+repair had found no room in the rows for more hold cells (the log lines are in
+the tool notes' log excerpts). The stitching change was taken back with trial
+2's gate moves.
 
 Trial 4: memory clock pins moved up, at the tree, by stage count
 ----------------------------------------------------------------

@@ -25,4 +25,4 @@ vars = { CORE_PERIOD_NS = "6.667" }
 [frozen]
 start = "build/redondela_tv/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 150 MHz grade is a new implementation of the frozen RTL at the faster clock and a drop-in for the standard grade: its ports, pin shapes, pin order and outline stay those of the release-1.1 layout, so that the chip can take either grade under one abstract, while its cells, clock tree and wiring are its own"
+reason = "the 150 MHz grade is a new implementation of the frozen RTL at the faster clock and a drop-in for the standard grade: its ports, pin shapes, pin order and outline stay those of the release-1.1 layout, so that the chip can take either grade in the same place, while its cells, clock tree, wiring and the antenna figures of its pins are its own"
