@@ -19,6 +19,26 @@ redondela_tv,setup_slack_ns,0.423241
 redondela_tv,synth_cells,40710
 redondela_tv,timed_endpoints,23559
 redondela_tv,wire_length_um,2.36842e+06
+redondela_tv_150,bench_cycles,8595
+redondela_tv_150,bench_hits_per_kcycle,1000
+redondela_tv_150,bench_load_end_ns,56940.6
+redondela_tv_150,bench_load_start_ns,11798.4
+redondela_tv_150,bench_max_track_wait,213
+redondela_tv_150,bench_quarter_hits_per_kcycle,251.7
+redondela_tv_150,bench_stream_cycles,6772
+redondela_tv_150,cell_area_um2,668469
+redondela_tv_150,core_area_um2,1.95132e+06
+redondela_tv_150,die_area_um2,2.01308e+06
+redondela_tv_150,excepted_endpoints,1236
+redondela_tv_150,exceptions,12
+redondela_tv_150,hold_slack_ns,0.118096
+redondela_tv_150,max_delays_ns,30.0005
+redondela_tv_150,period_ns,6.667
+redondela_tv_150,power_mw,40.9724
+redondela_tv_150,setup_slack_ns,0.080068
+redondela_tv_150,synth_cells,41093
+redondela_tv_150,timed_endpoints,23559
+redondela_tv_150,wire_length_um,2.36461e+06
 redondela_tv_eco,bench_cycles,8744
 redondela_tv_eco,bench_hits_per_kcycle,1000
 redondela_tv_eco,bench_load_end_ns,63061.7
