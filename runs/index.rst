@@ -255,3 +255,36 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 657,261 cells, 1,951,322 core
      - ``23_release.rst``
+   * - 24
+     - 76004fe to 67309ea
+     - the 150 MHz grade at 6.667 ns: trial at placement and routed, five
+       attempts at the SRAM read path, whole sign-off of the kept one in a
+       working folder
+     - +0.080 (sign-off, 6.667 ns)
+     - 0
+     - +0.118
+     - 0 (routed clean)
+     - 0
+     - 668,469 cells, 1,951,322 core
+     - ``24_grade_150.rst``
+   * - 25
+     - e5a5e28
+     - clean checkout, whole sign-off of the 1.1 layout, the 1.2 recovery and
+       the 150 MHz grade with record and own checks
+     - +0.080 (150 MHz grade, sign-off)
+     - 0
+     - +0.118
+     - 0 (routed clean)
+     - 0
+     - 668,469 cells, 1,951,322 core
+     - ``25_closing_run.rst``
+   * - 26
+     - e5a5e28
+     - release bars on the run-25 layouts
+     - +0.080 (150 MHz grade, sign-off)
+     - 0
+     - +0.118
+     -
+     - 0
+     - 668,469 cells, 1,951,322 core
+     - ``26_release.rst``
