@@ -13,7 +13,8 @@ commit 775e169), which they call the final layout. Release 1.2 recovers power an
 on the routed release-1.1 layout and changes only the sizes and buffers of the data and
 control logic (*REDONDELA-TV specification*, Power and area recovery). The two
 releases share the pins and their order, the outline, the clock tree, the scan chains, the
-reset and scan-enable trees and the constraints. Release 1.2 is not signed off, because it
+reset and scan-enable trees and the constraints. Release 1.3 adds the 150 MHz grade of
+the block, whose own figures are given under The 150 MHz grade. Release 1.2 is not signed off, because it
 misses two targets. Its full-load power is 0.83% under release 1.1 where the target asks
 for 5%, and its cell area 1.40% under where the target asks for 2%. Release 1.1 (commit
 d935fcb) remains the signed-off release, and the integration notes of that commit give
@@ -424,8 +425,107 @@ Command                           Result
 ``make report-paths``             the worst paths by class
 ``make picture picture-placed``   ``doc/layout.png`` and ``doc/placed.png``
 ``make signoff``                  all of the above from a clean checkout, the sign-off
-                                  command and the project's own checks
+                                  command and the project's own checks, for every grade
+``make GRADE=150 TARGET``         any target above for the 150 MHz grade alone, into
+                                  ``build/redondela_tv_150/``
 ================================  ====================================================
+
+The 150 MHz grade
+=================
+
+Release 1.3 adds ``redondela_tv_150``, the same block closed with ``clk`` at 6.667 ns
+(150 MHz) in ``func`` (*REDONDELA-TV specification*, Speed grades). The macro is still
+named ``redondela_tv``, with the same outline, pins, pin order, memories and LEF abstract,
+so the chip can place either grade in the same slot. The grade is signed off on its own
+configuration (run 25 in *Runs*, commit e5a5e28), and its views are built into
+``build/redondela_tv_150/views/`` by ``make GRADE=150 views``, with the same files and
+names as the standard grade's.
+
+The ``shift`` mode, the APB clock, the port drivers and loads and every port budget in
+nanoseconds are those of the standard grade. The budgets that follow the core period
+are the scan ports in ``func`` (40%, 2.667 ns) and the crossing bound (one core period).
+
+===============  ===========  ================  =================
+Interface        Clock        Chip side (func)  Block side (func)
+===============  ===========  ================  =================
+hit port         ``clk``      2.9 ns            3.77 ns
+track port       ``clk``      3.6 ns            3.07 ns
+bypass           ``clk``      3.3 ns            3.37 ns
+APB              ``apb_clk``  10 ns             10 ns
+scan chains 0-6  ``clk``      2.667 ns (40%)    4.0 ns
+scan chain 7     ``apb_clk``  8 ns (40%)        12 ns
+===============  ===========  ================  =================
+
+The grade's own tree is longer than the standard grade's, so the chip's clock tree must
+take the grade's insertion delays, not the standard grade's, when the grade is placed.
+The budgets' reference registers and their arrivals are:
+
+===========  =====================================  ========  ========  ========
+Clock        Reference register (clock pin)         Slow      Typical   Fast
+===========  =====================================  ========  ========  ========
+``clk``      ``u_eigen_solver.matrix[4][0]``        2.067 ns  1.287 ns  0.845 ns
+``apb_clk``  ``u_apb_bridge.addr_hold[6]``          0.713 ns  0.445 ns  0.290 ns
+===========  =====================================  ========  ========  ========
+
+===========  =======  =====  ===============================  ====================  ===================  ====================
+Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)     SRAM clock pins (ns)
+===========  =======  =====  ===============================  ====================  ===================  ====================
+``clk``      slow     4257   0.437 / 2.061 / 2.589            1.039                 0.437 to 1.807       1.569 to 2.145
+``clk``      typical  4257   0.271 / 1.286 / 1.610            0.641                 0.271 to 1.126       0.983 to 1.342
+``clk``      fast     4257   0.176 / 0.842 / 1.044            0.413                 0.176 to 0.731       0.641 to 0.876
+``apb_clk``  slow     86     0.088 / 0.706 / 0.720            0.037                 0.088                none
+``apb_clk``  typical  86     0.054 / 0.440 / 0.450            0.029                 0.054                none
+``apb_clk``  fast     86     0.033 / 0.287 / 0.294            0.019                 0.033                none
+===========  =======  =====  ===============================  ====================  ===================  ====================
+
+Each SRAM clock pin of the grade lies within 0.13 ns of the mean of its capture registers,
+or before them, so the SRAM clock pins spread wider than in the standard grade. The
+flip-flop skew is again that of the capture registers behind their own gates; without
+them it is 0.262 ns at the slow corner.
+
+=======  =======  ============  ============  ============  ============  =========
+Corner   Load     Dynamic (mW)  Leakage (mW)  Cells (mW)    Share         SRAM (mW)
+=======  =======  ============  ============  ============  ============  =========
+slow     full     34.457        0.037         34.494        100%          10.871
+slow     quarter  11.975        0.037         12.012        34.8% (≤ 40)  0.702
+slow     idle     0.628         0.038         0.666         1.9% (≤ 15)   0.006
+typical  full     42.172        0.008         42.180        100%          13.058
+typical  quarter  14.651        0.008         14.660        34.8%         0.782
+typical  idle     0.759         0.008         0.768         1.8%          0.001
+fast     full     51.463        0.019         51.482        100%          16.958
+fast     quarter  17.847        0.019         17.866        34.7%         1.154
+fast     idle     0.901         0.019         0.920         1.8%          0.002
+=======  =======  ============  ============  ============  ============  =========
+
+The loads are the bench's runs at 6.667 ns, with the same frames as in the standard
+grade, so full-load power is 8.7% above release 1.1's for 9.0% more clock. The grade's
+power grid, straps and supply pins are those of the standard grade; its static drop is
+0.041% per rail.
+
+The grade's ``shift`` views ask of ``scan_en``, as under Scan and test for the
+standard grade:
+
+=======  =====================  =====================  ========================  ========================
+Corner   Setup to ``clk``       Hold after ``clk``     Setup to ``apb_clk``      Hold after ``apb_clk``
+=======  =====================  =====================  ========================  ========================
+slow     1.804 ns               1.299 ns               1.571 ns                  -0.860 ns
+typical  1.078 ns               0.795 ns               0.960 ns                  -0.516 ns
+fast     0.668 ns               0.507 ns               0.615 ns                  -0.322 ns
+=======  =====================  =====================  ========================  ========================
+
+The hold after ``clk`` is 0.36 ns longer than the standard grade's at the slow corner
+(its cause was not traced), and the chip must meet it like any other hold at the block's
+pins.
+
+The grade's abstract equals the standard grade's but for the antenna figures of 349
+pins, which follow the grade's own port buffers and pin wires. On ``clk`` the wire rises
+to TopMetal1 before its first buffer, so the pin carries 89.5 µm² of partial metal area
+on TopMetal1 and a diode area of 2.02 µm², at an area ratio of 131, and ``rst_n`` has an
+area ratio of 138 on Metal4. The chip's antenna check must read the grade's own LEF. The
+grade's stand-alone SDCs give the period as a number, and every port slack under them is
+within 2.6 ps of the slack under the source constraints. Its Liberty views agree with
+the block within 5 ps or 2% at every port, but for 22 hold or earliest-output figures,
+all on the safe side, as in the standard grade (``make GRADE=150 check-views``).
 
 Chip-level requirements
 =======================
@@ -433,7 +533,8 @@ Chip-level requirements
 The integrator must provide the following:
 
 * A clock tree that treats ``clk`` and ``apb_clk`` of the block as sinks with the
-  insertion delays under Clock insertion delay and skew.
+  insertion delays under Clock insertion delay and skew, or under The 150 MHz grade for
+  that grade.
 * ``clk`` and ``apb_clk`` declared asynchronous. Their crossings are inside the block and
   closed there, and no chip path is timed between the two clocks at the block's ports.
 * Port timing within the chip side of the budgets, with drivers no weaker than

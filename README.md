@@ -4,29 +4,39 @@ REDONDELA-TV is the track vectorizer of a GridPix TPC readout concentrator. It
 takes the pixel hits of one four-chip module, one hit a clock, calibrates them
 for time walk, turns them into points, and reduces each frame of up to 256
 points to a centroid, a principal direction, the leading eigenvalue and the
-trace of its scatter matrix. It is a flat hard macro on IHP SG13G2 with a core
-clock of 137.5 MHz, an asynchronous APB clock, four 256x64 frame buffers and a
-64x64 time-walk table, and it carries a neighbour's 96-bit bypass bus across
-the block.
+trace of its scatter matrix. It is a flat hard macro on IHP SG13G2 with an
+asynchronous APB clock, four 256x64 frame buffers and a 64x64 time-walk
+table, and it carries a neighbour's 96-bit bypass bus across the block. It
+comes in two speed grades of the same RTL, outline, pins and abstract: the
+standard grade with a core clock of 137.5 MHz, and the 150 MHz grade
+`redondela_tv_150`.
 
 ![Routed layout](doc/layout.png)
 
-The routed layout of release 1.2 (`make picture`, run 22): the SRAM column at
-the north edge with its two channels, the bypass corridor along its west side,
-the front end and the registers in the west region, the moment unit and the
-eigensolver in the east region. `doc/placed.png` (`make picture-placed`) shows
-the placed cells of the same layout coloured by unit, the scan-enable and
-reset trees, repair and hold buffers apart, with a legend.
+The routed layout of the standard grade's release 1.2 (`make picture`, run
+22; run 25 rebuilt it unchanged): the SRAM column at the north edge with its
+two channels, the bypass corridor along its west side, the front end and the
+registers in the west region, the moment unit and the eigensolver in the east
+region. `doc/placed.png` (`make picture-placed`) shows the placed cells of the
+same layout coloured by unit, the scan-enable and reset trees, repair and hold
+buffers apart, with a legend. `doc/layout_150.png` (`make picture GRADE=150`,
+run 25) shows the 150 MHz grade's routed layout.
 
 ## Status
 
-**Signed off: release 1.1, commit d935fcb.** Its whole sign-off from a clean
-checkout ended SIGNOFF PASS (run 18 in `runs/index.rst`), with every own check
-and report passing, and so did its release bars (run 19). Release 1.1
-distributes `scan_en` and the two synchronized resets through balanced buffer
-trees and times `scan_en` in the shift mode (`doc/release_1.1.rst`). It
-rebuilds from its commit, and the current commit rebuilds its layout exactly
-on the way to release 1.2 (run 22: SIGNOFF PASS again on that layout).
+**Signed off at 150 MHz: release 1.3, commit e5a5e28.** The 150 MHz grade,
+a new implementation of the frozen RTL at 6.667 ns, ended SIGNOFF PASS on its
+own configuration `signoff/redondela_tv_150.toml` in its whole sign-off from a
+clean checkout (run 25 in `runs/index.rst`) and in its release bars (run 26),
+and every own check and report of the grade passed.
+It keeps the 1.1 layout's outline, pins, pin order and LEF abstract, but for
+the antenna figures of its pins (`doc/release_1.3.rst`).
+
+**Signed off at 137.5 MHz: release 1.1, commit d935fcb.** The standard grade's
+whole sign-off from a clean checkout ended SIGNOFF PASS (run 18), with every
+own check and report passing, and so did its release bars (run 19). Commit
+e5a5e28 rebuilds its layout exactly, and that layout passed the sign-off and
+the release bars again (runs 25 and 26).
 
 **Not signed off: release 1.2, commit 775e169.** Release 1.2 recovers
 power and area on the routed 1.1 layout as an ECO (`eco/`,
@@ -35,55 +45,61 @@ configuration but the goals of the full-load power and area targets, which
 three attempts missed (runs 20 and 21): full-load standard-cell power is
 0.83% under release 1.1 against the 5% asked, and standard-cell area 1.40%
 under against 2%. The misses stand in `signoff/pending`, so the sign-off of
-the recovered layout ends SIGNOFF OPEN on its goals (run 22) and its release
-bars end SIGNOFF FAIL on them (run 23), with every other check passing.
-Release 1.1 remains the signed-off release; its layout, rebuilt by the same
-commit, passed the sign-off and the release bars again (runs 22 and 23).
+the recovered layout ends SIGNOFF OPEN on its goals (runs 22 and 25) and its
+release bars end SIGNOFF FAIL on them (runs 23 and 26), with every other
+check passing. Commit e5a5e28 rebuilds it exactly.
 
 Release 1.0 is commit 162bd73 (runs 15 and 16, `doc/release_1.0.rst`). RTL
 freeze is at commit a5a40ab, the last change of `rtl/`; the outline is fixed
 since then (core 1654.56 x 1179.36 um, die 1674.72 x 1202.04 um).
 
-The figures below come from commit 775e169, built from a clean checkout
-with an empty `build/` by `make signoff-record` (run 22): the 1.1 column from
-its sign-off of the rebuilt 1.1 layout and from run 18, the 1.2 column from
-the sign-off, own checks and reports of the recovered layout. The commits
-after 775e169 change only documents, records, pictures, the wording of one
-pending reason, and the netlist that `make equivalence` takes by default (now
-the released one, which run 23 proved with the same command given the path).
+The figures below come from commit e5a5e28, built from a clean checkout with
+an empty `build/` by `make signoff-record` (run 25): the 1.1 column from its
+sign-off of the rebuilt 1.1 layout and from run 18, the 1.2 column from run
+22, whose layout run 25 rebuilt and signed off with the same figures, and the
+1.3 column from the sign-off, own checks and reports of the 150 MHz grade.
+Inside that run the grade's own checks read the standard grade's parasitics,
+which the calling make had exported (a defect of the check makefile), and
+stopped; they were run again in the same clone by `make GRADE=150`, which
+reads the grade's own, and those are the figures given. The commits after
+e5a5e28 remove that leak, make the LEF comparison and the grade table
+stricter, add a fanout guard to the memory-clock step (the grade's layout
+rebuilds identical with it), and change documents, records and pictures.
 
 ## Targets and results
 
-| Target | Specification | Release 1.1 (run 18) | Release 1.2 (run 22) | Source |
-|---|---|---|---|---|
-| Setup, every mode and corner | >= 0 at 7.27 ns, 0.22 ns uncertainty, 5% OCV | +0.423 ns (func, slow) | +0.224 ns (func, slow) | sign-off |
-| Setup guard of the recovery, slow, func and shift | >= 0.10 ns | | +0.224 ns, +0.478 ns | sign-off goal |
-| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.115 ns (fast) | +0.117 ns (fast) | sign-off |
-| Recovery and removal at every clear | >= 0, both modes | recovery +4.167 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +4.210 ns (func, slow), removal +0.269 ns (shift, fast) | own report `report-paths` |
-| `scan_en` setup in the shift view, slow | within one shift cycle after the port's budget (11.78 ns) | 1.976 ns | 1.957 ns | hand-off view |
-| Clock-pin slew, typical | <= 150 ps | 121 ps | 121 ps | sign-off |
-| Port skew at port registers | within the limits (0.5 ns clk, 0.6 ns in shift) | 0.092 ns func, 0.523 ns shift | 0.090 ns func, 0.516 ns shift | sign-off |
-| Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | bench `workload` |
-| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
-| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | sign-off |
-| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | sign-off goal |
-| Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | own check |
-| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
-| Static IR drop | <= 3% per rail | 0.056% | 0.055% | sign-off |
-| DRC (main and extra rules), LVS, antennas, routing | clean | clean | clean | sign-off |
-| Frozen parts against 1.1 | ports, pins, order, outline, clock tree, logic; chains, trees, ties | | unchanged (217 cells added, 889 removed, 1,417 resized) | sign-off `frozen`, own check `check-frozen` |
-| Equivalence, RTL to final netlist | proved | proved in two steps | proved in two steps | `make equivalence`, sign-off `equiv` and `rtl` |
-| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | sign-off |
-| Clock gating | >= 90% of flops | 99.35% | 99.35% | own check |
-| Full-load standard-cell power, slow corner | recovery: <= 30.13 mW (5% under 1.1) | 31.72 mW | 31.46 mW (-0.83%), **missed** | own check |
-| Standard-cell power at sign-off's typical corner | recovery: <= 29.30 mW | 30.84 mW | 30.58 mW, **missed** | sign-off goal |
-| Quarter-load power, slow corner | <= 40% of full load; recovery: <= 11.04 mW | 34.8% (11.04 mW) | 34.8% (10.94 mW) | own check |
-| Idle power, slow corner | <= 15% of full load; recovery: <= 0.609 mW | 1.9% (0.6088 mW) | 1.9% (0.6083 mW) | own check |
-| Scan shift | every chain intact | 8 chains, 4,282 flops | 8 chains, 4,282 flops | own check |
-| Four-state reset | no unknown control output | none | none | own check |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape | no TopMetal2 shape | own check |
-| Clock-path slew limit in the SDC | measured where set | no such limit | no such limit | own check |
-| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass | pass | own check `check-views` |
+| Target | Specification | Release 1.1, 137.5 MHz (run 18) | Release 1.2, 137.5 MHz (run 22) | Release 1.3, 150 MHz (run 25) | Source |
+|---|---|---|---|---|---|
+| Setup, every mode and corner | >= 0 at the grade's period (7.27 or 6.667 ns), 0.22 ns uncertainty, 5% OCV | +0.423 ns (func, slow) | +0.224 ns (func, slow) | +0.080 ns (func, slow) | sign-off |
+| Setup guard of the recovery, slow, func and shift | >= 0.10 ns (1.2 only) | | +0.224 ns, +0.478 ns | | sign-off goal |
+| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.115 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | sign-off |
+| Recovery and removal at every clear | >= 0, both modes | recovery +4.167 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +4.210 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +3.373 ns (func, slow), removal +0.333 ns (shift, fast) | own report `report-paths` |
+| `scan_en` setup to `clk` in the shift view, slow | within one shift cycle after the port's budget (11.78 ns) | 1.976 ns | 1.957 ns | 1.804 ns | hand-off view |
+| Clock-pin slew, typical | <= 150 ps | 121 ps | 121 ps | 128 ps | sign-off |
+| Port skew at port registers | within the limits (0.5 ns clk, 0.6 ns in shift) | 0.092 ns func, 0.523 ns shift | 0.090 ns func, 0.516 ns shift | 0.108 ns func, 0.522 ns shift | sign-off |
+| Memory clock pins against the mean of their capture registers, slow | balanced (1.3) | -0.49 to +0.39 ns (run 26, `make compare-grades`) | -0.49 to +0.38 ns | -0.40 to +0.13 ns | own report `report-clocks` |
+| Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | bench `workload` |
+| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
+| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | 41,093 synthesized, 47,218 placed | sign-off |
+| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | sign-off goal |
+| Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | 52.04%, 55.95% final | own check |
+| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
+| Static IR drop | <= 3% per rail | 0.056% | 0.055% | 0.041% | sign-off |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean | clean | clean | sign-off |
+| Frozen parts against 1.1 | 1.2: ports, pins, order, outline, clock tree, logic; chains, trees, ties. 1.3: ports, pins, order, outline | | unchanged (217 cells added, 889 removed, 1,417 resized) | unchanged | sign-off `frozen`, own checks `check-frozen` and `check-views` |
+| LEF abstract against the standard grade's | equal but for what the layout changes (1.3) | | | equal but for the antenna figures of 349 pins | own check `check-views` |
+| Equivalence, RTL to final netlist | proved | proved in two steps | proved in two steps | proved in two steps | `make equivalence`, sign-off `equiv` and `rtl` |
+| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | pass at 6.667 ns; 99.3%, 98.4%; mutants 93% and 95% | sign-off |
+| Clock gating | >= 90% of flops | 99.35% | 99.35% | 99.35% | own check |
+| Full-load standard-cell power, slow corner | recovery: <= 30.13 mW (5% under 1.1) | 31.72 mW | 31.46 mW (-0.83%), **missed** | 34.49 mW (reference of the grade) | own check |
+| Standard-cell power at sign-off's typical corner | recovery: <= 29.30 mW | 30.84 mW | 30.58 mW, **missed** | 34.05 mW | sign-off goal (1.2), figure (1.3) |
+| Quarter-load power, slow corner | <= 40% of full load; recovery: <= 11.04 mW | 34.8% (11.04 mW) | 34.8% (10.94 mW) | 34.8% (12.01 mW) | own check |
+| Idle power, slow corner | <= 15% of full load; recovery: <= 0.609 mW | 1.9% (0.6088 mW) | 1.9% (0.6083 mW) | 1.9% (0.666 mW) | own check |
+| Scan shift | every chain intact | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | own check |
+| Four-state reset | no unknown control output | none | none | none | own check |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | own check |
+| Clock-path slew limit in the SDC | measured where set | no such limit | no such limit | no such limit | own check |
+| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass | pass | pass | own check `check-views` |
 
 The sign-off command's power counts every cell and the SRAMs over the whole
 workload run at the typical corner (36.91 mW for 1.1, 36.65 mW for 1.2); the
@@ -123,9 +139,28 @@ ECO on the layout's own extraction; the power and area recovery of release
 configuration, frozen check and repair rounds; the hand-off views (GDS, LEF,
 Liberty of both modes at three corners, netlist, SPEF, stand-alone SDCs, pin
 order) with their own checks; the project's own checks and reports; the
-sign-off of release 1.1 at the specification's corners.
+sign-off of release 1.1 at the specification's corners; the 150 MHz grade of
+release 1.3 from one set of constraints and one flow, with its memory clocks
+balanced with their capture registers in the ECO, its own views checked
+against the standard grade's abstract, and its sign-off at 6.667 ns.
 
-Open, and listed in the release note:
+Open, and listed in the release notes:
+- The 150 MHz grade keeps 0.080 ns of setup at the slow corner, on the
+  eigensolver's operand select, whose fanout tree of ten levels takes
+  1.67 ns; a faster grade needs the select registers duplicated in the RTL,
+  and past about 160 MHz the SRAM read a second cycle
+  (`doc/release_1.3.rst`).
+- The 150 MHz grade's flip-flop skew of `clk` is 1.04 ns at the slow corner,
+  the capture registers behind their own gates clocked early; moving them
+  into the flip-flops' band cost 387 hold cells and overfilled the memory
+  channels (run 24). Its shift-mode port skew is 0.522 ns against 0.6.
+- The memory-clock step allows 30 ps for the new wire from a tree net to a
+  memory clock pin; the moved pins came out 70 to 150 ps after their new
+  drivers, so the memories lie up to 0.13 ns after their capture registers.
+- The 150 MHz grade's pin antenna figures differ from the standard grade's on
+  349 pins (`clk` at an area ratio of 131 on TopMetal1), so the chip's
+  antenna check must read the grade's own LEF, and its clock insertion is
+  0.24 ns longer than the standard grade's.
 - Release 1.2 misses two of its targets (`signoff/pending`): full-load
   standard-cell power is 0.83% under release 1.1, not 5%, and standard-cell
   area 1.40% under, not 2%. The clock network and the registers, which the
@@ -154,7 +189,8 @@ Open, and listed in the release note:
   bound of half a core period.
 - The clock builder moves each unit clock gate to the middle of its
   registers, so the ungated clock trunk reaches into the units; the skew of
-  `clk` over its flip-flops is 0.85 ns at the slow corner.
+  `clk` over its flip-flops is 0.85 ns at the slow corner in the standard
+  grade.
 - No capture mode at the functional clock is constrained; the capture cycle
   is timed at shift speed only.
 - The 1,383 remaining tie cells are mostly reset pins of registers without
@@ -172,7 +208,12 @@ design, bench with its extra bench, coverage, mutants), the final-read
 benches and their failing case, the flow through placement with its log
 check, equivalence of the placed netlist with the RTL, the sign-off command's
 early checks on the placed design, and the floorplan and scan check with a
-damaged copy that must fail.
+damaged copy that must fail; then the 150 MHz grade's description against
+its generator (with a wrong copy that must fail), and the grade's flow
+through placement with its log check, equivalence and early sign-off checks.
+It took 4.2 minutes on a clean clone. CI leaves out routing, the whole
+sign-off, the hand-off views and the own checks of every grade, which `make
+signoff` runs.
 
 `make signoff` builds every stage from a clean checkout to the GDS, the
 1.1 layout and its ECO, the power and area recovery (`make power-eco`) and
@@ -181,12 +222,18 @@ both layouts (`signoff/redondela_tv.toml` on the 1.1 layout,
 `signoff/redondela_tv_eco.toml` on the recovered one), then the project's own
 checks (`make checks report-power-classes check-reset-layout check-views
 check-frozen`) and reports (`make report-ties report-paths report-clocks
-report-trees`) on the recovered layout; `make signoff-record` also writes
-`runs/signoff.csv`, and `make release` runs the release bars on both.
+report-trees`) on the recovered layout. It then does the same for the 150 MHz
+grade (`signoff/redondela_tv_150.toml`, without the recovery and its frozen
+check), which `make GRADE=150 signoff` runs alone; `GRADE=150` serves every
+target, into `build/redondela_tv_150`. `make signoff-record` also writes
+`runs/signoff.csv`, and `make release` runs the release bars on all three.
+The whole `make signoff-record` took 81 minutes in run 25, and the
+150 MHz grade's own checks, which stopped there, 17 more when run again. `make
+compare-grades` writes `doc/grade_comparison.rst`.
 `make check-faults check-views-fails check-moment-pass-fails report-paths-fails
 report-clocks-fails report-resets-fails report-trees-fails check-frozen-fails
-report-power-classes-fails` shows each own check and report failing on its
-bad input. Stage targets: `synth`, `floorplan`, `global-place`, `trees`,
+report-power-classes-fails` and `make GRADE=150 check-views-fails` show each
+own check and report failing on its bad input. Stage targets: `synth`, `floorplan`, `global-place`, `trees`,
 `place`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `power-eco`,
 `views`. `tests/run_bench.sh` runs the bench alone.
 
@@ -203,11 +250,17 @@ OpenROAD flow's platform files are read where they are installed.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `tests/` | the top-level bench, its case generator and cases, unit benches, bad inputs of the own checks |
 | `model/` | the bit-exact reference model and its tests |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | one script per layout stage, the flow's settings and the hand-off views |
+| `constraints/` | `func.sdc` and `shift.sdc`, with the core period as the grades' parameter |
+| `flow/` | one script per layout stage, the flow's settings, the 150 MHz grade's settings (`grade_150.mk`) and the hand-off views |
 | `tools/` | the tool layer (commands, synthesis script, hooks) |
 | `scripts/` | the project's own checks and reports, and the placed picture |
 | `eco/` | the power and area recovery of release 1.2 and its repair rounds |
-| `signoff/` | the two sign-off configurations, their shared settings, the specification's limits and the open items |
+| `signoff/` | the three sign-off configurations, their shared settings, the specification's limits of both grades and the open items |
 | `doc/` | specification, interface, integration, pin order, design review, release notes |
 | `runs/` | the run table and the records of deciding runs |
+
+`design.json` describes the design for the sign-off command. The 150 MHz
+grade's `design_150.json` is generated from it by `scripts/grade_design.py`,
+with the core clock at 6.667 ns, and `make check-grade-design` holds the
+committed copy to a fresh one. `doc/grade_comparison.rst` is generated by
+`make compare-grades` (`scripts/grade_table.py`).
