@@ -10,7 +10,8 @@ eigenvalue of that matrix by power iteration, and sends the result out as one 12
 track word together with the trace and the hit count.
 
 The block is a hard macro on IHP SG13G2, implemented flat as the level ``redondela_tv``.
-It runs on a core clock of 137.5 MHz (7.27 ns) and an asynchronous APB clock of 50 MHz,
+It runs on a core clock of 137.5 MHz (7.27 ns), or 150 MHz (6.667 ns) in its faster speed
+grade (Speed grades), and an asynchronous APB clock of 50 MHz,
 contains five single-port SRAMs, and carries the neighbouring block's 96-bit bypass bus
 from its south edge to its north edge. It takes one hit per clock and presents each
 track at most 160 cycles after the frame's last second-moment accumulation, so frames of
