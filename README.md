@@ -157,6 +157,12 @@ Open, and listed in the release notes:
 - The memory-clock step allows 30 ps for the new wire from a tree net to a
   memory clock pin; the moved pins came out 70 to 150 ps after their new
   drivers, so the memories lie up to 0.13 ns after their capture registers.
+- A variable given on make's command line reaches the grade's sub-make too,
+  so `make signoff BUILD=DIR` builds both grades into one folder; and `make
+  -n` on `signoff` or `release` runs the sign-off command, whose recipe
+  lines call make. The LEF comparison lists the antenna values of the
+  grade's pins but judges only that each pin keeps its gate or diffusion
+  area.
 - The 150 MHz grade's pin antenna figures differ from the standard grade's on
   349 pins (`clk` at an area ratio of 131 on TopMetal1), so the chip's
   antenna check must read the grade's own LEF, and its clock insertion is
