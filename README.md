@@ -217,7 +217,7 @@ early checks on the placed design, and the floorplan and scan check with a
 damaged copy that must fail; then the 150 MHz grade's description against
 its generator (with a wrong copy that must fail), and the grade's flow
 through placement with its log check, equivalence and early sign-off checks.
-It took 4.2 minutes on a clean clone. CI leaves out routing, the whole
+It took 4.4 minutes on a clean clone. CI leaves out routing, the whole
 sign-off, the hand-off views and the own checks of every grade, which `make
 signoff` runs.
 
