@@ -5,21 +5,36 @@ SHELL = /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
-# Speed grades: the standard grade at 137.5 MHz, with the settings above, and
-# the faster grades, each with the few settings of its own in
-# flow/grade_NAME.mk and a build folder of its own. GRADE=150 runs the 150 MHz
-# grade alone; without GRADE, a target serves the standard grade, and
-# signoff, signoff-record and release serve every grade.
+# Implementations: the standard grade at 137.5 MHz, with the settings above,
+# and the others, each with the few settings of its own in flow/impl_NAME.mk
+# and a build folder of its own: the 150 MHz grade (150) and the low-power
+# implementation of the standard grade (lp). IMPL=NAME runs one alone, and
+# GRADE=150 stays a name for IMPL=150. Without either, a target serves the
+# standard grade, and signoff, signoff-record and release serve every
+# implementation.
 GRADES = 150
-GRADE ?=
-ifneq ($(GRADE),)
-GRADE_FILE = flow/grade_$(GRADE).mk
-include $(GRADE_FILE)
+IMPLS = $(GRADES) lp
+IMPL ?= $(GRADE)
+ifneq ($(IMPL),)
+IMPL_FILE = flow/impl_$(IMPL).mk
+include $(IMPL_FILE)
 else
-GRADE_FILE =
+IMPL_FILE =
 export DESIGN_JSON = design.json
-unexport CORE_PERIOD_NS ECO_BALANCE_MEMORY_CLOCKS MEMORY_CLOCK_WIRE_ALLOWANCE
+unexport CORE_PERIOD_NS ECO_BALANCE_MEMORY_CLOCKS MEMORY_CLOCK_WIRE_ALLOWANCE CLOCK_TRUNK CAPTURE_BALANCE \
+  CAPTURE_TOLERANCE CAPTURE_MAX_BUFFERS CAPTURE_DELAY_BUFFER
 endif
+
+# Another implementation's sub-make takes make's flags but none of the
+# variables given on this command line, which make passes down both in
+# MAKEFLAGS and in the environment, so that it builds into its own folder.
+COMMAND_LINE_NAMES = $(foreach setting,$(MAKEOVERRIDES),$(firstword $(subst =, ,$(subst :=,=,$(setting)))))
+OWN_VARIABLES_ONLY = env $(addprefix -u ,$(COMMAND_LINE_NAMES)) \
+  MAKEFLAGS="$$(printf '%s' "$$MAKEFLAGS" | sed -E 's/(^| )-- .*$$//')"
+
+# Under make -n, a recipe line that calls make still runs; the sign-off
+# command on such a line is then only shown.
+DRY_RUN = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),echo,)
 
 BUILD ?= build/$(DESIGN_NAME)
 export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -61,7 +76,7 @@ $(MEMORY_LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : 0.064/' $< > $@
 
-COMMON = flow/config.mk tools/tools.mk $(GRADE_FILE)
+COMMON = flow/config.mk tools/tools.mk $(IMPL_FILE)
 $(eval $(call inputs,synth,$(COMMON) tools/synth.tcl $(SDC_FILE) $(VERILOG_FILES),$(MEMORY_LIBS)))
 $(eval $(call inputs,floorplan,$(COMMON) flow/floorplan.tcl $(PIN_ORDER_FILE) $(SDC_FILE),$(SYNTH)/synth.v $(MEMORY_LIBS)))
 $(eval $(call inputs,scan,$(COMMON) flow/scan_swap.tcl,$(LAYOUT_DIR)/1_floorplan.odb))
@@ -108,7 +123,7 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 global-route: $(LAYOUT_DIR)/7_global_route.odb
 
 TIMED = $(COMMON) flow/scenes.tcl flow/fences.tcl flow/channels.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl flow/clock_gates.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl flow/clock_gates.tcl flow/capture_clocks.tcl tools/layout_hooks.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
 $(eval $(call inputs,global_route,$(TIMED) flow/global_route.tcl,$(LAYOUT_DIR)/6_cts.odb $(MEMORY_LIBS)))
 
 $(LAYOUT_DIR)/6_cts.odb: $(HASHES)/cts.sha
@@ -161,7 +176,7 @@ include eco/config.mk
 RECOVERY_FINAL = $(RECOVERY_DIR)/final
 RECOVERY_SPEF = $(RECOVERY_SPEF_DIR)/start_slow.spef $(RECOVERY_SPEF_DIR)/start_fast.spef
 .PHONY: power-eco
-power-eco: $(if $(GRADE),standard-grade-only,$(RECOVERY_FINAL)/final.def $(RECOVERY_FINAL)/final.gds)
+power-eco: $(if $(IMPL),standard-grade-only,$(RECOVERY_FINAL)/final.def $(RECOVERY_FINAL)/final.gds)
 
 # the recovery and its frozen check belong to the standard grade
 .PHONY: standard-grade-only
@@ -220,14 +235,14 @@ include flow/views.mk
 
 # pictures of the final layout for the README: the routed layers, and the
 # placed cells coloured by unit
-# (a faster grade's routed layers as doc/layout_GRADE.png)
+# (another implementation's routed layers as doc/layout_IMPL.png)
 .PHONY: picture picture-placed
-PICTURE = $(if $(GRADE),doc/layout_$(GRADE).png,doc/layout.png)
+PICTURE = $(if $(IMPL),doc/layout_$(IMPL).png,doc/layout.png)
 picture: $(PICTURE)
 $(PICTURE): $(RELEASE_FINAL)/final.gds flow/picture.py
 	$(KLAYOUT) -r flow/picture.py -rd gds_file=$< -rd png_file=$@ 2>&1 | tee $(LOGS)/picture.log
 
-PLACED_PICTURE = $(if $(GRADE),doc/placed_$(GRADE).png,doc/placed.png)
+PLACED_PICTURE = $(if $(IMPL),doc/placed_$(IMPL).png,doc/placed.png)
 picture-placed: $(PLACED_PICTURE)
 $(PLACED_PICTURE): $(RELEASE_FINAL)/final.def scripts/layout_picture.py
 	$(KLAYOUT) -r scripts/layout_picture.py -rd def_file=$< -rd out_file=$@ 2>&1 | tee $(LOGS)/picture_placed.log
@@ -299,14 +314,15 @@ ci: model-test function-check
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-fails
 	$(MAKE) check-grade-design check-grade-design-fails
-	for grade in $(GRADES); do $(MAKE) GRADE=$$grade ci-grade || exit 1; done
+	$(MAKE) check-make-isolation check-make-isolation-fails
+	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) IMPL=$$impl ci-impl || exit 1; done
 
-# a faster grade in CI: its flow through placement with the log check, the
-# early sign-off checks of its configuration and equivalence
-.PHONY: ci-grade
-ci-grade: ci-flow
-	$(MAKE) GRADE=$(GRADE) place
-	$(MAKE) GRADE=$(GRADE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_detail_place.v
+# another implementation in CI: its flow through placement with the log check,
+# the early sign-off checks of its configuration and equivalence
+.PHONY: ci-impl
+ci-impl: ci-flow
+	$(MAKE) IMPL=$(IMPL) place
+	$(MAKE) IMPL=$(IMPL) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_detail_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(BUILD)/signoff_early
 
 # Each grade's design description is design.json with its core period, as
@@ -316,8 +332,8 @@ ci-grade: ci-flow
 check-grade-design:
 	@mkdir -p $(BUILD)
 	for grade in $(GRADES); do \
-	  period=$$($(MAKE) -s --no-print-directory GRADE=$$grade print-CORE_PERIOD_NS); \
-	  json=$${GRADE_JSON_CHECKED:-$$($(MAKE) -s --no-print-directory GRADE=$$grade print-DESIGN_JSON)}; \
+	  period=$$($(OWN_VARIABLES_ONLY) $(MAKE) -s --no-print-directory IMPL=$$grade print-CORE_PERIOD_NS); \
+	  json=$${GRADE_JSON_CHECKED:-$$($(OWN_VARIABLES_ONLY) $(MAKE) -s --no-print-directory IMPL=$$grade print-DESIGN_JSON)}; \
 	  python3 scripts/grade_design.py $$period $(BUILD)/grade_$$grade.json || exit 2; \
 	  cmp $$json $(BUILD)/grade_$$grade.json || { echo "FAIL $$json is not design.json at $$period ns"; exit 1; }; \
 	  echo "PASS $$json is design.json with clk at $$period ns"; \
@@ -333,6 +349,40 @@ check-grade-design-fails:
 print-%:
 	@echo $($*)
 
+# make -n signoff, with a stand-in for the sign-off command that leaves a
+# mark, and a build folder on the command line: nothing may run the command,
+# the standard grade must take the folder and every other implementation its
+# own
+ISOLATION = $(BUILD)/isolation
+.PHONY: check-make-isolation check-make-isolation-fails
+check-make-isolation:
+	rm -rf $(ISOLATION) && mkdir -p $(ISOLATION)/bin
+	printf '#!/bin/sh\ntouch %s\n' $(abspath $(ISOLATION))/ran > $(ISOLATION)/bin/signoff
+	chmod +x $(ISOLATION)/bin/signoff
+	PATH=$(abspath $(ISOLATION))/bin:$$PATH $(OWN_VARIABLES_ONLY) $(MAKE) -n --no-print-directory signoff \
+	  BUILD=$(ISOLATION)/standard $(ISOLATION_BREAK) > $(ISOLATION)/dry_run.txt 2>&1 \
+	  && echo 0 > $(ISOLATION)/status || echo $$? > $(ISOLATION)/status
+	@if test -e $(ISOLATION)/ran; then echo "FAIL make -n signoff ran the sign-off command"; exit 1; fi
+	@test "$$(cat $(ISOLATION)/status)" = 0 || \
+	  { echo "FAIL make -n signoff ended with status $$(cat $(ISOLATION)/status)"; exit 1; }
+	@grep -q -- '--out $(ISOLATION)/standard/signoff_full' $(ISOLATION)/dry_run.txt || \
+	  { echo "FAIL the standard grade did not take the build folder of the command line"; exit 1; }
+	@for impl in $(IMPLS); do \
+	  grep -q -- "signoff run signoff/redondela_tv_$$impl.toml .*--out build/redondela_tv_$$impl/signoff_full" \
+	    $(ISOLATION)/dry_run.txt || { echo "FAIL $$impl does not sign off in build/redondela_tv_$$impl"; exit 1; }; \
+	done
+	@echo "PASS make -n signoff ran no sign-off, and $(IMPLS) kept their own folders"
+
+# the same with the sub-makes given the command line again and the sign-off
+# command run under make -n
+check-make-isolation-fails:
+	! $(MAKE) --no-print-directory check-make-isolation ISOLATION_BREAK="OWN_VARIABLES_ONLY= DRY_RUN=" \
+	  > $(BUILD)/isolation_fails.txt 2>&1
+	grep '^FAIL make -n signoff ran the sign-off command' $(BUILD)/isolation_fails.txt
+	$(MAKE) --no-print-directory check-make-isolation ISOLATION_BREAK="OWN_VARIABLES_ONLY=" \
+	  > $(BUILD)/isolation_leak.txt 2>&1 || true
+	grep '^FAIL 150 does not sign off in build/redondela_tv_150' $(BUILD)/isolation_leak.txt
+
 # sign-off: every stage from a clean checkout to the GDS and the hand-off views,
 # both ECOs included, then the sign-off command on the 1.1 layout and on the
 # recovered one, and the project's own checks and reports on the recovered
@@ -343,17 +393,19 @@ include tests/unit/unit.mk
 
 .PHONY: signoff signoff-record release
 ECO_SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
-ifeq ($(GRADE),)
-# the standard grade: the 1.1 layout and its recovery, then every faster grade
-OWN_CHECKS = checks report-power-classes check-reset-layout check-views check-frozen report-ties report-paths report-clocks report-trees
+REPORTS = report-power-classes report-ties report-paths report-clocks report-trees report-clock-network
+ifeq ($(IMPL),)
+# the standard grade: the 1.1 layout and its recovery, then every other
+# implementation
+OWN_CHECKS = checks check-reset-layout check-views check-frozen $(REPORTS)
 signoff signoff-record: final views
 	@date -u +"start %FT%TZ" | tee $(BUILD)/signoff_time.txt
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_eco || status=1; \
+	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
+	$(DRY_RUN) signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_eco || status=1; \
 	$(MAKE) -f Makefile $(OWN_CHECKS) || status=1; \
-	for grade in $(GRADES); do $(MAKE) -f Makefile GRADE=$$grade $@ || status=1; done; \
-	date -u +"end %FT%TZ" | tee -a $(BUILD)/signoff_time.txt; \
+	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl $@ || status=1; done; \
+	$(if $(DRY_RUN),,date -u +"end %FT%TZ" | tee -a $(BUILD)/signoff_time.txt;) \
 	exit $$status
 
 # The standard grade's 1.1 layout against every faster grade's: the path
@@ -376,18 +428,18 @@ compare-grades:
 # the release bars on every layout: every check, nothing open
 release: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_eco_release || status=1; \
-	for grade in $(GRADES); do $(MAKE) -f Makefile GRADE=$$grade $@ || status=1; done; \
+	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release || status=1; \
+	$(DRY_RUN) signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_eco_release || status=1; \
+	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl $@ || status=1; done; \
 	exit $$status
 else
-# a faster grade alone: its own layout, which no recovery follows, so that the
-# frozen check against release 1.1 does not apply
-OWN_CHECKS = checks report-power-classes check-reset-layout check-views report-ties report-paths report-clocks report-trees
+# another implementation alone: its own layout, which no recovery follows, so
+# that the frozen check against release 1.1 does not apply
+OWN_CHECKS = checks check-reset-layout check-views $(REPORTS)
 signoff signoff-record: final views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
-	$(MAKE) -f Makefile GRADE=$(GRADE) $(OWN_CHECKS) || status=1; \
+	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) -f Makefile IMPL=$(IMPL) $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 release: final views

@@ -770,6 +770,48 @@ balanced with the register sinks in the standard grade. In the 150 MHz grade eac
 clock pin is balanced with its own capture registers instead (Speed grades). The APB
 clock drives only the bridge.
 
+Low-power clock network
+-----------------------
+
+``redondela_tv_lp`` builds the frozen RTL at 137.5 MHz with the unit gates on the
+ungated trunk, so that the idle block toggles only the trunk, the ungated control
+registers and the synchronizers. The trunk runs from the ``clk`` pin on the west edge
+through the west region, south of the SRAM column and east to a root between the moment
+unit, the eigensolver and the egress. It is given to the flow as a line of points in µm:
+
+=====  ===========  ==========================================================
+Point  x, y         Reason
+=====  ===========  ==========================================================
+pin    12, 602      first site east of the ``clk`` pin
+west   200, 460     west region, south of the frame-store registers
+south  1180, 460    below the SRAM column, above the eigensolver lanes
+root   1250, 480    between the moment unit, the eigensolver and the egress
+=====  ===========  ==========================================================
+
+Each unit gate stands on the trunk where its unit's branch leaves it, at the trunk's point
+nearest to the middle of its registers, and is locked there before the ``scan_en`` tree is
+built, so that neither the tree builder nor any repair moves it. Gates that meet at one
+point stand side by side in the row. The west units' gates (ingress, time walk,
+conversion, frame store, divider, register file and bypass) so stand in the west region,
+and those of the moment unit, the eigensolver and the egress at the root. The
+``scan_en`` tree groups their test enables as a region of its own, the trunk, so that its
+leaves serve the gates where they stand.
+
+A gate on the trunk sees its clock earlier than the registers that launch its enable, by
+its unit's insertion delay, and its enable crosses from the unit to the trunk. The enable
+path keeps the period less that insertion, the clock uncertainty and the gate's setup.
+The position of each gate, its clock arrival and its enable slack are given in the
+release note of this implementation.
+
+The capture registers and the SRAM clock pins are balanced with the other flip-flops in
+the clock tree stage, before any repair. The timer's estimate there is the sign-off
+timer's, since the tree builder's own forecast of the channel wires differs from it by up
+to 0.6 ns. A capture gate whose registers lie earlier than the other flip-flops' mean by
+more than 50 ps gets buffers (``sg13g2_buf_2``) in front of its clock pin, one at a time,
+and one whose registers lie later moves up its own clock path onto the net whose driver
+switches nearest the mean. Each SRAM clock pin then follows the mean of its own capture
+registers in the same way.
+
 Reset and scan-enable trees
 ===========================
 

@@ -172,3 +172,135 @@ proc remove_unloaded_clock_buffers {net} {
     set net $input
   }
 }
+
+# Capture registers and memories, balanced with the other flip-flops while the
+# tree is built (CAPTURE_BALANCE). The tree builder clocks some capture
+# registers early and others late, since their gates stand in the channels.
+# Each capture gate whose registers lie early on average gets buffers in
+# front of its clock pin, one at a time, and one whose registers lie late
+# moves up its own clock path. Each memory clock pin then follows the mean of
+# its capture registers in the same way. Arrivals are the slow corner's, on
+# the parasitics of the placement.
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [late_arrival $iterm]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+proc other_flop_clocks {} {
+  set captured {}
+  foreach gate [capture_gates] {
+    foreach iterm [gated_sinks [[$gate findITerm GCLK] getNet]] {
+      dict set captured $iterm 1
+    }
+  }
+  set clocks {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} continue
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    if {![dict exists $captured $iterm]} {
+      lappend clocks $iterm
+    }
+  }
+  return $clocks
+}
+
+proc capture_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set memory [$inst getName]
+    set prefix [string range $memory 0 [string last . $memory]]
+    set gate [[ord::get_db_block] findInst "${prefix}u_capture_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "memory $memory has no capture gate ${prefix}u_capture_gate.u_cell"
+    }
+    lappend gates $gate
+  }
+  return $gates
+}
+
+# a buffer of the tree's own kind in front of a clock pin
+proc delay_clock_pin {iterm index} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set master [[ord::get_db] findMaster $::env(CAPTURE_DELAY_BUFFER)]
+  set buffer [odb::dbInst_create $block $master clkbuf_balance_$index]
+  set net [odb::dbNet_create $block clknet_balance_$index]
+  $net setSigType CLOCK
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $old_net
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# moves a clock pin up its path onto the net whose driver switches nearest
+# the wanted arrival; returns 0 where no net is nearer than the pin's own
+proc advance_clock_pin {iterm want} {
+  set arrival [late_arrival $iterm]
+  set best ""
+  set best_miss [expr {abs($arrival - $want)}]
+  foreach net [clock_path_nets $iterm] {
+    if {$net eq [$iterm getNet] || [net_loads $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+    set miss [expr {abs([late_arrival [net_driver $net]] - $want)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  if {$best eq ""} {
+    return 0
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $best
+  remove_unloaded_clock_buffers $old_net
+  return 1
+}
+
+# one clock pin against a target, by buffers or by moving up
+proc balance_pin {iterm sinks target tolerance label} {
+  set mean [mean_arrival $sinks]
+  set start $mean
+  set steps 0
+  while {$mean < $target - $tolerance && $steps < $::env(CAPTURE_MAX_BUFFERS)} {
+    incr ::capture_buffers
+    delay_clock_pin $iterm $::capture_buffers
+    estimate_parasitics -placement
+    set mean [mean_arrival $sinks]
+    incr steps
+  }
+  if {$mean > $target + $tolerance} {
+    set pin_arrival [late_arrival $iterm]
+    if {[advance_clock_pin $iterm [expr {$pin_arrival - ($mean - $target)}]]} {
+      estimate_parasitics -placement
+      set mean [mean_arrival $sinks]
+      set steps "moved up"
+    }
+  }
+  puts [format "balance %s: %.3f ns against %.3f, now %.3f ns (%s)" $label $start $target $mean $steps]
+  return $mean
+}
+
+proc balance_capture_clocks {} {
+  set ::capture_buffers 0
+  set tolerance $::env(CAPTURE_TOLERANCE)
+  estimate_parasitics -placement
+  set target [mean_arrival [other_flop_clocks]]
+  foreach gate [capture_gates] {
+    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+    set capture [balance_pin [$gate findITerm CLK] $sinks $target $tolerance "[$gate getName] registers"]
+    set prefix [string range [$gate getName] 0 [string last u_capture_gate [$gate getName]]-1]
+    set memory [[ord::get_db_block] findInst "${prefix}u_macro"]
+    set pin [$memory findITerm A_CLK]
+    balance_pin $pin [list $pin] $capture $tolerance "[$memory getName] clock"
+  }
+  puts "capture clocks: $::capture_buffers buffers added"
+}

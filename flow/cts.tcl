@@ -24,7 +24,9 @@ set dbu [$block getDbUnitsPerMicron]
 buffer_ports -inputs -outputs
 
 source flow/clock_gates.tcl
-place_unit_gates
+if {![info exists ::env(CLOCK_TRUNK)]} {
+  place_unit_gates
+}
 settle_fences
 detailed_placement
 
@@ -53,6 +55,15 @@ read_modes
 pull_into_fences
 settle_fences
 detailed_placement
+if {[info exists ::env(CAPTURE_BALANCE)]} {
+  source flow/capture_clocks.tcl
+  source $::env(LAYOUT_HOOKS)
+  estimate_as_signoff
+  balance_capture_clocks
+  estimate_as_flow
+  settle_fences
+  detailed_placement
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -48,7 +48,9 @@ proc region_of {iterm} {
 }
 
 # Where a sink will stand once the clock tree is built: the clock builder
-# moves a clock gate to the middle of its registers, and the clock tree stage
+# moves a clock gate to the middle of its registers unless the gate is locked
+# on the trunk, where its test enables form a region of their own, and the
+# clock tree stage
 # pulls a cell whose loads all lie in one fence into that fence. The trees are
 # built for those places, which the cells have not yet reached.
 proc fence_of_loads {inst} {
@@ -84,6 +86,10 @@ proc fence_of_loads {inst} {
 
 proc sink {iterm} {
   set inst [$iterm getInst]
+  if {[is_clock_gate $inst] && [$inst getPlacementStatus] eq "LOCKED"} {
+    lassign [$iterm getAvgXY] found x y
+    return [list $iterm $x $y clock_trunk]
+  }
   if {[is_clock_gate $inst]} {
     set xs {}
     set ys {}
@@ -275,6 +281,10 @@ proc place_synchronizer {net} {
 
 # The nets were held through placement. The source nets are free again once
 # the trees hang from them, so that the repairs can drive the port's wire.
+if {[info exists ::env(CLOCK_TRUNK)]} {
+  place_trunk_gates
+}
+
 dict for {tree net} [distribution_nets] {
   $net setDoNotTouch 0
   if {[string match *rst_n $tree]} {

@@ -65,10 +65,10 @@ $(VIEW_CHECKS)/lef.txt: $(VIEW).lef $(RELEASE_FINAL)/final.def flow/check_lef.py
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/check_lef.py $< $(RELEASE_FINAL)/final.def $(TECH_LEF) | tee $@
 
-# edge pin order, also as the committed doc/pin_order.rst; a faster grade
+# edge pin order, also as the committed doc/pin_order.rst; another implementation
 # writes its copy into its own views, and its pin order must equal the
 # standard grade's
-PIN_ORDER_DOC = $(if $(GRADE),$(VIEWS)/pin_order.rst,doc/pin_order.rst)
+PIN_ORDER_DOC = $(if $(IMPL),$(VIEWS)/pin_order.rst,doc/pin_order.rst)
 $(VIEW)_pins.txt $(PIN_ORDER_DOC) &: $(RELEASE_FINAL)/final.def flow/pin_order.py
 	@mkdir -p $(VIEWS)
 	python3 flow/pin_order.py $< $(VIEW)_pins.txt $(PIN_ORDER_DOC)
@@ -77,10 +77,10 @@ $(VIEW)_pins.txt $(PIN_ORDER_DOC) &: $(RELEASE_FINAL)/final.def flow/pin_order.p
 # against the routed block, for every mode and corner.
 check-views: $(VIEW_CHECKS)/sdc.txt $(VIEW_CHECKS)/liberty.txt
 
-# A faster grade is a drop-in for the standard grade: its abstract and pin
+# Another implementation is a drop-in for the standard grade: its abstract and pin
 # order against the standard grade's, which make views builds first.
 STANDARD_VIEW = build/$(DESIGN_NAME)/views/$(DESIGN_NAME)
-ifneq ($(GRADE),)
+ifneq ($(IMPL),)
 check-views: $(VIEW_CHECKS)/standard.txt
 $(VIEW_CHECKS)/standard.txt: $(VIEW).lef $(VIEW)_pins.txt flow/compare_lef.py FORCE
 	@mkdir -p $(@D)
@@ -155,9 +155,9 @@ check-views-fails: $(VIEW).lef $(VIEW)_func.sdc $(VIEW)_func_slow.lib $(VIEW_CHE
 	! python3 flow/pin_order.py $(VIEW_FAULTS)/damaged.def $(VIEW_FAULTS)/pins.txt $(VIEW_FAULTS)/pin_order.rst \
 	  > $(VIEW_FAULTS)/pins.log 2>&1
 	grep '^FAIL bypass line-up: byp_out_data\[17\] at x = ' $(VIEW_FAULTS)/pins.log
-	$(if $(GRADE),! python3 flow/compare_lef.py $(STANDARD_VIEW).lef $(VIEW_FAULTS)/damaged.lef > $(VIEW_FAULTS)/standard.txt 2>&1)
-	$(if $(GRADE),grep '^FAIL 494 pins against 495; missing byp_in_data\[5\]' $(VIEW_FAULTS)/standard.txt)
-	$(if $(GRADE),$(MAKE) -f Makefile GRADE=$(GRADE) check-views-period-fails)
+	$(if $(IMPL),! python3 flow/compare_lef.py $(STANDARD_VIEW).lef $(VIEW_FAULTS)/damaged.lef > $(VIEW_FAULTS)/standard.txt 2>&1)
+	$(if $(IMPL),grep '^FAIL 494 pins against 495; missing byp_in_data\[5\]' $(VIEW_FAULTS)/standard.txt)
+	$(if $(CORE_PERIOD_NS),$(MAKE) -f Makefile IMPL=$(IMPL) check-views-period-fails)
 
 # a grade's hand-off SDC that takes its period from the environment again,
 # which read stand-alone gives the standard grade's period

@@ -4,7 +4,7 @@
 #   make -f Makefile -f scripts/checks.mk checks
 #   make -f Makefile -f scripts/checks.mk check-faults
 
-CHECKS_DIR = $(if $(GRADE),$(BUILD)/checks,build/checks)
+CHECKS_DIR = $(if $(IMPL),$(BUILD)/checks,build/checks)
 FAULTS = $(CHECKS_DIR)/faults
 export CHECKS_DIR
 

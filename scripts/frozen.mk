@@ -13,7 +13,7 @@ FROZEN_FAULTS = $(CHECKS_DIR)/faults
 
 .PHONY: check-frozen check-frozen-fails
 
-check-frozen: $(if $(GRADE),standard-grade-only)
+check-frozen: $(if $(IMPL),standard-grade-only)
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/check_frozen.py $(FROZEN_START) $(FROZEN_ECO) | tee $(CHECKS_DIR)/frozen.txt
 
@@ -43,7 +43,7 @@ $(FROZEN_FAULTS)/frozen_tree_moved.def: FORCE
 	  END { if (moved == "") { print "no rst_n tree cell found" > "/dev/stderr"; exit 1 } print "moved " moved > "/dev/stderr" }' \
 	  $(FROZEN_ECO) > $@
 
-check-frozen-fails: $(if $(GRADE),standard-grade-only) $(FROZEN_FAULTS)/frozen_chain_swap.def $(FROZEN_FAULTS)/frozen_tree_moved.def
+check-frozen-fails: $(if $(IMPL),standard-grade-only) $(FROZEN_FAULTS)/frozen_chain_swap.def $(FROZEN_FAULTS)/frozen_tree_moved.def
 	status=0; python3 scripts/check_frozen.py $(FROZEN_ECO) $< \
 	  > $(CHECKS_DIR)/frozen_chain_fault.txt || status=$$?; test $$status -eq 1
 	grep '^FAIL frozen: scan chains 2$$' $(CHECKS_DIR)/frozen_chain_fault.txt

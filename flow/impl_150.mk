@@ -2,11 +2,11 @@
 # standard grade, with clk at 6.667 ns in the functional mode. It builds into
 # a folder of its own and has no power recovery, so that its released layout
 # is the flow's last stage.
-GRADE_NAME = redondela_tv_150
-BUILD = build/$(GRADE_NAME)
+IMPL_NAME = redondela_tv_150
+BUILD = build/$(IMPL_NAME)
 export CORE_PERIOD_NS = 6.667
 export DESIGN_JSON = design_150.json
-SIGNOFF_CONFIG = signoff/$(GRADE_NAME).toml
+SIGNOFF_CONFIG = signoff/$(IMPL_NAME).toml
 RELEASE_FINAL = $(FINAL)
 
 # Each memory is clocked with its capture registers, since the read path
