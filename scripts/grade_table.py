@@ -35,6 +35,11 @@ REQUIRED_PATHS = (
 # the power class table lists these pins without a cell count
 PIN_CLASSES = ("register clock pins",)
 
+# Later reports split the clock buffers at the clock gates. Their sum is shown
+# as well, so that a column from an earlier report still compares.
+CLOCK_BUFFERS = "clock buffers"
+CLOCK_PARTS = ("clock trunk (ungated)", "gated clock buffers")
+
 NUMBER = re.compile(r"^[+-]?\d+(\.\d+)?$")
 SIGNED = re.compile(r"^[+-]\d+\.\d+$")
 COUNT = re.compile(r"^\d+$")
@@ -258,6 +263,16 @@ class Column:
         if sum(classes.values()) != total:
             raise Stop(f"{path}: the classes hold {sum(classes.values())} cells, the all line {total}")
         classes["all"] = total
+        parts = [name for name in CLOCK_PARTS if name in classes]
+        if parts and (len(parts) != len(CLOCK_PARTS) or CLOCK_BUFFERS in classes):
+            raise Stop(f"{path}: the clock buffer classes are neither '{CLOCK_BUFFERS}' nor {' and '.join(CLOCK_PARTS)}")
+        if parts:
+            merged = {}
+            for name, cells in classes.items():
+                if name == CLOCK_PARTS[0]:
+                    merged[CLOCK_BUFFERS] = sum(classes[part] for part in CLOCK_PARTS)
+                merged[name] = cells
+            classes = merged
         return classes
 
     # standard-cell and SRAM power by corner and load
@@ -441,7 +456,8 @@ def main():
                      "The first five rows come from utilization_layout.txt, the report rows from report.json.",
                      "A dash marks a report without the figure.")
     lines += section("Cells by class", "class", class_rows(columns), labels,
-                     "From the first table of power_classes/table_slow.txt.",
+                     "From the first table of power_classes/table_slow.txt. Where the table splits the clock buffers"
+                     " into the ungated trunk and the gated clock buffers, the clock buffers row is their sum.",
                      "A dash marks a class that the column does not list.")
     lines += section("Standard-cell and SRAM power, mW", "corner load part", power_rows(columns), labels,
                      "From power_table.txt; the SRAM power lies outside the standard cells'.")

@@ -46,11 +46,15 @@ set dbu [$block getDbUnitsPerMicron]
 # library cells by function, as the name less its size
 set dont_use [expr {[info exists ::env(LAYOUT_DONT_USE_CELLS)] ? $::env(LAYOUT_DONT_USE_CELLS) : ""}]
 set buffer_masters {}
+set clock_masters {}
 array set smallest {}
 foreach lib_cell [get_lib_cells */*] {
   set master_name [get_name $lib_cell]
   if {[get_property $lib_cell is_buffer]} {
     lappend buffer_masters $master_name
+  }
+  if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+    lappend clock_masters $master_name
   }
   if {![regexp {^(.*)_(\d+)$} $master_name -> function size] || [get_property $lib_cell dont_use]} continue
   set usable 1
@@ -108,9 +112,10 @@ if {$scan_mode ne "NULL" && [$scan_mode getNet] ne "NULL"} {
 }
 
 # classes
-set classes {clock_buffers clock_gates register_clock_pins registers combinational repair_buffers port_buffers
-  hold_buffers trees ties antenna_diodes}
-set class_title [dict create clock_buffers "clock buffers" clock_gates "clock gates" \
+set classes {clock_trunk gated_clock_buffers clock_gates register_clock_pins registers combinational repair_buffers
+  port_buffers hold_buffers trees ties antenna_diodes}
+set class_title [dict create clock_trunk "clock trunk (ungated)" gated_clock_buffers "gated clock buffers" \
+  clock_gates "clock gates" \
   register_clock_pins "register clock pins" registers registers combinational combinational \
   repair_buffers "repair buffers" port_buffers "port buffers" hold_buffers "hold buffers" \
   trees "reset and scan-enable trees" ties ties antenna_diodes "antenna diodes"]
@@ -127,6 +132,41 @@ foreach tie [expr {[info exists ::env(TIE_CELLS)] ? $::env(TIE_CELLS) : "sg13g2_
 array set register {}
 foreach cell [all_registers -cells] {
   set register([[sta::sta_to_db_inst $cell] getName]) 1
+}
+
+# The clock buffers and inverters split at the clock gates: the trunk from
+# the clock ports runs ungated, so it toggles in every run, idle included.
+array set clock_part {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      check_error "no net on the clock port [get_full_name $source]"
+    }
+    set pending [list [list [$bterm getNet] clock_trunk]]
+    while {[llength $pending]} {
+      set pending [lassign $pending item]
+      lassign $item net part
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {$master_name in $gate_cells && [[$iterm getMTerm] getName] eq "CLK"} {
+          set next_part gated_clock_buffers
+        } elseif {$master_name in $clock_masters && ![info exists clock_part([$inst getName])]} {
+          set clock_part([$inst getName]) $part
+          set next_part $part
+        } else {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [list [$output getNet] $next_part]
+          }
+        }
+      }
+    }
+  }
 }
 foreach class $classes {
   set class_cells($class) {}
@@ -151,8 +191,11 @@ foreach cell [get_cells *] {
     set class ties
   } elseif {$master_name in $gate_cells} {
     set class clock_gates
-  } elseif {[string match clkbuf_* $name] || [info exists clock_buffer($name)]} {
-    set class clock_buffers
+  } elseif {[string match clkbuf_* $name] || [info exists clock_buffer($name)] || [info exists clock_part($name)]} {
+    if {![info exists clock_part($name)]} {
+      check_error "the clock buffer $name is reached from no clock port"
+    }
+    set class $clock_part($name)
   } elseif {[info exists register($name)]} {
     set class registers
   } elseif {[regexp $tree_pattern $name] || [info exists synchronizer_mux($name)]} {
@@ -194,7 +237,7 @@ foreach cell [array names class_of] {
     }
   }
 }
-set expected(clock) [llength $class_cells(clock_buffers)]
+set expected(clock) [expr {[llength $class_cells(clock_trunk)] + [llength $class_cells(gated_clock_buffers)]}]
 foreach cell $class_cells(clock_gates) {
   if {![string match u_* [get_full_name $cell]]} {
     incr expected(clock)
@@ -228,7 +271,7 @@ foreach class $classes {
     }
     incr size_count($class,$size)
     set size_area($class,$size) [expr {$size_area($class,$size) + [master_area $master]}]
-    if {$class in {clock_buffers clock_gates registers trees ties} || $size eq "-" || [$inst isDoNotTouch]} continue
+    if {$class in {clock_trunk gated_clock_buffers clock_gates registers trees ties} || $size eq "-" || [$inst isDoNotTouch]} continue
     regsub {_\d+$} [$master getName] {} function
     if {![info exists smallest($function)] || $size <= [lindex $smallest($function) 0]} continue
     set target [[ord::get_db] findMaster [lindex $smallest($function) 1]]
@@ -481,6 +524,8 @@ foreach class [concat $classes all] {
   puts $table [format "%-28s  %8.4f %8.5f  %8.4f %8.5f  %8.4f %8.5f" [expr {$class eq "all" ? "all" : [title $class]}] {*}$row]
 }
 puts $table ""
+puts $table "The clock trunk holds the clock buffers between the clock ports and the clock gates or the ungated\
+  registers,\nwhich toggle in every run. The gated clock buffers lie behind a clock gate."
 puts $table "The trees include [array size synchronizer_mux] reset synchronizer multiplexers, and the port buffers\
   the scan-out gates."
 puts $table [format "The classes add up to %.3f mW at full load, %.3f mW at quarter load and %.3f mW idle,\

@@ -2,9 +2,9 @@
 # of the final layout. Like the checks, they read the layout as it stands and
 # never remake a flow stage.
 #
-#   make -f Makefile -f scripts/reports.mk report-paths report-clocks report-trees
+#   make -f Makefile -f scripts/reports.mk report-paths report-clocks report-trees report-clock-network
 #   make -f Makefile -f scripts/reports.mk report-paths-fails report-clocks-fails report-resets-fails \
-#     report-trees-fails
+#     report-trees-fails report-clock-network-fails
 
 TIMING_DIR ?= $(BUILD)/timing
 REPORT_SOURCE ?= $(RELEASE_FINAL)/final.def
@@ -15,9 +15,9 @@ REPORT_SPEF_FAST ?= $(TIMING_DIR)/layout_fast.spef
 REPORT_THREADS ?= 4
 REPORT_OPENROAD = $(OPENROAD) -no_splash -threads $(REPORT_THREADS)
 
-.PHONY: report-paths report-clocks report-trees
+.PHONY: report-paths report-clocks report-trees report-clock-network
 
-$(TIMING_DIR) $(TIMING_DIR)/paths $(TIMING_DIR)/clocks $(TIMING_DIR)/trees:
+$(TIMING_DIR) $(TIMING_DIR)/paths $(TIMING_DIR)/clocks $(TIMING_DIR)/trees $(TIMING_DIR)/clock_network:
 	mkdir -p $@
 
 # The copy keeps the time stamp of its source, so that the extraction below
@@ -94,14 +94,32 @@ report-trees: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_TYPICAL) $(REPO
 	$(call tree_report,fast,$(REPORT_SPEF_FAST))
 	cd $(TIMING_DIR)/trees && awk 'FNR > 1 || NR == 1' trees_slow.txt trees_typical.txt trees_fast.txt > ../trees.txt
 
+# unit gates, trunk and skew clusters of both clocks, one session a corner
+define clock_network
+	REPORT_SDC=$(SDC_FILE) CHECK_CORNER=$(1) REPORT_SPEF=$(2) CHECK_DEF=$(REPORT_LAYOUT) \
+	  REPORT_OUT=$(TIMING_DIR)/clock_network $(REPORT_OPENROAD) scripts/clock_network.tcl 2>&1 \
+	  | tee $(TIMING_DIR)/clock_network/$(1).log | grep -v '^\['
+endef
+
+report-clock-network: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_TYPICAL) $(REPORT_SPEF_FAST) $(MEMORY_LIBS) \
+		| $(TIMING_DIR)/clock_network
+	rm -f $(TIMING_DIR)/clock_network/* $(TIMING_DIR)/clock_network.txt
+	$(call clock_network,slow,$(REPORT_SPEF_SLOW))
+	$(call clock_network,typical,$(REPORT_SPEF_TYPICAL))
+	$(call clock_network,fast,$(REPORT_SPEF_FAST))
+	CLOCK_NETWORK_TABLES=$(TIMING_DIR)/clock_network.txt REPORT_OUT=$(TIMING_DIR)/clock_network \
+	  $(REPORT_OPENROAD) scripts/clock_network.tcl
+	cat $(TIMING_DIR)/clock_network.txt
+
 # Each report fails on a bad input: the hit port's input delays taken out of
 # the functional constraints, so that its class has no timed path, and a
 # clock defined on a data port, which reaches no clock pin. The reset classes
 # fail on constraints that cut every asynchronous pin, and on constraints that
 # turn the timer's recovery and removal checks off. The tree report fails on a
 # layout in which the clear of a memory capture flag hangs on a net that
-# nothing drives.
-.PHONY: report-paths-fails report-clocks-fails report-resets-fails report-trees-fails
+# nothing drives, and the clock network report on one in which the clock pin
+# of the time-walk unit gate does.
+.PHONY: report-paths-fails report-clocks-fails report-resets-fails report-trees-fails report-clock-network-fails
 
 $(TIMING_DIR)/faults:
 	mkdir -p $@
@@ -153,3 +171,13 @@ report-trees-fails: $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/layout_undriven_cle
 	  CHECK_DEF=$(TIMING_DIR)/faults/layout_undriven_clear.def REPORT_OUT=$(TIMING_DIR)/faults/trees \
 	  $(REPORT_OPENROAD) scripts/tree_report.tcl > $(TIMING_DIR)/faults/trees.log 2>&1
 	grep '^ERROR u_frame_store.u_frame_ram1.read_q.*/RESET_B hangs on the undriven net' $(TIMING_DIR)/faults/trees.log
+
+$(TIMING_DIR)/faults/layout_undriven_gate_clock.def: $(REPORT_LAYOUT) tests/faults/undriven_clear.py | $(TIMING_DIR)/faults
+	python3 tests/faults/undriven_clear.py $< u_time_walk.u_clock_gate.u_cell CLK $@
+
+report-clock-network-fails: $(REPORT_SPEF_SLOW) $(TIMING_DIR)/faults/layout_undriven_gate_clock.def $(MEMORY_LIBS)
+	! REPORT_SDC=$(SDC_FILE) CHECK_CORNER=slow REPORT_SPEF=$(REPORT_SPEF_SLOW) \
+	  CHECK_DEF=$(TIMING_DIR)/faults/layout_undriven_gate_clock.def REPORT_OUT=$(TIMING_DIR)/faults/clock_network \
+	  $(REPORT_OPENROAD) scripts/clock_network.tcl > $(TIMING_DIR)/faults/clock_network.log 2>&1
+	grep '^ERROR u_time_walk.u_clock_gate.u_cell/CLK is reached from no clock port through buffers alone' \
+	  $(TIMING_DIR)/faults/clock_network.log
