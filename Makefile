@@ -232,6 +232,7 @@ include scripts/frozen.mk
 include scripts/power_classes.mk
 
 include flow/views.mk
+include scripts/clock_picture.mk
 
 # pictures of the final layout for the README: the routed layers, and the
 # placed cells coloured by unit
@@ -415,14 +416,17 @@ signoff signoff-record: final views
 STANDARD_TIMING = $(BUILD)/timing_1.1
 STANDARD_CHECKS = $(BUILD)/checks_1.1
 .PHONY: compare-grades
+IMPL_LABEL_150 = 1.3, 150 MHz
+IMPL_LABEL_lp = 1.4 lp, 137.5 MHz
 compare-grades:
-	$(MAKE) -f Makefile report-paths report-clocks REPORT_SOURCE=$(FINAL)/final.def TIMING_DIR=$(STANDARD_TIMING)
+	$(MAKE) -f Makefile report-paths report-clocks report-clock-network REPORT_SOURCE=$(FINAL)/final.def \
+	  TIMING_DIR=$(STANDARD_TIMING)
 	$(MAKE) -f Makefile check-utilization check-power report-power-classes CHECK_SOURCE=$(FINAL)/final.def \
 	  CHECKS_DIR=$(STANDARD_CHECKS)
 	python3 scripts/grade_table.py \
 	  --column "1.1, 137.5 MHz" $(BUILD)/signoff_full/report.json $(STANDARD_TIMING) $(STANDARD_CHECKS) \
-	  $(foreach grade,$(GRADES),--column "1.3, $(grade) MHz" build/redondela_tv_$(grade)/signoff_full/report.json \
-	    build/redondela_tv_$(grade)/timing build/redondela_tv_$(grade)/checks) > $(BUILD)/grade_comparison.rst
+	  $(foreach impl,$(IMPLS),--column "$(IMPL_LABEL_$(impl))" build/redondela_tv_$(impl)/signoff_full/report.json \
+	    build/redondela_tv_$(impl)/timing build/redondela_tv_$(impl)/checks) > $(BUILD)/grade_comparison.rst
 	mv $(BUILD)/grade_comparison.rst doc/grade_comparison.rst
 
 # the release bars on every layout: every check, nothing open
