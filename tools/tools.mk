@@ -21,6 +21,3 @@ VERILATE = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-
 # The tree builder bounds slew and skew by options of its own, and copies no
 # clock gate, so that the RTL's two levels of gating stay as they are.
 export CTS_TOOL_ARGS = -max_slew $(CTS_MAX_SLEW) -max_skew $(CTS_MAX_SKEW) -no_gate_clones
-
-# the estimate model that clock balancing reads (tools/layout_hooks.tcl)
-export LAYOUT_HOOKS = tools/layout_hooks.tcl
