@@ -22,7 +22,7 @@ else
 IMPL_FILE =
 export DESIGN_JSON = design.json
 unexport CORE_PERIOD_NS ECO_BALANCE_MEMORY_CLOCKS MEMORY_CLOCK_WIRE_ALLOWANCE CLOCK_TRUNK CAPTURE_BALANCE \
-  CAPTURE_TOLERANCE CAPTURE_MAX_BUFFERS CAPTURE_DELAY_BUFFER
+  CAPTURE_TOLERANCE CAPTURE_MAX_BUFFERS CAPTURE_DELAY_BUFFER CAPTURE_BUFFER_DELAY CLOCK_CELLS_STAY
 endif
 
 # Another implementation's sub-make takes make's flags but none of the
@@ -123,7 +123,7 @@ cts: $(LAYOUT_DIR)/6_cts.odb
 global-route: $(LAYOUT_DIR)/7_global_route.odb
 
 TIMED = $(COMMON) flow/scenes.tcl flow/fences.tcl flow/channels.tcl $(SDC_FILE) $(SHIFT_SDC_FILE)
-$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl flow/clock_gates.tcl flow/capture_clocks.tcl tools/layout_hooks.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
+$(eval $(call inputs,cts,$(TIMED) flow/cts.tcl flow/ties.tcl flow/clock_gates.tcl flow/capture_clocks.tcl,$(LAYOUT_DIR)/5_detail_place.odb $(MEMORY_LIBS)))
 $(eval $(call inputs,global_route,$(TIMED) flow/global_route.tcl,$(LAYOUT_DIR)/6_cts.odb $(MEMORY_LIBS)))
 
 $(LAYOUT_DIR)/6_cts.odb: $(HASHES)/cts.sha
@@ -149,7 +149,15 @@ $(ECO_SPEF) &: $(LAYOUT_DIR)/8_detail_route.odb scripts/extract.tcl $(MEMORY_LIB
 	@mkdir -p $(ECO_SPEF_DIR)
 	CHECK_DEF=$(LAYOUT_DIR)/8_detail_route.def EXTRACT_OUT=$(ECO_SPEF_DIR)/layout_CORNER.spef \
 	  $(OPENROAD) -no_splash scripts/extract.tcl 2>&1 | tee $(LOGS)/9_eco_extraction.log
-$(eval $(call inputs,eco,$(TIMED) flow/eco.tcl flow/capture_clocks.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(ECO_SPEF) $(MEMORY_LIBS)))
+# The low-power implementation's ECO trims the capture clocks as a plan asks
+# that the sign-off timer writes from the same extraction.
+CAPTURE_PLAN = $(ECO_SPEF_DIR)/capture_plan.txt
+$(CAPTURE_PLAN): $(ECO_SPEF) flow/capture_plan.tcl flow/capture_clocks.tcl flow/clock_gates.tcl $(SDC_FILE)
+	CHECK_DEF=$(LAYOUT_DIR)/8_detail_route.def CHECK_CORNER=slow PLAN_SPEF=$(ECO_SPEF_DIR)/layout_slow.spef \
+	  CAPTURE_PLAN=$@ $(OPENROAD) -no_splash flow/capture_plan.tcl 2>&1 | tee $(LOGS)/9_capture_plan.log
+export CAPTURE_PLAN
+$(eval $(call inputs,eco,$(TIMED) flow/eco.tcl flow/capture_clocks.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(ECO_SPEF) \
+  $(MEMORY_LIBS) $(if $(CAPTURE_BALANCE),$(CAPTURE_PLAN))))
 
 $(LAYOUT_DIR)/9_eco.odb: $(HASHES)/eco.sha
 	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log

@@ -50,7 +50,10 @@ proc clock_path_nets {iterm} {
 
 # the late rising arrival at a pin, which is the slow corner's, in ns
 proc late_arrival {iterm} {
-  set name [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[string first "\\\[" $name] < 0} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} {
     error "no single pin $name"
@@ -63,6 +66,7 @@ proc late_arrival {iterm} {
 }
 
 # the clock pins of the registers behind a gate, through the tree's buffers
+# and inverters
 proc gated_sinks {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -70,6 +74,8 @@ proc gated_sinks {net} {
     set inst [$iterm getInst]
     if {[is_buffer_inst $inst]} {
       lappend sinks {*}[gated_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match {sg13g2_inv_*} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[gated_sinks [[$inst findITerm Y] getNet]]
     } else {
       lappend sinks $iterm
     }
@@ -198,7 +204,11 @@ proc other_flop_clocks {} {
   }
   set clocks {}
   foreach pin [all_registers -clock clk -clock_pins] {
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {[[$inst getMaster] isBlock] || [is_clock_gate $inst]} continue
     set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
     if {![dict exists $captured $iterm]} {
@@ -236,7 +246,11 @@ proc delay_clock_pin {iterm index} {
   [$buffer findITerm A] connect $old_net
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  lassign [$inst getLocation] x y
+  if {[[$inst getMaster] isBlock] && [info procs pin_buffer_location] ne ""} {
+    lassign [pin_buffer_location $iterm] x y
+  } else {
+    lassign [$iterm getAvgXY] found x y
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
@@ -303,4 +317,97 @@ proc balance_capture_clocks {} {
     balance_pin $pin [list $pin] $capture $tolerance "[$memory getName] clock"
   }
   puts "capture clocks: $::capture_buffers buffers added"
+}
+
+# On the routed extraction the capture registers' mean is read again, and
+# each capture gate's chain of balance buffers is shortened or lengthened by
+# as many buffers as the gap holds of one buffer's routed delay
+# (CAPTURE_BUFFER_DELAY). Each memory clock pin gets buffers in the same way
+# where it lies early. The tree stage's placement estimate and the global
+# routes both misjudge the channels' clock wires by 0.2 to 0.5 ns.
+proc balance_chain {iterm} {
+  set chain {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_balance_* [[$driver getInst] getName]]} break
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+proc remove_balance_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc trim_count {iterm mean target} {
+  set count [expr {round(($target - $mean) / $::env(CAPTURE_BUFFER_DELAY))}]
+  set chain [llength [balance_chain $iterm]]
+  if {abs($mean - $target) <= $::env(CAPTURE_TOLERANCE)} {
+    return 0
+  }
+  if {$count < 0} {
+    return [expr {max($count, -$chain)}]
+  }
+  expr {min($count, $::env(CAPTURE_MAX_BUFFERS) - $chain)}
+}
+
+# the plan, read on the sign-off timer's arrivals: one line a clock pin with
+# the buffers that it gains (or loses, if negative)
+proc write_capture_plan {path} {
+  set target [mean_arrival [other_flop_clocks]]
+  set file [open $path w]
+  puts $file [format "# other flip-flops' mean %.3f ns" $target]
+  foreach gate [capture_gates] {
+    set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
+    set prefix [string range [$gate getName] 0 [string last u_capture_gate [$gate getName]]-1]
+    set pin [[[ord::get_db_block] findInst "${prefix}u_macro"] findITerm A_CLK]
+    foreach {iterm mean} [list [$gate findITerm CLK] [mean_arrival $sinks] $pin [late_arrival $pin]] {
+      set count [trim_count $iterm $mean $target]
+      set line [format "%s %s %+d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count]
+      puts $file [format "%-60s # %.3f ns, %d balance buffers" $line $mean [llength [balance_chain $iterm]]]
+      puts "capture plan: $line, [format %.3f $mean] ns against [format %.3f $target]"
+    }
+  }
+  close $file
+}
+
+proc apply_capture_plan {path} {
+  set ::capture_buffers 0
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach line $lines {
+    set line [string trim [lindex [split $line #] 0]]
+    if {$line eq ""} continue
+    if {[llength $line] != 3 || ![string is integer -strict [lindex $line 2]]} {
+      error "capture plan: cannot read '$line'"
+    }
+    lassign $line name pin count
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "capture plan: no pin $name/$pin"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$count < 0} {
+      foreach buffer [lrange [balance_chain $iterm] 0 [expr {-$count - 1}]] {
+        remove_balance_buffer $buffer
+      }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      incr ::capture_buffers
+      delay_clock_pin $iterm trim_$::capture_buffers
+    }
+    puts "capture plan: $name/$pin $count"
+  }
 }

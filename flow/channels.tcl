@@ -2,12 +2,15 @@
 # leaf buffer of the capture registers can end up below the memory column,
 # 200 um from its registers. A cell whose loads all lie in one fence is moved
 # to their middle inside it, and joins the fence there. Cells named in the
-# dictionary kept stay where they are.
-proc pull_into_fences {{kept {}}} {
+# dictionary kept stay where they are, and where the dictionary only is given,
+# every cell that it does not name; only fences whose names match fences are
+# filled.
+proc pull_into_fences {{kept {}} {only {}} {fences *}} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
     if {[dict exists $kept [$inst getName]]} continue
+    if {[llength $only] && ![dict exists $only [$inst getName]]} continue
     set outputs {}
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -32,7 +35,7 @@ proc pull_into_fences {{kept {}}} {
       incr sum_y $y
       incr loads
     }
-    if {!$loads || [$group getRegion] eq "NULL"} continue
+    if {!$loads || [$group getRegion] eq "NULL" || ![string match $fences [$group getName]]} continue
     set x [expr {$sum_x / $loads}]
     set y [expr {$sum_y / $loads}]
     set box [lindex [[$group getRegion] getBoundaries] 0]
@@ -42,4 +45,25 @@ proc pull_into_fences {{kept {}}} {
     incr moved
   }
   puts "fences: $moved cells moved to the fence that holds their loads"
+  return $moved
+}
+
+# the clock buffers and gates, which stay where the tree stage put them once
+# it has balanced them (CLOCK_CELLS_STAY)
+proc clock_cells_kept {} {
+  if {![info exists ::env(CLOCK_CELLS_STAY)]} {
+    return {}
+  }
+  clock_cells
+}
+
+proc clock_cells {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_* $name] || [[$inst getMaster] getName] in $::env(SYNTH_CLOCK_GATE_CELLS)} {
+      dict set kept $name 1
+    }
+  }
+  return $kept
 }

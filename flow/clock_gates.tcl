@@ -123,4 +123,17 @@ proc place_trunk_gates {} {
     puts [format "trunk gate %s at %.2f %.2f um, registers' middle %.1f %.1f um" [$inst getName] \
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$sink_x / $dbu}] [expr {$sink_y / $dbu}]]
   }
+
+  # The ungated flip-flops clock in every cycle, also in idle, while their
+  # data wires switch only with activity, so they move to the trunk's
+  # nearest point, where legalization finds them a place.
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst] || ![[$inst getMaster] isSequential]} continue
+    lassign [$iterm getAvgXY] found flop_x flop_y
+    lassign [nearest_on_polyline $points $flop_x $flop_y] x y distance
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    puts [format "trunk flop %s moved %.0f um to %.1f %.1f um" [$inst getName] [expr {$distance / $dbu}] \
+      [expr {$x / $dbu}] [expr {$y / $dbu}]]
+  }
 }

@@ -55,12 +55,17 @@ read_modes
 pull_into_fences
 settle_fences
 detailed_placement
+# A capture tree's clock cells are pulled into its channel one level at a
+# time, since a cell joins the fence only once its loads have. They are
+# pulled until none moves, so that no clock net crosses the memory column,
+# and then balanced and left where they stand.
 if {[info exists ::env(CAPTURE_BALANCE)]} {
+  while {[pull_into_fences {} [clock_cells] channel_*]} {
+    settle_fences
+  }
+  detailed_placement
   source flow/capture_clocks.tcl
-  source $::env(LAYOUT_HOOKS)
-  estimate_as_signoff
   balance_capture_clocks
-  estimate_as_flow
   settle_fences
   detailed_placement
 }
@@ -68,7 +73,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-pull_into_fences
+pull_into_fences [clock_cells_kept]
 settle_fences
 detailed_placement
 

@@ -166,6 +166,13 @@ if {[info exists ::env(ECO_BALANCE_MEMORY_CLOCKS)] && $::env(ECO_BALANCE_MEMORY_
   source flow/capture_clocks.tcl
   balance_memory_clocks
 }
+# In the low-power implementation, the capture registers' balance buffers
+# are trimmed as the plan that the sign-off timer wrote from the routed
+# extraction asks (flow/capture_plan.tcl).
+if {[info exists ::env(CAPTURE_BALANCE)]} {
+  source flow/capture_clocks.tcl
+  apply_capture_plan $::env(CAPTURE_PLAN)
+}
 buffer_slow_inputs
 
 # Slew is repaired again after hold, since a hold cell can stand far from the

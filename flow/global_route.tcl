@@ -35,7 +35,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-pull_into_fences
+pull_into_fences [clock_cells_kept]
 settle_fences
 detailed_placement
 global_route -end_incremental
