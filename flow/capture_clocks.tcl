@@ -362,8 +362,33 @@ proc trim_count {iterm mean target} {
   expr {min($count, $::env(CAPTURE_MAX_BUFFERS) - $chain)}
 }
 
+# the net up a late pin's own clock path whose driver switches nearest the
+# wanted arrival and stands within CAPTURE_MOVE_REACH of the pin, so that the
+# move adds no long wire to a net that others share
+proc nearby_earlier_net {iterm want} {
+  set best ""
+  set best_miss [expr {abs([late_arrival $iterm] - $want)}]
+  lassign [$iterm getAvgXY] found x y
+  set reach [expr {$::env(CAPTURE_MOVE_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach net [clock_path_nets $iterm] {
+    if {$net eq [$iterm getNet] || [net_loads $net] >= $::env(CTS_CLUSTER_SIZE)} continue
+    lassign [[net_driver $net] getAvgXY] found driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $reach} continue
+    set miss [expr {abs([late_arrival [net_driver $net]] - $want)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  return $best
+}
+
 # the plan, read on the sign-off timer's arrivals: one line a clock pin with
-# the buffers that it gains (or loses, if negative)
+# the buffers that it gains (or loses, if negative), or the net that it moves
+# to where it lies late with no buffer to lose. A memory clock pin follows
+# the planned mean of its capture registers only where it lies further from
+# it than CAPTURE_PIN_TOLERANCE, since each buffer there costs the memory
+# inputs' hold.
 proc write_capture_plan {path} {
   set target [mean_arrival [other_flop_clocks]]
   set file [open $path w]
@@ -372,12 +397,46 @@ proc write_capture_plan {path} {
     set sinks [gated_sinks [[$gate findITerm GCLK] getNet]]
     set prefix [string range [$gate getName] 0 [string last u_capture_gate [$gate getName]]-1]
     set pin [[[ord::get_db_block] findInst "${prefix}u_macro"] findITerm A_CLK]
-    foreach {iterm mean} [list [$gate findITerm CLK] [mean_arrival $sinks] $pin [late_arrival $pin]] {
-      set count [trim_count $iterm $mean $target]
+    set capture [mean_arrival $sinks]
+    set gate_count [trim_count [$gate findITerm CLK] $capture $target]
+    set planned [expr {$capture + $gate_count * $::env(CAPTURE_BUFFER_DELAY)}]
+    foreach {iterm mean aim} [list [$gate findITerm CLK] $capture $target $pin [late_arrival $pin] $planned] {
+      set count [trim_count $iterm $mean $aim]
+      if {$iterm eq $pin && abs($mean - $aim) <= $::env(CAPTURE_PIN_TOLERANCE)} {
+        set count 0
+      }
       set line [format "%s %s %+d" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $count]
+      set late [expr {$mean - $aim - max(0, -$count) * $::env(CAPTURE_BUFFER_DELAY)}]
+      if {$late > $::env(CAPTURE_TOLERANCE) && !($iterm eq $pin && $late <= $::env(CAPTURE_PIN_TOLERANCE))} {
+        set net [nearby_earlier_net $iterm [expr {[late_arrival $iterm] - $late}]]
+        if {$net ne ""} {
+          set line [format "%s %s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
+        }
+      }
       puts $file [format "%-60s # %.3f ns, %d balance buffers" $line $mean [llength [balance_chain $iterm]]]
-      puts "capture plan: $line, [format %.3f $mean] ns against [format %.3f $target]"
+      puts "capture plan: $line, [format %.3f $mean] ns against [format %.3f $aim]"
     }
+  }
+  # a register far later than the rest: the weakest buffer on its clock path
+  # that drives a long wire is sized up
+  foreach iterm [other_flop_clocks] {
+    set arrival [late_arrival $iterm]
+    if {$arrival <= $target + $::env(CLOCK_OUTLIER_LATE)} continue
+    set weakest ""
+    foreach net [clock_path_nets $iterm] {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_buffer_inst [$driver getInst]]} continue
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] < $::env(CLOCK_OUTLIER_WIRE) * [[ord::get_db_block] getDbUnitsPerMicron]} continue
+      set size [lindex [split [[[$driver getInst] getMaster] getName] _] end]
+      if {$weakest eq "" || $size < [lindex $weakest 1]} {
+        set weakest [list [$driver getInst] $size]
+      }
+    }
+    set line [format "%s %s %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+      [expr {$weakest eq "" ? "+0" : "size:[[lindex $weakest 0] getName]"}]]
+    puts $file [format "%-60s # %.3f ns" $line $arrival]
+    puts "capture plan: $line, [format %.3f $arrival] ns against [format %.3f $target]"
   }
   close $file
 }
@@ -390,7 +449,7 @@ proc apply_capture_plan {path} {
   foreach line $lines {
     set line [string trim [lindex [split $line #] 0]]
     if {$line eq ""} continue
-    if {[llength $line] != 3 || ![string is integer -strict [lindex $line 2]]} {
+    if {[llength $line] != 3} {
       error "capture plan: cannot read '$line'"
     }
     lassign $line name pin count
@@ -399,6 +458,30 @@ proc apply_capture_plan {path} {
       error "capture plan: no pin $name/$pin"
     }
     set iterm [$inst findITerm $pin]
+    if {[string match size:* $count]} {
+      set buffer [[ord::get_db_block] findInst [string range $count 5 end]]
+      if {$buffer eq "NULL"} {
+        error "capture plan: no buffer $count for $name/$pin"
+      }
+      set master [[$buffer getMaster] getName]
+      if {$master ne $::env(CLOCK_OUTLIER_BUFFER)} {
+        $buffer swapMaster [[ord::get_db] findMaster $::env(CLOCK_OUTLIER_BUFFER)]
+        puts "capture plan: [$buffer getName] from $master to $::env(CLOCK_OUTLIER_BUFFER) for $name/$pin"
+      }
+      continue
+    }
+    if {![string is integer -strict $count]} {
+      set net [[ord::get_db_block] findNet $count]
+      if {$net eq "NULL"} {
+        error "capture plan: no net $count for $name/$pin"
+      }
+      set old_net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      remove_unloaded_clock_buffers $old_net
+      puts "capture plan: $name/$pin moves to $count"
+      continue
+    }
     if {$count < 0} {
       foreach buffer [lrange [balance_chain $iterm] 0 [expr {-$count - 1}]] {
         remove_balance_buffer $buffer

@@ -126,7 +126,8 @@ proc place_trunk_gates {} {
 
   # The ungated flip-flops clock in every cycle, also in idle, while their
   # data wires switch only with activity, so they move to the trunk's
-  # nearest point, where legalization finds them a place.
+  # nearest point, where legalization finds them a place. One that leaves a
+  # fence leaves its group.
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[is_clock_gate $inst] || ![[$inst getMaster] isSequential]} continue
@@ -137,3 +138,4 @@ proc place_trunk_gates {} {
       [expr {$x / $dbu}] [expr {$y / $dbu}]]
   }
 }
+

@@ -52,7 +52,7 @@ set ::clock_tree_built 1
 read_modes
 
 # setup and hold after the tree at both corners and in both modes
-pull_into_fences
+pull_into_fences [clock_cells_kept]
 settle_fences
 detailed_placement
 # A capture tree's clock cells are pulled into its channel one level at a

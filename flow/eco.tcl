@@ -175,11 +175,16 @@ if {[info exists ::env(CAPTURE_BALANCE)]} {
 }
 buffer_slow_inputs
 
+# An implementation with a setup goal at sign-off may repair to a larger
+# margin on the routed layout (ECO_SETUP_SLACK_MARGIN).
+set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_SLACK_MARGIN)] ? $::env(ECO_SETUP_SLACK_MARGIN) \
+  : $::env(SETUP_SLACK_MARGIN)}]
+
 # Slew is repaired again after hold, since a hold cell can stand far from the
 # memory pin that it feeds, and with a margin, since the rerouted wires are
 # only estimated here.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
 pull_into_fences $before
