@@ -243,6 +243,7 @@ include scripts/power_classes.mk
 
 include flow/views.mk
 include scripts/clock_picture.mk
+include scripts/lp_targets.mk
 
 # pictures of the final layout for the README: the routed layers, and the
 # placed cells coloured by unit
@@ -448,8 +449,9 @@ release: final views
 	exit $$status
 else
 # another implementation alone: its own layout, which no recovery follows, so
-# that the frozen check against release 1.1 does not apply
-OWN_CHECKS = checks check-reset-layout check-views $(REPORTS)
+# that the frozen check against release 1.1 does not apply; the low-power
+# implementation's own targets follow its reports
+OWN_CHECKS = checks check-reset-layout check-views $(REPORTS) $(if $(filter lp,$(IMPL)),check-lp-targets)
 signoff signoff-record: final views
 	status=0; \
 	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
