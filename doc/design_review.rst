@@ -2,9 +2,12 @@
 REDONDELA-TV design review
 ==========================
 
-Two reviews of the plan found the faults below, each with a concrete failing case.
-Rows R1 to R8 come from the first review and S1 to S3 from the second. The design was
-changed as listed.
+The reviews below found these faults, each with a concrete failing case. Rows R1 to R8
+come from the first review of the plan and S1 to S3 from the second. Rows R9 to R12
+come from the plan's review of the low-power implementation's clock network, and L1 to
+L8 from a review of that network's design, made by a reviewer who had no part in it, on
+the design and on its first routed trial (run 3 of the trials in *Runs*, record 28),
+which ran while the review was under way. The design was changed as listed.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +134,100 @@ changed as listed.
        hits through the current frame's last one, then holds ``hit_ready`` low and takes
        no hit of the next frame.
      - ``config`` run (disable in mid-frame, the next frame waits at the port)
+   * - R9
+     - No locked goal of the standard grade measures idle power, and the 1.1 layout
+       passes every locked bar at 0.609 mW of idle standard-cell power, of which the
+       ungated clock trunk draws 0.441 mW.
+     - high
+     - The low-power implementation has targets of its own for idle (0.30 mW) and
+       quarter load (1.1's 11.04 mW), and the power report by class shows the ungated
+       trunk apart from the gated clock buffers.
+     - power check and power report by class on the routed layout of the release
+       record (runs 27 and 29); idle stays open, see *Release 1.4*
+   * - R10
+     - Unit gates at an east root give the west units gated trunks that never stop at
+       full load, about 3.7 mm of clock wire and 0.15 mW.
+     - medium
+     - Each unit gate stands where its own unit's branch leaves the trunk, the west
+       units' in the west region and the moment unit's, the eigensolver's and the
+       egress's at the root.
+     - gate positions in the trees stage's log and the clock network report; full-load
+       power by class (clock trunk and gated buffers) against 1.1's, and the power
+       check at the tree stage with placement parasitics (record 28)
+   * - R11
+     - The flip-flop skew of ``clk`` is the spread of the SRAM capture registers, 0.854 ns
+       in 1.1 and 1.039 ns in the 150 MHz grade, whatever the gates' position.
+     - medium
+     - The capture trees are pulled into their channels and balanced with the other
+       flip-flops in the tree stage, and their balance buffers are trimmed on the
+       routed layout by a plan that the sign-off timer writes.
+     - clock report at three corners on each trial and on the routed layout of the
+       release record, with the hold-buffer count (records 28 and 29)
+   * - R12
+     - The ``scan_en`` tree aimed each test enable at the middle of its gate's registers,
+       so a west gate 0.85 mm away would put about 190 fF on a ``sg13g2_buf_1`` leaf.
+     - low
+     - The trees stage locks the unit gates before it builds the tree and groups their
+       test enables as a region of their own at the gates' places.
+     - tree report (levels, slew and insertion of ``scan_en``) on the routed layout of the
+       release record (record 29)
+   * - L1
+     - With the gates on the trunk, the ungated trunk still reached all 22 ungated
+       flip-flops, from (197, 113) to (197, 1179) and east to (1556, 340): 1.500 pF
+       against 1.1's 1.566 pF, so idle would stay near 0.59 mW.
+     - high
+     - The ungated flip-flops move onto the trunk in the trees stage. A trunk rebuilt
+       without the gates' insertion delays was tried and stopped.
+     - idle power 0.617 mW (run 3) to 0.460 mW (run 9); the target stays open with its
+       cause (record 28)
+   * - L2
+     - The second fence pull of the clock tree stage moved the capture trees' root
+       buffers by up to 324 um after the balance, and the global route stage's pull
+       the next level up, so the routed skew was 0.816 ns.
+     - high
+     - The capture trees' clock cells are pulled into their channels until none moves
+       before the balance, and no later pull moves a clock cell.
+     - clock report of runs 6 to 16 (record 28); skew 0.224 ns in run 16
+   * - L3
+     - The estimate model of the sign-off timer, switched on for the balance, read the
+       capture trees 0.22 to 0.28 ns later than the routed layout did, and moved pins
+       that were already balanced.
+     - medium
+     - The tree stage reads the router's own estimate, and the routed layout is judged
+       by the sign-off timer in the ECO's plan.
+     - plan figures beside the clock report of the same layout (record 28)
+   * - L4
+     - The balance finished outside its own 50 ps tolerance without saying so, and moved
+       a late group only once.
+     - medium
+     - Each line of the balance states whether it ended within the tolerance, a late pin
+       moves up to three times, and the routed plan trims what is left.
+     - ``balance`` lines of the tree stage's log and the plan of each trial
+   * - L5
+     - The time walk's gate stands in the west, and its branch runs about 1 mm to the
+       table's capture gate, with 0.317 ns of slew there at the slow corner.
+     - low
+     - A register clocked 0.2 ns after the others' mean has the weakest buffer that
+       drives a long wire on its clock path sized up in the ECO.
+     - run 14 (the table's late register from 2.386 to within the band); clock slew
+       check of the release record
+   * - L6
+     - The trunk gates' test enables were split five and five by count, so one leaf
+       spans 976 um.
+     - low
+     - Not changed: the slew at the test enables is at most 0.089 ns against 0.3 ns, and
+       the cost is one buffer and about 1 mm of ``scan_en`` wire.
+     - tree report of the release record (record 29)
+   * - L7
+     - The 363 hold buffers of the first trial were counted on a tree that still had to
+       be balanced, with 0.014 ns of hold margin left.
+     - low
+     - No hold-buffer saving is claimed before the skew passes; the count is given from
+       the release record.
+     - hold buffers in the power report by class of the release record (record 29)
+   * - L8
+     - The same network at 150 MHz would leave the read paths of two frame buffers and
+       the table about 0.08 to 0.10 ns, and the worst path about -0.02 ns.
+     - low
+     - Not built. *Release 1.4* states what the network would give the faster grade.
+     - none; an estimate from run 3's routed slacks

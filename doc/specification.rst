@@ -760,7 +760,8 @@ The core clock tree is rooted near the centroid of its sinks and limited to a fa
 Clock gates sit at two levels. Each unit and the bypass stages have a unit gate, enabled
 when the unit has work in this or the next cycle. The clock tree stage places the unit
 gates at the clock root, but the clock builder then moves each gate to the middle of its
-registers, so the ungated trunk reaches into the units. Register groups have
+registers, so the ungated trunk reaches into the units. The low-power implementation
+locks them on the trunk instead (Low-power clock network). Register groups have
 gates that synthesis infers from load enables. Each gate takes ``scan_en`` as its test
 enable. Every unit gate but the bypass's is also open while its reset is asserted. The
 clears are asynchronous, so silicon does not need this. A simulation that starts with
@@ -788,29 +789,61 @@ south  1180, 460    below the SRAM column, above the eigensolver lanes
 root   1250, 480    between the moment unit, the eigensolver and the egress
 =====  ===========  ==========================================================
 
-Each unit gate stands on the trunk where its unit's branch leaves it, at the trunk's point
-nearest to the middle of its registers, and is locked there before the ``scan_en`` tree is
-built, so that neither the tree builder nor any repair moves it. Gates that meet at one
-point stand side by side in the row. The west units' gates (ingress, time walk,
-conversion, frame store, divider, register file and bypass) so stand in the west region,
-and those of the moment unit, the eigensolver and the egress at the root. The
-``scan_en`` tree groups their test enables as a region of its own, the trunk, so that its
-leaves serve the gates where they stand.
+Each unit gate stands on the trunk where its unit's branch leaves it, at the trunk's
+point nearest to the middle of its registers, and is locked there before the
+``scan_en`` tree is built, so that neither the tree builder nor any repair moves it.
+Gates that meet at one point stand side by side in the row. The west units' gates
+(ingress, time walk, conversion, frame store, divider, register file and bypass) so
+stand in the west region, and those of the moment unit, the eigensolver and the egress
+at the root. The ``scan_en`` tree groups their test enables as a region of its own.
 
-A gate on the trunk sees its clock earlier than the registers that launch its enable, by
-its unit's insertion delay, and its enable crosses from the unit to the trunk. The enable
-path keeps the period less that insertion, the clock uncertainty and the gate's setup.
-The position of each gate, its clock arrival and its enable slack are given in the
-release note of this implementation.
+==============  ==============  ===========================
+Unit            Gate (µm)       Registers' middle (µm)
+==============  ==============  ===========================
+ingress         12.0, 601.0     30.3, 835.8
+time walk       87.8, 544.3     215.5, 714.1
+bypass          160.8, 487.6    247.0, 603.3
+register file   200.2, 461.2    180.6, 215.6
+divider         231.4, 461.2    231.5, 473.6
+conversion      301.0, 461.2    300.8, 457.3
+frame store     369.1, 461.2    369.2, 696.8
+eigensolver     1197.6, 464.9   1229.3, 353.5
+egress          1249.9, 480.1   1617.8, 432.3
+moment unit     1258.1, 480.1   1244.6, 806.5
+==============  ==============  ===========================
+
+A gate on the trunk sees its clock earlier than the registers that launch its enable,
+by up to its unit's insertion delay, and its enable crosses from the unit to the trunk.
+The enable path keeps the period less that difference, the clock uncertainty and the
+gate's setup. At the slow corner the gates get their clock 0.26 to 1.28 ns after the
+pin against about 1.8 ns at the registers, so the enable paths lose up to 1.5 ns, and
+the frame store's enable, launched 760 µm away by the conversion's registers, keeps
+the least slack, about 1.0 ns. Each position therefore stands where the power needs it,
+and no enable needed the gate moved towards its source. The release note gives each
+gate's arrival and enable slack.
+
+The ungated flip-flops clock in every cycle, while their data wires switch only with
+activity, so the trees stage also moves each of them to the trunk's nearest point. The
+reset synchronizers then move to the middle of their clears as before.
 
 The capture registers and the SRAM clock pins are balanced with the other flip-flops in
-the clock tree stage, before any repair. The timer's estimate there is the sign-off
-timer's, since the tree builder's own forecast of the channel wires differs from it by up
-to 0.6 ns. A capture gate whose registers lie earlier than the other flip-flops' mean by
-more than 50 ps gets buffers (``sg13g2_buf_2``) in front of its clock pin, one at a time,
-and one whose registers lie later moves up its own clock path onto the net whose driver
-switches nearest the mean. Each SRAM clock pin then follows the mean of its own capture
-registers in the same way.
+the clock tree stage, before any repair. The capture trees' clock cells are first
+pulled into their channels until none moves, since a capture gate (drive 1) that drives
+its first buffer across the memory column loses up to a nanosecond. No later step pulls
+a clock cell into a fence. A capture gate whose registers, found through the tree's
+buffers and inverters, lie earlier than the other flip-flops' mean by more than 50 ps
+gets ``sg13g2_buf_2`` buffers in front of its clock pin, about 0.10 ns each, and one
+that lies later moves up its own clock path. Each SRAM clock pin then follows the mean
+of its capture registers in the same way.
+
+On the routed layout the sign-off timer reads the same arrivals from the layout's
+extraction and writes a plan that the ECO carries out: each capture gate gains or loses
+balance buffers, an SRAM clock pin that lies more than 0.10 ns from its registers'
+planned mean gains buffers or moves up its path onto a net whose driver stands within
+250 µm, and a register clocked 0.2 ns or more after the others' mean has the weakest
+buffer that drives over 300 µm of wire on its clock path sized to ``sg13g2_buf_8``.
+The router's own estimates in the tree stage land within about 0.11 ns of the routed
+arrivals, and the plan closes the rest.
 
 Reset and scan-enable trees
 ===========================
