@@ -170,4 +170,4 @@ check-views-period-fails: $(VIEW)_func.sdc $(VIEW_CHECKS)/slacks_source_func_slo
 	  $(OPENROAD) -no_splash flow/port_slacks.tcl > $(VIEW_FAULTS)/slacks_period_func_slow.log 2>&1
 	! python3 flow/check_handoff_sdc.py $(VIEW_CHECKS)/slacks_source_func_slow.txt $(VIEW_FAULTS)/slacks_period_func_slow.txt \
 	  > $(VIEW_FAULTS)/period.txt 2>&1
-	grep '^FAIL slow ' $(VIEW_FAULTS)/period.txt | head -1
+	grep -m1 '^FAIL slow ' $(VIEW_FAULTS)/period.txt
