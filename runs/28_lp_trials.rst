@@ -107,3 +107,27 @@ shortfall was not traced. The attempt was stopped before its power was
 measured. The register clock pins of the ungated
 flip-flops (0.114 mW), the gates (0.016 mW) and leakage (0.037 mW) are
 0.167 mW of idle power whatever the trunk.
+
+The tree before routing
+-----------------------
+
+Before routing, the power check read the tree stage's layout of run 16 with
+parasitics estimated from the placement (``make check-power`` with empty
+``CHECK_SPEF_*``, ideal clocks, so an estimate): 29.79 mW at full load,
+10.24 mW at quarter load and 0.349 mW idle at the slow corner, against
+30.20, 10.35 and 0.406 mW for release 1.1's tree stage read the same way. The
+planned tree thus carried no more full-load clock capacitance than 1.1's,
+and the routed full load stayed within 1% of 1.1's in every trial that the
+power check read (31.44 to 31.91 mW against 31.72).
+
+The placed layout of run 16 by path class (``make IMPL=lp
+report-paths-placed``, ideal clocks): every class met setup at the slow
+corner, the worst +0.778 ns in the eigensolver's accumulation; hold is not
+yet repaired there.
+
+The whole sign-off of run 16 in the working folder passed 29 checks, DRC with
+the extra rules, LVS, antennas, IR drop, power and the goals among them
+(setup +0.282 ns, hold +0.101 ns, standard-cell power of the workload
+30.53 mW, standard-cell area 666,020 um2). Its ``frozen`` check could not
+run, since the working folder held no 1.1 layout, and its ``record`` check
+had no row yet; both run in the clean record (run 29).

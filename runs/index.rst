@@ -288,3 +288,48 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 668,469 cells, 1,951,322 core
      - ``26_release.rst``
+   * - 27
+     - 6513b7c
+     - clock network report and power classes on the run-25 layout of release
+       1.1 (no flow stage run)
+     - +0.423 (1.1, sign-off)
+     - 0
+     - +0.115
+     -
+     - 0
+     - 666,607 cells, 1,951,322 core
+     - ``27_clock_network_1_1.rst``
+   * - 28
+     - c2a7991 to 85f7950
+     - redondela_tv_lp trials in a working folder, routed, each read by the
+       clock reports, the power check and sign-off's slack and electrical
+       checks; whole sign-off of the kept one
+     - +0.282 (lp, sign-off)
+     - 0
+     - +0.101
+     - 0 (routed clean)
+     - 0
+     - 666,020 cells, 1,951,322 core
+     - ``28_lp_trials.rst``
+   * - 29
+     - 3dfcade
+     - clean checkout, whole sign-off of the 1.1 layout, the 1.2 recovery, the
+       150 MHz grade and redondela_tv_lp with record and own checks
+     - +0.282 (lp, sign-off)
+     - 0
+     - +0.101
+     - 0 (routed clean)
+     - 0
+     - 666,020 cells, 1,951,322 core
+     - ``29_closing_run.rst``
+   * - 30
+     - 3dfcade
+     - release bars on the run-29 layouts, bad inputs, equivalence of the four
+       netlists, side-by-side table and pictures
+     - +0.282 (lp, sign-off)
+     - 0
+     - +0.101
+     -
+     - 0
+     - 666,020 cells, 1,951,322 core
+     - ``30_release.rst``

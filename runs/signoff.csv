@@ -60,3 +60,24 @@ redondela_tv_eco,setup_slack_ns,0.223866
 redondela_tv_eco,synth_cells,40710
 redondela_tv_eco,timed_endpoints,23559
 redondela_tv_eco,wire_length_um,2.36548e+06
+redondela_tv_lp,bench_cycles,8744
+redondela_tv_lp,bench_hits_per_kcycle,1000
+redondela_tv_lp,bench_load_end_ns,63061.7
+redondela_tv_lp,bench_load_start_ns,13836.5
+redondela_tv_lp,bench_max_track_wait,213
+redondela_tv_lp,bench_quarter_hits_per_kcycle,251.7
+redondela_tv_lp,bench_stream_cycles,6772
+redondela_tv_lp,cell_area_um2,666015
+redondela_tv_lp,cell_power_mw,30.5319
+redondela_tv_lp,core_area_um2,1.95132e+06
+redondela_tv_lp,die_area_um2,2.01308e+06
+redondela_tv_lp,excepted_endpoints,1236
+redondela_tv_lp,exceptions,12
+redondela_tv_lp,hold_slack_ns,0.100591
+redondela_tv_lp,max_delays_ns,30.905
+redondela_tv_lp,period_ns,7.27
+redondela_tv_lp,power_mw,36.6007
+redondela_tv_lp,setup_slack_ns,0.281522
+redondela_tv_lp,synth_cells,40710
+redondela_tv_lp,timed_endpoints,23559
+redondela_tv_lp,wire_length_um,2.426e+06
