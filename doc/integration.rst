@@ -14,7 +14,8 @@ on the routed release-1.1 layout and changes only the sizes and buffers of the d
 control logic (*REDONDELA-TV specification*, Power and area recovery). The two
 releases share the pins and their order, the outline, the clock tree, the scan chains, the
 reset and scan-enable trees and the constraints. Release 1.3 adds the 150 MHz grade of
-the block, whose own figures are given under The 150 MHz grade. Release 1.2 is not signed off, because it
+the block, whose own figures are given under The 150 MHz grade, and release 1.4 the
+low-power implementation of the standard grade, under The low-power implementation. Release 1.2 is not signed off, because it
 misses two targets. Its full-load power is 0.83% under release 1.1 where the target asks
 for 5%, and its cell area 1.40% under where the target asks for 2%. Release 1.1 (commit
 d935fcb) remains the signed-off release, and the integration notes of that commit give
@@ -428,6 +429,8 @@ Command                           Result
                                   command and the project's own checks, for every grade
 ``make GRADE=150 TARGET``         any target above for the 150 MHz grade alone, into
                                   ``build/redondela_tv_150/``
+``make IMPL=lp TARGET``           any target above for the low-power implementation
+                                  alone, into ``build/redondela_tv_lp/``
 ================================  ====================================================
 
 The 150 MHz grade
@@ -526,6 +529,85 @@ grade's stand-alone SDCs give the period as a number, and every port slack under
 within 2.6 ps of the slack under the source constraints. Its Liberty views agree with
 the block within 5 ps or 2% at every port, but for 22 hold or earliest-output figures,
 all on the safe side, as in the standard grade (``make GRADE=150 check-views``).
+
+The low-power implementation
+============================
+
+Release 1.4 adds ``redondela_tv_lp``, the standard grade at 7.27 ns built with its unit
+clock gates on the ungated trunk (*REDONDELA-TV specification*, Low-power clock network).
+The macro is still named ``redondela_tv``, with the same outline, pins, pin order,
+memories, constraints and port budgets as the standard grade, so the chip can place it in
+the 1.1 layout's slot. Its views are built into ``build/redondela_tv_lp/views/`` by ``make
+IMPL=lp views``, with the same files and names.
+
+Its tree is slightly shorter than the standard grade's, and the chip's clock tree must
+take these insertion delays when this layout is placed. The budgets' reference registers
+and their arrivals are:
+
+===========  ======================================  ========  ========  ========
+Clock        Reference register at the slow corner   Slow      Typical   Fast
+===========  ======================================  ========  ========  ========
+``clk``      ``u_eigen_solver.quartered[0][3]``      1.795 ns  1.124 ns  0.742 ns
+``apb_clk``  ``u_apb_bridge.req_wdata[14]``          0.605 ns  0.387 ns  0.263 ns
+===========  ======================================  ========  ========  ========
+
+The arrivals are the flip-flops' mean at each corner, which the reference register
+carries at the slow corner (the register nearest the mean is chosen at each corner).
+
+===========  =======  =====  ===============================  ====================  ===================  ====================
+Clock        Corner   Sinks  All sinks min / mean / max (ns)  Flip-flops skew (ns)  Clock gates (ns)     SRAM clock pins (ns)
+===========  =======  =====  ===============================  ====================  ===================  ====================
+``clk``      slow     4257   0.261 / 1.789 / 1.958            0.224                 0.261 to 1.533       1.673 to 1.958
+``clk``      typical  4257   0.159 / 1.120 / 1.195            0.142                 0.159 to 0.945       1.033 to 1.193
+``clk``      fast     4257   0.102 / 0.739 / 0.790            0.117                 0.102 to 0.612       0.675 to 0.769
+``apb_clk``  slow     86     0.026 / 0.598 / 0.607            0.005                 0.026                none
+``apb_clk``  typical  86     0.017 / 0.383 / 0.389            0.008                 0.017                none
+``apb_clk``  fast     86     0.011 / 0.260 / 0.266            0.017                 0.011                none
+===========  =======  =====  ===============================  ====================  ===================  ====================
+
+Each SRAM clock pin lies within 0.11 ns of the mean of its capture registers at the slow
+corner but frame buffer 2's, 0.20 ns after them, and within 0.06 ns of them at the fast
+corner. The flip-flop skew counts the capture registers. The figures are those of the
+release record (run 29 in *Runs*, commit 3dfcade).
+
+=======  =======  ============  ============  ============  ============  =========
+Corner   Load     Dynamic (mW)  Leakage (mW)  Cells (mW)    Share         SRAM (mW)
+=======  =======  ============  ============  ============  ============  =========
+slow     full     31.401        0.037         31.438        100%          9.970
+slow     quarter  10.875        0.037         10.912        34.7% (≤ 40)  0.644
+slow     idle     0.428         0.038         0.465         1.5% (≤ 15)   0.006
+typical  full     38.402        0.008         38.411        100%          11.975
+typical  quarter  13.299        0.008         13.308        34.6%         0.717
+typical  idle     0.526         0.008         0.534         1.4%          0.001
+fast     full     46.824        0.019         46.843        100%          15.552
+fast     quarter  16.195        0.019         16.214        34.6%         1.058
+fast     idle     0.634         0.019         0.652         1.4%          0.002
+=======  =======  ============  ============  ============  ============  =========
+
+The loads are the bench's runs, as for release 1.1. Idle power is lower than release
+1.1's by a quarter, but the ungated trunk still draws about 0.30 mW of it (*Release 1.4*),
+and the block does not reach the specification's idle target of 0.30 mW. The power grid,
+straps and supply pins are those of the standard grade.
+
+The implementation's ``shift`` views ask of ``scan_en``, at the tables' smallest input
+transition:
+
+=======  =====================  =====================  ========================  ========================
+Corner   Setup to ``clk``       Hold after ``clk``     Setup to ``apb_clk``      Hold after ``apb_clk``
+=======  =====================  =====================  ========================  ========================
+slow     1.546 ns               0.892 ns               1.656 ns                  -0.938 ns
+typical  0.958 ns               0.571 ns               1.021 ns                  -0.572 ns
+fast     0.628 ns               0.391 ns               0.661 ns                  -0.365 ns
+=======  =====================  =====================  ========================  ========================
+
+Read the same way, the standard grade's slow view asks 1.957 ns of setup and 1.097 ns of
+hold after ``clk``, so this implementation relaxes both, because its gates and ungated
+flip-flops stand near the trunk.
+
+The abstract equals the 1.1 layout's but for the antenna figures of 264 of the 495 pins,
+which follow this layout's port buffers and pin wires (``make IMPL=lp check-views``). The
+chip's antenna check must read this implementation's own LEF. Its stand-alone SDCs and
+Liberty views are checked against the block as the standard grade's are.
 
 Chip-level requirements
 =======================

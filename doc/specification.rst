@@ -815,10 +815,10 @@ moment unit     1258.1, 480.1   1244.6, 806.5
 A gate on the trunk sees its clock earlier than the registers that launch its enable,
 by up to its unit's insertion delay, and its enable crosses from the unit to the trunk.
 The enable path keeps the period less that difference, the clock uncertainty and the
-gate's setup. At the slow corner the gates get their clock 0.26 to 1.28 ns after the
-pin against about 1.8 ns at the registers, so the enable paths lose up to 1.5 ns, and
-the frame store's enable, launched 760 µm away by the conversion's registers, keeps
-the least slack, about 1.0 ns. Each position therefore stands where the power needs it,
+gate's setup. At the slow corner the gates get their clock 0.26 to 1.30 ns after the
+pin against 1.80 ns at the registers on average, so the enable paths lose up to 1.5 ns,
+and the frame store's enable, launched by the conversion's registers in the west region,
+keeps the least slack, +0.683 ns (release record, run 29). Each position therefore stands where the power needs it,
 and no enable needed the gate moved towards its source. The release note gives each
 gate's arrival and enable slack.
 

@@ -9,7 +9,9 @@ asynchronous APB clock, four 256x64 frame buffers and a 64x64 time-walk
 table, and it carries a neighbour's 96-bit bypass bus across the block. It
 comes in two speed grades of the same RTL, outline, pins and abstract: the
 standard grade with a core clock of 137.5 MHz, and the 150 MHz grade
-`redondela_tv_150`.
+`redondela_tv_150`. The standard grade has a second implementation,
+`redondela_tv_lp`, with its unit clock gates on the ungated clock trunk for
+lower idle and partial-load power.
 
 ![Routed layout](doc/layout.png)
 
@@ -20,9 +22,34 @@ registers in the west region, the moment unit and the eigensolver in the east
 region. `doc/placed.png` (`make picture-placed`) shows the placed cells of the
 same layout coloured by unit, the scan-enable and reset trees, repair and hold
 buffers apart, with a legend. `doc/layout_150.png` (`make picture GRADE=150`,
-run 25) shows the 150 MHz grade's routed layout.
+run 25) shows the 150 MHz grade's routed layout, and `doc/layout_lp.png`
+(`make IMPL=lp picture`, run 29) the low-power implementation's.
+
+![Clock network of redondela_tv_lp](doc/clock_network_lp.png)
+
+The routed clock network of `redondela_tv_lp` (`make IMPL=lp picture-clock`,
+run 29): the ungated trunk in black from the `clk` pin on the west edge to the
+root between the moment unit, the eigensolver and the egress, the unit gates
+on it, and each unit's gated tree in its own colour.
+`doc/clock_network_1.1.png` shows release 1.1's, whose gates stand in the
+middle of their registers.
 
 ## Status
+
+**Not signed off: release 1.4, `redondela_tv_lp`, commit 3dfcade.** The
+low-power implementation of the standard grade passes every check of its own
+sign-off configuration `signoff/redondela_tv_lp.toml` in the release record
+from a clean checkout (run 29 in `runs/index.rst`) and in its release bars
+(run 30), the four locked goals among them, but misses two of the release's
+own targets, which stand in `signoff/pending`: idle standard-cell power is
+0.465 mW at the slow corner against 0.30 (1.1: 0.609), and frame buffer 2's
+clock pin lies 0.202 ns after its capture registers against 0.15
+(`doc/release_1.4.rst`). It draws less power at every load than 1.1 and has
+a quarter of 1.1's flip-flop skew (0.224 against 0.854 ns). **Recommended
+for the standard grade: release 1.1**, the signed-off layout, until the two
+targets are closed; a chip that can accept them may take release 1.4 in 1.1's
+place, with the same outline, pins, pin order and abstract but for antenna
+figures.
 
 **Signed off at 150 MHz: release 1.3, commit e5a5e28.** The 150 MHz grade,
 a new implementation of the frozen RTL at 6.667 ns, ended SIGNOFF PASS on its
@@ -53,53 +80,50 @@ Release 1.0 is commit 162bd73 (runs 15 and 16, `doc/release_1.0.rst`). RTL
 freeze is at commit a5a40ab, the last change of `rtl/`; the outline is fixed
 since then (core 1654.56 x 1179.36 um, die 1674.72 x 1202.04 um).
 
-The figures below come from commit e5a5e28, built from a clean checkout with
-an empty `build/` by `make signoff-record` (run 25): the 1.1 column from its
-sign-off of the rebuilt 1.1 layout and from run 18, the 1.2 column from run
-22, whose layout run 25 rebuilt and signed off with the same figures, and the
-1.3 column from the sign-off, own checks and reports of the 150 MHz grade.
-Inside that run the grade's own checks read the standard grade's parasitics,
-which the calling make had exported (a defect of the check makefile), and
-stopped; they were run again in the same clone by `make GRADE=150`, which
-reads the grade's own, and those are the figures given. The commits after
-e5a5e28 remove that leak, make the LEF comparison and the grade table
-stricter, add a fanout guard to the memory-clock step (the grade's layout
-rebuilds identical with it), and change documents, records and pictures.
+The figures below come from commit 3dfcade, built from a clean checkout with
+an empty `build/` by one `make signoff-record` (run 29), which rebuilt the
+1.1, 1.2 and 1.3 layouts byte for byte as in run 25 and gave the same
+sign-off figures, and built and signed off `redondela_tv_lp`; nothing in it
+was run again by hand. The 1.1 column also cites runs 18 and 25, the 1.2
+column run 22 and the 1.3 column run 25, whose figures run 29 repeated. The
+commits after 3dfcade fix a bad-input target of the 150 MHz grade's views
+and change documents, records and pictures.
 
 ## Targets and results
 
-| Target | Specification | Release 1.1, 137.5 MHz (run 18) | Release 1.2, 137.5 MHz (run 22) | Release 1.3, 150 MHz (run 25) | Source |
-|---|---|---|---|---|---|
-| Setup, every mode and corner | >= 0 at the grade's period (7.27 or 6.667 ns), 0.22 ns uncertainty, 5% OCV | +0.423 ns (func, slow) | +0.224 ns (func, slow) | +0.080 ns (func, slow) | sign-off |
-| Setup guard of the recovery, slow, func and shift | >= 0.10 ns (1.2 only) | | +0.224 ns, +0.478 ns | | sign-off goal |
-| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.115 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | sign-off |
-| Recovery and removal at every clear | >= 0, both modes | recovery +4.167 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +4.210 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +3.373 ns (func, slow), removal +0.333 ns (shift, fast) | own report `report-paths` |
-| `scan_en` setup to `clk` in the shift view, slow | within one shift cycle after the port's budget (11.78 ns) | 1.976 ns | 1.957 ns | 1.804 ns | hand-off view |
-| Clock-pin slew, typical | <= 150 ps | 121 ps | 121 ps | 128 ps | sign-off |
-| Port skew at port registers | within the limits (0.5 ns clk, 0.6 ns in shift) | 0.092 ns func, 0.523 ns shift | 0.090 ns func, 0.516 ns shift | 0.108 ns func, 0.522 ns shift | sign-off |
-| Memory clock pins against the mean of their capture registers, slow | balanced (1.3) | -0.49 to +0.39 ns (run 26, `make compare-grades`) | -0.49 to +0.38 ns | -0.40 to +0.13 ns | own report `report-clocks` |
-| Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | bench `workload` |
-| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
-| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | 41,093 synthesized, 47,218 placed | sign-off |
-| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | sign-off goal |
-| Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | 52.04%, 55.95% final | own check |
-| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
-| Static IR drop | <= 3% per rail | 0.056% | 0.055% | 0.041% | sign-off |
-| DRC (main and extra rules), LVS, antennas, routing | clean | clean | clean | clean | sign-off |
-| Frozen parts against 1.1 | 1.2: ports, pins, order, outline, clock tree, logic; chains, trees, ties. 1.3: ports, pins, order, outline | | unchanged (217 cells added, 889 removed, 1,417 resized) | unchanged | sign-off `frozen`, own checks `check-frozen` and `check-views` |
-| LEF abstract against the standard grade's | equal but for what the layout changes (1.3) | | | equal but for the antenna figures of 349 pins | own check `check-views` |
-| Equivalence, RTL to final netlist | proved | proved in two steps | proved in two steps | proved in two steps | `make equivalence`, sign-off `equiv` and `rtl` |
-| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | pass at 6.667 ns; 99.3%, 98.4%; mutants 93% and 95% | sign-off |
-| Clock gating | >= 90% of flops | 99.35% | 99.35% | 99.35% | own check |
-| Full-load standard-cell power, slow corner | recovery: <= 30.13 mW (5% under 1.1) | 31.72 mW | 31.46 mW (-0.83%), **missed** | 34.49 mW (reference of the grade) | own check |
-| Standard-cell power at sign-off's typical corner | recovery: <= 29.30 mW | 30.84 mW | 30.58 mW, **missed** | 34.05 mW | sign-off goal (1.2), figure (1.3) |
-| Quarter-load power, slow corner | <= 40% of full load; recovery: <= 11.04 mW | 34.8% (11.04 mW) | 34.8% (10.94 mW) | 34.8% (12.01 mW) | own check |
-| Idle power, slow corner | <= 15% of full load; recovery: <= 0.609 mW | 1.9% (0.6088 mW) | 1.9% (0.6083 mW) | 1.9% (0.666 mW) | own check |
-| Scan shift | every chain intact | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | own check |
-| Four-state reset | no unknown control output | none | none | none | own check |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | own check |
-| Clock-path slew limit in the SDC | measured where set | no such limit | no such limit | no such limit | own check |
-| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass | pass | pass | own check `check-views` |
+| Target | Specification | Release 1.1, 137.5 MHz (run 18) | Release 1.2, 137.5 MHz (run 22) | Release 1.3, 150 MHz (run 25) | Release 1.4 lp, 137.5 MHz (run 29) | Source |
+|---|---|---|---|---|------|
+| Setup, every mode and corner | >= 0 at the grade's period (7.27 or 6.667 ns), 0.22 ns uncertainty, 5% OCV | +0.423 ns (func, slow) | +0.224 ns (func, slow) | +0.080 ns (func, slow) | +0.282 ns (func, slow) | sign-off |
+| Setup guard of the recovery, slow, func and shift | >= 0.10 ns (1.2 only) | | +0.224 ns, +0.478 ns | lp: >= 0.10 ns; +0.282 ns, +0.551 ns | | sign-off goal |
+| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.115 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | +0.101 ns (fast) | sign-off |
+| Recovery and removal at every clear | >= 0, both modes | recovery +4.167 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +4.210 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +3.373 ns (func, slow), removal +0.333 ns (shift, fast) | recovery +4.213 ns (func, slow), removal +0.270 ns (shift, fast) | own report `report-paths` |
+| `scan_en` setup to `clk` in the shift view, slow | within one shift cycle after the port's budget (11.78 ns) | 1.976 ns | 1.957 ns | 1.804 ns | 1.546 ns at the smallest input transition (1.1: 1.957 read so) | hand-off view |
+| Clock-pin slew, typical | <= 150 ps | 121 ps | 121 ps | 128 ps | 139 ps | sign-off |
+| Port skew at port registers | within the limits (0.5 ns clk, 0.6 ns in shift) | 0.092 ns func, 0.523 ns shift | 0.090 ns func, 0.516 ns shift | 0.108 ns func, 0.522 ns shift | 0.125 ns func, 0.125 ns shift | sign-off |
+| Memory clock pins against the mean of their capture registers, slow | balanced (1.3); lp: within 0.15 ns at slow and fast | -0.49 to +0.39 ns (run 26, `make compare-grades`) | -0.49 to +0.38 ns | -0.40 to +0.13 ns | -0.11 to +0.20 ns, **missed** (0.15) | own report `report-clocks` |
+| Flip-flop skew of `clk`, slow (typical, fast) | lp: <= 0.40 ns at slow, capture registers included | 0.854 ns (0.486, 0.285) | 0.847 ns (0.483, 0.283) | 1.039 ns (0.641, 0.413) | 0.224 ns (0.142, 0.117) | own report `report-clocks` |
+| Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
+| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
+| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | 41,093 synthesized, 47,218 placed | 40,710 synthesized, 46,804 placed | sign-off |
+| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | 666,020 um2 (lp: <= 673,273) | sign-off goal |
+| Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | 52.04%, 55.95% final | 51.83%, 55.77% final | own check |
+| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
+| Static IR drop | <= 3% per rail | 0.056% | 0.055% | 0.041% | 0.050% | sign-off |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean | clean | clean | clean | sign-off |
+| Frozen parts against 1.1 | 1.2: ports, pins, order, outline, clock tree, logic; chains, trees, ties. 1.3: ports, pins, order, outline | | unchanged (217 cells added, 889 removed, 1,417 resized) | unchanged | unchanged | sign-off `frozen`, own checks `check-frozen` and `check-views` |
+| LEF abstract against the standard grade's | equal but for what the layout changes (1.3) | | | equal but for the antenna figures of 349 pins | equal but for the antenna figures of 264 pins | own check `check-views` |
+| Equivalence, RTL to final netlist | proved | proved in two steps | proved in two steps | proved in two steps | proved in two steps | `make equivalence`, sign-off `equiv` and `rtl` |
+| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | pass at 6.667 ns; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | sign-off |
+| Clock gating | >= 90% of flops | 99.35% | 99.35% | 99.35% | 99.35% | own check |
+| Full-load standard-cell power, slow corner | recovery: <= 30.13 mW (5% under 1.1) | 31.72 mW | 31.46 mW (-0.83%), **missed** | 34.49 mW (reference of the grade) | 31.44 mW (-0.9%; lp: within 1% of 31.72) | own check |
+| Standard-cell power at sign-off's typical corner | recovery: <= 29.30 mW | 30.84 mW | 30.58 mW, **missed** | 34.05 mW | 30.53 mW (lp: <= 31.15) | sign-off goal (1.2), figure (1.3) |
+| Quarter-load power, slow corner | <= 40% of full load; recovery: <= 11.04 mW | 34.8% (11.04 mW) | 34.8% (10.94 mW) | 34.8% (12.01 mW) | 34.7% (10.91 mW; lp: <= 11.04) | own check |
+| Idle power, slow corner | <= 15% of full load; recovery: <= 0.609 mW | 1.9% (0.6088 mW) | 1.9% (0.6083 mW) | 1.9% (0.666 mW) | 1.5% (0.465 mW), **missed** (lp: <= 0.30) | own check |
+| Scan shift | every chain intact | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | own check |
+| Four-state reset | no unknown control output | none | none | none | none | own check |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | own check |
+| Clock-path slew limit in the SDC | measured where set | no such limit | no such limit | no such limit | no such limit | own check |
+| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass | pass | pass | pass | own check `check-views` |
 
 The sign-off command's power counts every cell and the SRAMs over the whole
 workload run at the typical corner (36.91 mW for 1.1, 36.65 mW for 1.2); the
@@ -142,9 +166,32 @@ order) with their own checks; the project's own checks and reports; the
 sign-off of release 1.1 at the specification's corners; the 150 MHz grade of
 release 1.3 from one set of constraints and one flow, with its memory clocks
 balanced with their capture registers in the ECO, its own views checked
-against the standard grade's abstract, and its sign-off at 6.667 ns.
+against the standard grade's abstract, and its sign-off at 6.667 ns; the
+low-power implementation `redondela_tv_lp` of release 1.4 with its unit gates
+and ungated flip-flops on the trunk, its capture registers and memory clocks
+balanced in the tree stage and trimmed on the routed layout, its clock
+network report, picture and own target check, and its sign-off; make's
+command-line variables kept to the implementation that they name, and `make
+-n signoff` running no sign-off.
 
 Open, and listed in the release notes:
+- `redondela_tv_lp` (release 1.4) misses two of its own targets, which stand
+  in `signoff/pending` (runs 28 and 29): idle standard-cell power at the slow
+  corner is 0.465 mW against 0.30 (1.1: 0.609), because the ungated
+  trunk still draws about 0.30 mW, zig-zagged by the clock builder to give
+  each gate the arrival its subtree asks and delayed for the 22 ungated
+  flip-flops; and frame buffer 2's clock pin lies 0.202 ns after its
+  capture registers at the slow corner, against 0.15, since the routed plan
+  moved frame buffer 3's pin onto a net that both share. So the
+  implementation is not signed off.
+- In `redondela_tv_lp` `scan_en` reaches its latest sink at 2.24 ns through
+  13 repeaters with 0.459 ns of slew at the slow corner, against 2.08 ns, 10
+  repeaters and 0.393 ns in the 1.1 tree; the cause of the extra repeaters
+  was not traced.
+- The low-power implementation balances the capture registers in the tree
+  stage to within about 0.11 ns of the routed arrivals, and trims the rest in
+  the ECO by a plan of the sign-off timer; the aim of a balance done
+  in the tree stage alone is met only in part.
 - The 150 MHz grade keeps 0.080 ns of setup at the slow corner, on the
   eigensolver's operand select, whose fanout tree of ten levels takes
   1.67 ns; a faster grade needs the select registers duplicated in the RTL,
@@ -157,12 +204,8 @@ Open, and listed in the release notes:
 - The memory-clock step allows 30 ps for the new wire from a tree net to a
   memory clock pin; the moved pins came out 70 to 150 ps after their new
   drivers, so the memories lie up to 0.13 ns after their capture registers.
-- A variable given on make's command line reaches the grade's sub-make too,
-  so `make signoff BUILD=DIR` builds both grades into one folder; and `make
-  -n` on `signoff` or `release` runs the sign-off command, whose recipe
-  lines call make. The LEF comparison lists the antenna values of the
-  grade's pins but judges only that each pin keeps its gate or diffusion
-  area.
+- The LEF comparison lists the antenna values of another implementation's
+  pins but judges only that each pin keeps its gate or diffusion area.
 - The 150 MHz grade's pin antenna figures differ from the standard grade's on
   349 pins (`clk` at an area ratio of 131 on TopMetal1), so the chip's
   antenna check must read the grade's own LEF, and its clock insertion is
@@ -193,10 +236,11 @@ Open, and listed in the release notes:
   where slack allowed, and the core reset tree's insertion at the slow corner
   moved from 1.09 to 1.81 ns (1.1) to 1.15 to 1.86 ns (1.2). It meets its
   bound of half a core period.
-- The clock builder moves each unit clock gate to the middle of its
-  registers, so the ungated clock trunk reaches into the units; the skew of
-  `clk` over its flip-flops is 0.85 ns at the slow corner in the standard
-  grade.
+- In releases 1.1 to 1.3 the clock builder moves each unit clock gate to the
+  middle of its registers, so the ungated clock trunk reaches into the units;
+  the skew of `clk` over its flip-flops is 0.85 ns at the slow corner in the
+  standard grade. Release 1.4 locks the gates on the trunk and brings the
+  skew to 0.224 ns.
 - No capture mode at the functional clock is constrained; the capture cycle
   is timed at shift speed only.
 - The 1,383 remaining tie cells are mostly reset pins of registers without
@@ -215,11 +259,12 @@ benches and their failing case, the flow through placement with its log
 check, equivalence of the placed netlist with the RTL, the sign-off command's
 early checks on the placed design, and the floorplan and scan check with a
 damaged copy that must fail; then the 150 MHz grade's description against
-its generator (with a wrong copy that must fail), and the grade's flow
-through placement with its log check, equivalence and early sign-off checks.
-It took 4.4 minutes on a clean clone. CI leaves out routing, the whole
-sign-off, the hand-off views and the own checks of every grade, which `make
-signoff` runs.
+its generator (with a wrong copy that must fail), `check-make-isolation`
+with its failing case, and for the 150 MHz grade and `redondela_tv_lp` each
+the flow through placement with its log check, equivalence and early
+sign-off checks. It took 5.8 minutes on a clean clone (commit 3dfcade). CI
+leaves out routing, the whole sign-off, the hand-off views and the own
+checks of every implementation, which `make signoff` runs.
 
 `make signoff` builds every stage from a clean checkout to the GDS, the
 1.1 layout and its ECO, the power and area recovery (`make power-eco`) and
@@ -228,20 +273,26 @@ both layouts (`signoff/redondela_tv.toml` on the 1.1 layout,
 `signoff/redondela_tv_eco.toml` on the recovered one), then the project's own
 checks (`make checks report-power-classes check-reset-layout check-views
 check-frozen`) and reports (`make report-ties report-paths report-clocks
-report-trees`) on the recovered layout. It then does the same for the 150 MHz
-grade (`signoff/redondela_tv_150.toml`, without the recovery and its frozen
-check), which `make GRADE=150 signoff` runs alone; `GRADE=150` serves every
-target, into `build/redondela_tv_150`. `make signoff-record` also writes
-`runs/signoff.csv`, and `make release` runs the release bars on all three.
-The whole `make signoff-record` took 81 minutes in run 25, and the
-150 MHz grade's own checks, which stopped there, 17 more when run again. `make
-compare-grades` writes `doc/grade_comparison.rst`.
+report-trees report-clock-network`) on the recovered layout. It then does the
+same for the 150 MHz grade (`signoff/redondela_tv_150.toml`) and for
+`redondela_tv_lp` (`signoff/redondela_tv_lp.toml`, with `check-lp-targets`),
+without the recovery and its frozen check. `IMPL=150` or `IMPL=lp` runs one
+alone and serves every target, into `build/redondela_tv_150` or
+`build/redondela_tv_lp` (`GRADE=150` is the same as `IMPL=150`). A variable
+given on make's command line reaches only the implementation that it names,
+and `make -n signoff` runs no sign-off (`make check-make-isolation`).
+`make signoff-record` also writes `runs/signoff.csv`, and `make release` runs
+the release bars on all four. The whole `make signoff-record` took
+141 minutes in run 29. `make compare-grades` writes
+`doc/grade_comparison.rst`.
 `make check-faults check-views-fails check-moment-pass-fails report-paths-fails
 report-clocks-fails report-resets-fails report-trees-fails check-frozen-fails
-report-power-classes-fails` and `make GRADE=150 check-views-fails` show each
-own check and report failing on its bad input. Stage targets: `synth`, `floorplan`, `global-place`, `trees`,
-`place`, `cts`, `global-route`, `detail-route`, `eco`, `final`, `power-eco`,
-`views`. `tests/run_bench.sh` runs the bench alone.
+report-power-classes-fails report-clock-network-fails check-make-isolation-fails
+picture-clock-fails`, `make IMPL=150 check-views-fails` and `make IMPL=lp
+check-views-fails check-lp-targets-fails` show each own check and report
+failing on its bad input. Stage targets: `synth`, `floorplan`, `global-place`,
+`trees`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `final`,
+`power-eco`, `views`. `tests/run_bench.sh` runs the bench alone.
 
 The project needs the `signoff` command (version 1.6d), which is the project's
 sign-off; only its verdict SIGNOFF PASS signs the block off. The synthesis,
@@ -257,11 +308,11 @@ OpenROAD flow's platform files are read where they are installed.
 | `tb/`, `tests/` | the top-level bench, its case generator and cases, unit benches, bad inputs of the own checks |
 | `model/` | the bit-exact reference model and its tests |
 | `constraints/` | `func.sdc` and `shift.sdc`, with the core period as the grades' parameter |
-| `flow/` | one script per layout stage, the flow's settings, the 150 MHz grade's settings (`grade_150.mk`) and the hand-off views |
+| `flow/` | one script per layout stage, the flow's settings, the settings of the 150 MHz grade (`impl_150.mk`) and of the low-power implementation (`impl_lp.mk`), and the hand-off views |
 | `tools/` | the tool layer (commands, synthesis script, hooks) |
-| `scripts/` | the project's own checks and reports, and the placed picture |
+| `scripts/` | the project's own checks and reports, the placed picture and the clock network picture |
 | `eco/` | the power and area recovery of release 1.2 and its repair rounds |
-| `signoff/` | the three sign-off configurations, their shared settings, the specification's limits of both grades and the open items |
+| `signoff/` | the four sign-off configurations, their shared settings, the specification's limits of each implementation and the open items |
 | `doc/` | specification, interface, integration, pin order, design review, release notes |
 | `runs/` | the run table and the records of deciding runs |
 
