@@ -83,7 +83,7 @@ idle and quarter load, share of full load       1.9%, 34.8%      1.5%, 34.7%    
 ungated clock trunk, every load, slow           0.441 mW         0.299 mW
 gated clock buffers, full load, slow            5.352 mW         5.143 mW
 standard-cell power of sign-off's workload      30.84 mW         30.53 mW             ≤ 31.15
-standard-cell area                              666,607 µm²      666,020 µm²          ≤ 673,273
+standard-cell area                              666,607 µm²      666,015 µm²          ≤ 673,273
 flip-flop skew of ``clk``, slow, typ., fast     0.854, 0.486,    0.224, 0.142,        ≤ 0.40
                                                 0.285 ns         0.117 ns             (slow)
 mean insertion at the flip-flops, slow          1.825 ns         1.795 ns

@@ -128,6 +128,6 @@ yet repaired there.
 The whole sign-off of run 16 in the working folder passed 29 checks, DRC with
 the extra rules, LVS, antennas, IR drop, power and the goals among them
 (setup +0.282 ns, hold +0.101 ns, standard-cell power of the workload
-30.53 mW, standard-cell area 666,020 um2). Its ``frozen`` check could not
+30.53 mW, standard-cell area 666,015 um2). Its ``frozen`` check could not
 run, since the working folder held no 1.1 layout, and its ``record`` check
 had no row yet; both run in the clean record (run 29).

@@ -309,7 +309,7 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - +0.101
      - 0 (routed clean)
      - 0
-     - 666,020 cells, 1,951,322 core
+     - 666,015 cells, 1,951,322 core
      - ``28_lp_trials.rst``
    * - 29
      - 3dfcade
@@ -320,7 +320,7 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - +0.101
      - 0 (routed clean)
      - 0
-     - 666,020 cells, 1,951,322 core
+     - 666,015 cells, 1,951,322 core
      - ``29_closing_run.rst``
    * - 30
      - 3dfcade
@@ -331,5 +331,5 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - +0.101
      -
      - 0
-     - 666,020 cells, 1,951,322 core
+     - 666,015 cells, 1,951,322 core
      - ``30_release.rst``

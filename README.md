@@ -105,7 +105,7 @@ and change documents, records and pictures.
 | Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
 | Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
 | Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | 41,093 synthesized, 47,218 placed | 40,710 synthesized, 46,804 placed | sign-off |
-| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | 666,020 um2 (lp: <= 673,273) | sign-off goal |
+| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | 666,015 um2 (lp: <= 673,273) | sign-off goal |
 | Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | 52.04%, 55.95% final | 51.83%, 55.77% final | own check |
 | Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
 | Static IR drop | <= 3% per rail | 0.056% | 0.055% | 0.041% | 0.050% | sign-off |
