@@ -7,13 +7,14 @@ include tools/tools.mk
 
 # Implementations: the standard grade at 137.5 MHz, with the settings above,
 # and the others, each with the few settings of its own in flow/impl_NAME.mk
-# and a build folder of its own: the 150 MHz grade (150) and the low-power
-# implementation of the standard grade (lp). IMPL=NAME runs one alone, and
+# and a build folder of its own: the 150 MHz grade (150), the low-power
+# implementation of the standard grade (lp) and the minimum frame size, a
+# functional ECO on the 1.1 layout (minhits). IMPL=NAME runs one alone, and
 # GRADE=150 stays a name for IMPL=150. Without either, a target serves the
 # standard grade, and signoff, signoff-record and release serve every
 # implementation.
 GRADES = 150
-IMPLS = $(GRADES) lp
+IMPLS = $(GRADES) lp minhits
 IMPL ?= $(GRADE)
 ifneq ($(IMPL),)
 IMPL_FILE = flow/impl_$(IMPL).mk
@@ -168,7 +169,8 @@ $(LAYOUT_DIR)/9_eco.odb: $(HASHES)/eco.sha
 # kit's cells and memories
 FINAL = $(BUILD)/final
 KLAYOUT = klayout -zz
-final: $(FINAL)/final.def $(FINAL)/final.gds
+FINAL_TARGETS ?= $(FINAL)/final.def $(FINAL)/final.gds
+final: $(FINAL_TARGETS)
 
 $(FINAL)/final.def: $(LAYOUT_DIR)/9_eco.odb
 	@mkdir -p $(@D)
@@ -183,6 +185,7 @@ $(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
 # stages above rebuild unchanged. The recovery reads the 1.1 layout and its
 # extraction and writes a layout of its own.
 include eco/config.mk
+include eco/minhits/minhits.mk
 RECOVERY_FINAL = $(RECOVERY_DIR)/final
 RECOVERY_SPEF = $(RECOVERY_SPEF_DIR)/start_slow.spef $(RECOVERY_SPEF_DIR)/start_fast.spef
 .PHONY: power-eco
@@ -330,12 +333,18 @@ ci: model-test function-check
 	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) IMPL=$$impl ci-impl || exit 1; done
 
 # another implementation in CI: its flow through placement with the log check,
-# the early sign-off checks of its configuration and equivalence
+# the early sign-off checks of its configuration and equivalence; for the
+# minimum frame size, the patched sources, their synthesis, the model's tests
+# and the patched bench
 .PHONY: ci-impl
+ifeq ($(IMPL),minhits)
+ci-impl: ci-minhits
+else
 ci-impl: ci-flow
 	$(MAKE) IMPL=$(IMPL) place
 	$(MAKE) IMPL=$(IMPL) equivalence EQ_NETLIST=$(LAYOUT_DIR)/5_detail_place.v
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/5_detail_place.def --out $(BUILD)/signoff_early
+endif
 
 # Each grade's design description is design.json with its core period, as
 # scripts/grade_design.py writes it; the committed copy must equal a fresh one,
@@ -429,6 +438,7 @@ STANDARD_CHECKS = $(BUILD)/checks_1.1
 .PHONY: compare-grades
 IMPL_LABEL_150 = 1.3, 150 MHz
 IMPL_LABEL_lp = 1.4 lp, 137.5 MHz
+IMPL_LABEL_minhits = 1.5 MINHITS ECO, 137.5 MHz
 compare-grades:
 	$(MAKE) -f Makefile report-paths report-clocks report-clock-network REPORT_SOURCE=$(FINAL)/final.def \
 	  TIMING_DIR=$(STANDARD_TIMING)
@@ -451,7 +461,8 @@ else
 # another implementation alone: its own layout, which no recovery follows, so
 # that the frozen check against release 1.1 does not apply; the low-power
 # implementation's own targets follow its reports
-OWN_CHECKS = checks check-reset-layout check-views $(REPORTS) $(if $(filter lp,$(IMPL)),check-lp-targets)
+OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),checks) check-reset-layout check-views $(REPORTS) \
+  $(if $(filter lp,$(IMPL)),check-lp-targets)
 signoff signoff-record: final views
 	status=0; \
 	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \

@@ -1,0 +1,143 @@
+# Release 1.5, the minimum frame size as a functional ECO on the routed
+# release-1.1 layout (IMPL=minhits).
+ifeq ($(IMPL),minhits)
+
+# the released sources with the ECO's patches, in the build folder
+MINHITS_PATCHES = eco/minhits/rtl.patch eco/minhits/model.patch eco/minhits/cases.patch eco/minhits/bench.patch
+MINHITS_APPLIED = $(MINHITS_SOURCE)/applied
+MINHITS_COPIED = rtl tb model tests scripts tools design.json
+
+$(MINHITS_APPLIED): $(MINHITS_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py tests/*.py tests/cases/*)
+	rm -rf $(MINHITS_SOURCE) && mkdir -p $(MINHITS_SOURCE)
+	cp -r $(MINHITS_COPIED) $(MINHITS_SOURCE)/
+	for patch in $(MINHITS_PATCHES); do patch -s -p1 -d $(MINHITS_SOURCE) < $$patch || exit 1; done
+	cd $(MINHITS_SOURCE) && python3 tests/gen_cases.py --minhits tests/cases_minhits
+	touch $@
+
+.PHONY: minhits-sources
+minhits-sources: $(MINHITS_APPLIED)
+$(HASHES)/synth.sha: $(MINHITS_APPLIED)
+
+# The start is the standard grade's 1.1 layout, which its own make builds or
+# finds up to date, and its extraction.
+MINHITS_START = build/$(DESIGN_NAME)/final
+MINHITS_START_CHAINS = build/$(DESIGN_NAME)/reports/scan_chains.txt
+MINHITS_ECO = $(BUILD)/eco
+$(MINHITS_START)/final.def $(MINHITS_START)/final.odb $(MINHITS_START_CHAINS) &: FORCE
+	$(OWN_VARIABLES_ONLY) env -u VERILOG_FILES $(MAKE) -f Makefile --no-print-directory $(MINHITS_START)/final.def
+
+MINHITS_START_SPEF = $(MINHITS_ECO)/extraction/start_slow.spef $(MINHITS_ECO)/extraction/start_fast.spef
+$(eval $(call inputs,minhits_start_extraction,$(COMMON) scripts/extract.tcl,$(MINHITS_START)/final.def $(MEMORY_LIBS)))
+$(MINHITS_START_SPEF) &: $(HASHES)/minhits_start_extraction.sha
+	@mkdir -p $(MINHITS_ECO)/extraction $(LOGS)
+	CHECK_DEF=$(MINHITS_START)/final.def EXTRACT_OUT=$(MINHITS_ECO)/extraction/start_CORNER.spef \
+	  $(OPENROAD) -no_splash scripts/extract.tcl > $(LOGS)/10_start_extraction.log 2>&1
+
+# the change itself: the new cells, wired and placed, the touched nets routed
+export MINHITS_START_CELLS = $(MINHITS_ECO)/start_cells.txt
+MINHITS_ECO_ENV = RECOVERY_DIR=$(MINHITS_ECO) MINHITS_START=$(MINHITS_START) \
+  MINHITS_EXTRACTION=$(MINHITS_ECO)/extraction MINHITS_CHAINS=$(MINHITS_START_CHAINS) \
+  MINHITS_CHAINS_OUT=$(REPORTS_DIR)/scan_chains.txt MINHITS_ADDED=$(MINHITS_ECO)/added.txt \
+  MINHITS_REMOVED=$(MINHITS_ECO)/removed.txt
+$(eval $(call inputs,minhits_functional,$(TIMED) eco/procs.tcl eco/minhits/functional_eco.tcl,$(MINHITS_START)/final.def \
+  $(MINHITS_START_CHAINS) $(MINHITS_START_SPEF) $(MEMORY_LIBS)))
+$(MINHITS_ECO)/10_functional.def: $(HASHES)/minhits_functional.sha
+	@mkdir -p $(MINHITS_ECO) $(REPORTS_DIR) $(LOGS)
+	$(MINHITS_ECO_ENV) $(LAYOUT) eco/minhits/functional_eco.tcl 2>&1 | tee $(LOGS)/10_functional.log
+
+# repair rounds, each on a fresh extraction of the round before
+define minhits_extraction
+$(eval $(call inputs,minhits_$(1)_extraction,$(COMMON) scripts/extract.tcl,$(MINHITS_ECO)/$(1).def))
+$(MINHITS_ECO)/$(1)_slow.spef $(MINHITS_ECO)/$(1)_fast.spef &: $(HASHES)/minhits_$(1)_extraction.sha
+	CHECK_DEF=$(MINHITS_ECO)/$(1).def EXTRACT_OUT=$(MINHITS_ECO)/$(1)_CORNER.spef $$(OPENROAD) -no_splash scripts/extract.tcl \
+	  > $(LOGS)/$(1)_extraction.log 2>&1
+endef
+define minhits_round
+$(eval $(call inputs,minhits_$(2),$(TIMED) eco/procs.tcl eco/minhits/repair_round.tcl,$(MINHITS_ECO)/$(1).def \
+  $(MINHITS_ECO)/$(1)_slow.spef $(MINHITS_ECO)/$(1)_fast.spef $(MEMORY_LIBS)))
+$(MINHITS_ECO)/$(2).def: $(HASHES)/minhits_$(2).sha
+	RECOVERY_DIR=$(MINHITS_ECO) ROUND_IN=$(1) ROUND_OUT=$(2) $$(LAYOUT) eco/minhits/repair_round.tcl 2>&1 \
+	  | tee $(LOGS)/$(2).log
+endef
+$(eval $(call minhits_extraction,10_functional))
+$(eval $(call minhits_round,10_functional,11_repair))
+$(eval $(call minhits_extraction,11_repair))
+$(eval $(call minhits_round,11_repair,12_repair))
+$(eval $(call minhits_extraction,12_repair))
+$(eval $(call minhits_round,12_repair,13_repair))
+
+$(RELEASE_FINAL)/final.def: $(MINHITS_ECO)/13_repair.def
+	@mkdir -p $(@D)
+	cp $(MINHITS_ECO)/13_repair.odb $(RELEASE_FINAL)/final.odb
+	cp $(MINHITS_ECO)/13_repair.v $(RELEASE_FINAL)/final.v
+	cp $< $@
+
+$(RELEASE_FINAL)/final.gds: $(RELEASE_FINAL)/final.def flow/stream_gds.py
+	$(KLAYOUT) -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ 2>&1 | tee $(LOGS)/stream.log
+
+# The own checks of the ECO layout: those of the standard grade, with the
+# four-state reset on the patched RTL and its synthesis, the floorplan and
+# scan check on the routed layout, the power targets against release 1.1
+# and the design description.
+MINHITS_CHECKS = check-clock-gating check-utilization check-clock-slew check-tm2 check-power check-scan \
+  check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-design check-minhits-extra
+.PHONY: check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-targets-fails \
+  check-minhits-design check-minhits-design-fails ci-minhits
+
+check-minhits-reset: $(MINHITS_APPLIED)
+	@mkdir -p $(CHECKS_DIR)
+	scripts/reset_x.sh $(MINHITS_SOURCE) $(SYNTH)/synth.v | tee $(CHECKS_DIR)/reset_x.txt
+
+check-minhits-floorplan: $(RELEASE_FINAL)/final.def
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DEF=$< $(LAYOUT_SHELL) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/check_floorplan.txt
+
+check-minhits-targets:
+	@mkdir -p $(CHECKS_DIR)
+	python3 eco/minhits/targets.py $(CHECKS_DIR)/power.txt $(CHECKS_DIR)/clock_gating_layout.txt signoff/pending \
+	  | tee $(CHECKS_DIR)/minhits_targets.txt
+
+# the power check's figures with 2% more full-load power
+check-minhits-targets-fails:
+	@mkdir -p $(FAULTS)
+	sed -E 's/^(slow: full +standard cells +)[0-9.]+ mW/\132.356 mW/' $(CHECKS_DIR)/power.txt > $(FAULTS)/power_high.txt
+	! python3 eco/minhits/targets.py $(FAULTS)/power_high.txt $(CHECKS_DIR)/clock_gating_layout.txt signoff/pending \
+	  > $(FAULTS)/minhits_targets.txt 2>&1
+	grep '^FAIL full_slow: full-load standard-cell power 32.356 mW, +2.00%' $(FAULTS)/minhits_targets.txt
+
+# the committed design description against a fresh one, and a run list
+# that leaves one released run out
+check-minhits-design:
+	@mkdir -p $(BUILD)
+	python3 eco/minhits/design.py $(BUILD)/design_minhits.json
+	cmp design_minhits.json $(BUILD)/design_minhits.json
+	@echo "PASS design_minhits.json is design.json with the patched copies and the runs of eco/minhits/runs.txt"
+
+check-minhits-design-fails:
+	@mkdir -p $(BUILD)
+	rm -rf $(BUILD)/design_fault && mkdir -p $(BUILD)/design_fault/eco/minhits $(BUILD)/design_fault/signoff
+	cp design.json $(BUILD)/design_fault/
+	cp $(SIGNOFF_CONFIG) $(BUILD)/design_fault/signoff/
+	grep -v '^+test=config ' eco/minhits/runs.txt > $(BUILD)/design_fault/eco/minhits/runs.txt
+	! (cd $(BUILD)/design_fault && python3 $(CURDIR)/eco/minhits/design.py out.json) > $(BUILD)/design_fault/out.txt 2>&1
+	grep "^ERROR the run '+test=config +seed=3' of design.json is in neither" $(BUILD)/design_fault/out.txt
+
+# the runs of the extra bench, which sign-off runs only inside its coverage
+# and mutant checks, and a run that the bench does not know, which must fail
+.PHONY: check-minhits-extra check-minhits-extra-fails
+check-minhits-extra: $(MINHITS_APPLIED)
+	@mkdir -p $(CHECKS_DIR)
+	eco/minhits/bench_runs.sh $(BUILD)/bench_extra extra | tee $(CHECKS_DIR)/bench_extra.txt
+
+check-minhits-extra-fails: $(MINHITS_APPLIED)
+	@mkdir -p $(FAULTS)
+	echo '+test=minhits_unknown +seed=1' > $(FAULTS)/unknown_run.txt
+	! eco/minhits/bench_runs.sh $(BUILD)/bench_extra $(FAULTS)/unknown_run.txt > $(FAULTS)/bench_extra.txt 2>&1
+	grep '^FAIL +test=minhits_unknown +seed=1:' $(FAULTS)/bench_extra.txt
+
+ci-minhits: check-minhits-design check-minhits-design-fails $(SYNTH)/synth.v
+	cd $(MINHITS_SOURCE) && python3 -m pytest -q model/test_model.py
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff_function
+	$(MAKE) IMPL=minhits check-minhits-extra check-minhits-extra-fails
+
+endif
