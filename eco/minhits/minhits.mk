@@ -24,7 +24,8 @@ MINHITS_START = build/$(DESIGN_NAME)/final
 MINHITS_START_CHAINS = build/$(DESIGN_NAME)/reports/scan_chains.txt
 MINHITS_ECO = $(BUILD)/eco
 $(MINHITS_START)/final.def $(MINHITS_START)/final.odb $(MINHITS_START_CHAINS) &: FORCE
-	$(OWN_VARIABLES_ONLY) env -u VERILOG_FILES $(MAKE) -f Makefile --no-print-directory IMPL= GRADE= $(MINHITS_START)/final.def
+	$(OWN_VARIABLES_ONLY) env -u VERILOG_FILES $(MAKE) -f Makefile --no-print-directory IMPL= GRADE= BUILD=build/$(DESIGN_NAME) \
+	  $(MINHITS_START)/final.def
 
 MINHITS_START_SPEF = $(MINHITS_ECO)/extraction/start_slow.spef $(MINHITS_ECO)/extraction/start_fast.spef
 $(eval $(call inputs,minhits_start_extraction,$(COMMON) scripts/extract.tcl,$(MINHITS_START)/final.def $(MEMORY_LIBS)))
