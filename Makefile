@@ -185,7 +185,6 @@ $(FINAL)/final.gds: $(FINAL)/final.def flow/stream_gds.py
 # stages above rebuild unchanged. The recovery reads the 1.1 layout and its
 # extraction and writes a layout of its own.
 include eco/config.mk
-include eco/minhits/minhits.mk
 RECOVERY_FINAL = $(RECOVERY_DIR)/final
 RECOVERY_SPEF = $(RECOVERY_SPEF_DIR)/start_slow.spef $(RECOVERY_SPEF_DIR)/start_fast.spef
 .PHONY: power-eco
@@ -409,6 +408,7 @@ check-make-isolation-fails:
 # recovered one, and the project's own checks and reports on the recovered
 # one, each of which must pass; signoff-record also writes runs/signoff.csv
 include scripts/checks.mk
+include eco/minhits/minhits.mk
 include scripts/reports.mk
 include tests/unit/unit.mk
 

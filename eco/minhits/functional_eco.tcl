@@ -346,6 +346,12 @@ proc unit_of {inst} {
   return [string range $name 0 [string first . $name]-1]
 }
 
+# The scan path is no load of the function: a scan-data input keeps the
+# unmasked value, so that the chains shift as before.
+proc scan_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getName] in {SCD SCE}}]
+}
+
 set reached [dict create]
 proc reaches {inst} {
   set name [$inst getName]
@@ -362,7 +368,7 @@ proc reaches {inst} {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
+        if {[$load isInputSignal] && ![scan_pin $load]} {
           set units [lsort -unique [concat $units [reaches [$load getInst]]]]
         }
       }
@@ -405,7 +411,7 @@ proc serve_others {masked unmasked} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set units [reaches $inst]
-    if {[lsearch -exact $units u_track_egress] < 0} {
+    if {[scan_pin $iterm] || [lsearch -exact $units u_track_egress] < 0} {
       move_pin $iterm $unmasked
     } elseif {$units ne "u_track_egress"} {
       copy_for_others $inst $masked $unmasked
@@ -415,7 +421,7 @@ proc serve_others {masked unmasked} {
 
 set loads {}
 foreach iterm [$valid getITerms] {
-  if {[$iterm isInputSignal] && ![string match eco_minhits_* [[$iterm getInst] getName]]} {
+  if {[$iterm isInputSignal] && ![scan_pin $iterm] && ![string match eco_minhits_* [[$iterm getInst] getName]]} {
     lappend loads $iterm
     reaches [$iterm getInst]
   }
@@ -622,16 +628,16 @@ puts "eco: [dict size $touched] nets touched"
 
 # the new cells are legalized around the start cells before the crossing is
 # buffered by its placed length
+set locked {}
 foreach inst [$::block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 detailed_placement
-foreach inst [$::block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
 
 repair_design -max_wire_length $::env(MINHITS_MAX_WIRE) -slew_margin $::env(ECO_SLEW_MARGIN)

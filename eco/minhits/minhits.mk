@@ -80,18 +80,35 @@ $(RELEASE_FINAL)/final.gds: $(RELEASE_FINAL)/final.def flow/stream_gds.py
 # four-state reset on the patched RTL and its synthesis, the floorplan and
 # scan check on the routed layout, the power targets against release 1.1
 # and the design description.
-MINHITS_CHECKS = check-clock-gating check-utilization check-clock-slew check-tm2 check-power check-scan \
+MINHITS_CHECKS = check-clock-gating check-minhits-utilization check-clock-slew check-tm2 check-power check-scan \
   check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-design check-minhits-extra
-.PHONY: check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-targets-fails \
+.PHONY: check-minhits-utilization check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-targets-fails \
   check-minhits-design check-minhits-design-fails ci-minhits
+
+# utilization of the ECO layout, and of its floorplan, which is release 1.1's
+check-minhits-utilization: $(CHECK_LAYOUT) $(MEMORY_LIBS)
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DEF=$(CHECK_LAYOUT) $(CHECK_SHELL) scripts/utilization.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/utilization_layout.txt
+	UTILIZATION_FLOORPLAN=1 CHECK_DEF=build/$(DESIGN_NAME)/layout/1_floorplan.def $(CHECK_SHELL) scripts/utilization.tcl 2>&1 \
+	  | grep -v '^\[' | tee $(CHECKS_DIR)/utilization_floorplan.txt
 
 check-minhits-reset: $(MINHITS_APPLIED)
 	@mkdir -p $(CHECKS_DIR)
 	scripts/reset_x.sh $(MINHITS_SOURCE) $(SYNTH)/synth.v | tee $(CHECKS_DIR)/reset_x.txt
 
+# The floorplan and scan check reads a placed layout, so it judges a copy of
+# the ECO layout without its fill cells and signal wires. The layers of the
+# wires are sign-off's routing check's.
 check-minhits-floorplan: $(RELEASE_FINAL)/final.def
 	@mkdir -p $(CHECKS_DIR)
-	CHECK_DEF=$< $(LAYOUT_SHELL) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' | tee $(CHECKS_DIR)/check_floorplan.txt
+	awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } cells && $$3 ~ /^sg13g2_fill_/ { next } \
+	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	  nets && ($$1 == "+" && $$2 == "ROUTED" || $$1 == "NEW") { if ($$0 ~ /;[ ]*$$/) print "      ;"; next } { print }' \
+	  $< > $(CHECKS_DIR)/placed.def
+	count=$$(awk '/^COMPONENTS / { cells = 1; next } /^END COMPONENTS/ { cells = 0 } cells && $$1 == "-" { n++ } END { print n }' \
+	  $(CHECKS_DIR)/placed.def); sed -i "s/^COMPONENTS [0-9]* ;/COMPONENTS $$count ;/" $(CHECKS_DIR)/placed.def
+	CHECK_DEF=$(CHECKS_DIR)/placed.def $(LAYOUT_SHELL) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' \
+	  | tee $(CHECKS_DIR)/check_floorplan.txt
 
 check-minhits-targets:
 	@mkdir -p $(CHECKS_DIR)
