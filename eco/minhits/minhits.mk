@@ -82,7 +82,7 @@ $(RELEASE_FINAL)/final.gds: $(RELEASE_FINAL)/final.def flow/stream_gds.py
 # and the design description.
 MINHITS_CHECKS = check-clock-gating check-minhits-utilization check-clock-slew check-tm2 check-power check-scan \
   check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-design check-minhits-extra
-.PHONY: check-minhits-utilization check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-targets-fails \
+.PHONY: check-minhits-utilization check-minhits-reset check-minhits-floorplan check-minhits-floorplan-fails check-minhits-targets check-minhits-targets-fails \
   check-minhits-design check-minhits-design-fails ci-minhits
 
 # utilization of the ECO layout, and of its floorplan, which is release 1.1's
@@ -99,7 +99,8 @@ check-minhits-reset: $(MINHITS_APPLIED)
 # The floorplan and scan check reads a placed layout, so it judges a copy of
 # the ECO layout without its fill cells and signal wires. The layers of the
 # wires are sign-off's routing check's.
-check-minhits-floorplan: $(RELEASE_FINAL)/final.def
+MINHITS_FLOORPLAN_DEF ?= $(RELEASE_FINAL)/final.def
+check-minhits-floorplan: $(MINHITS_FLOORPLAN_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	awk '/^COMPONENTS / { cells = 1 } /^END COMPONENTS/ { cells = 0 } cells && $$3 ~ /^sg13g2_fill_/ { next } \
 	  /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
@@ -109,6 +110,14 @@ check-minhits-floorplan: $(RELEASE_FINAL)/final.def
 	  $(CHECKS_DIR)/placed.def); sed -i "s/^COMPONENTS [0-9]* ;/COMPONENTS $$count ;/" $(CHECKS_DIR)/placed.def
 	CHECK_DEF=$(CHECKS_DIR)/placed.def $(LAYOUT_SHELL) scripts/check_floorplan.tcl 2>&1 | grep -v '^\[' \
 	  | tee $(CHECKS_DIR)/check_floorplan.txt
+
+# the same on a copy with frame buffer 1 turned round
+check-minhits-floorplan-fails: $(RELEASE_FINAL)/final.def
+	@mkdir -p $(FAULTS)
+	sed '/u_frame_ram1.u_macro /s/ FS / N /' $< > $(FAULTS)/turned.def
+	! $(MAKE) --no-print-directory IMPL=minhits check-minhits-floorplan MINHITS_FLOORPLAN_DEF=$(FAULTS)/turned.def \
+	  CHECKS_DIR=$(FAULTS) > $(FAULTS)/check_floorplan.txt 2>&1
+	grep 'FAIL u_frame_store.u_frame_ram1.u_macro is placed R0, not MX' $(FAULTS)/check_floorplan.txt
 
 check-minhits-targets:
 	@mkdir -p $(CHECKS_DIR)
@@ -152,6 +161,20 @@ check-minhits-extra-fails: $(MINHITS_APPLIED)
 	echo '+test=minhits_unknown +seed=1' > $(FAULTS)/unknown_run.txt
 	! eco/minhits/bench_runs.sh $(BUILD)/bench_extra $(FAULTS)/unknown_run.txt > $(FAULTS)/bench_extra.txt 2>&1
 	grep '^FAIL +test=minhits_unknown +seed=1:' $(FAULTS)/bench_extra.txt
+
+# the ECO's new paths by group, setup at the slow corner and hold at the fast
+# one, in both modes, on the layout that the reports read
+.PHONY: report-minhits-paths
+report-minhits-paths: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $(MEMORY_LIBS)
+	@mkdir -p $(TIMING_DIR)
+	for mode in func shift; do \
+	  sdc=$$(test $$mode = func && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
+	  for corner in slow fast; do \
+	    echo "$$mode $$corner"; \
+	    REPORT_SDC=$$sdc CHECK_CORNER=$$corner REPORT_SPEF=$(TIMING_DIR)/layout_$$corner.spef CHECK_DEF=$(REPORT_LAYOUT) \
+	      $(REPORT_OPENROAD) eco/minhits/new_paths.tcl 2>&1 | grep -v '^\[' || exit 1; \
+	  done; \
+	done | tee $(TIMING_DIR)/minhits_paths.txt
 
 ci-minhits: check-minhits-design check-minhits-design-fails $(SYNTH)/synth.v
 	cd $(MINHITS_SOURCE) && python3 -m pytest -q model/test_model.py
