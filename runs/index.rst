@@ -333,3 +333,26 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 666,015 cells, 1,951,322 core
      - ``30_release.rst``
+   * - 31
+     - 765f47d
+     - minimum frame size: resynthesis and equivalence trial, seven ECO trials
+       on the 1.1 database (working folder)
+     - +0.348 (minhits, sign-off)
+     - 0
+     - +0.115
+     - 0 (routed clean)
+     - 0
+     - 669,334 cells, 1,951,322 core
+     - ``31_minhits_trials.rst``
+   * - 32
+     - 765f47d
+     - clean checkout, whole sign-off of the 1.1 layout, the 1.2 recovery, the
+       150 MHz grade, redondela_tv_lp and the release-1.5 ECO with record and
+       own checks
+     - +0.348 (minhits, sign-off)
+     - 0
+     - +0.115
+     - 0 (routed clean)
+     - 0
+     - 669,334 cells, 1,951,322 core
+     - ``32_closing_run.rst``

@@ -81,3 +81,23 @@ redondela_tv_lp,setup_slack_ns,0.281522
 redondela_tv_lp,synth_cells,40710
 redondela_tv_lp,timed_endpoints,23559
 redondela_tv_lp,wire_length_um,2.426e+06
+redondela_tv_minhits,bench_cycles,8744
+redondela_tv_minhits,bench_hits_per_kcycle,1000
+redondela_tv_minhits,bench_load_end_ns,63061.7
+redondela_tv_minhits,bench_load_start_ns,13836.5
+redondela_tv_minhits,bench_max_track_wait,542
+redondela_tv_minhits,bench_quarter_hits_per_kcycle,251.7
+redondela_tv_minhits,bench_stream_cycles,6772
+redondela_tv_minhits,cell_area_um2,669334
+redondela_tv_minhits,core_area_um2,1.95132e+06
+redondela_tv_minhits,die_area_um2,2.01308e+06
+redondela_tv_minhits,excepted_endpoints,1272
+redondela_tv_minhits,exceptions,12
+redondela_tv_minhits,hold_slack_ns,0.114595
+redondela_tv_minhits,max_delays_ns,30.905
+redondela_tv_minhits,period_ns,7.27
+redondela_tv_minhits,power_mw,36.9786
+redondela_tv_minhits,setup_slack_ns,0.348233
+redondela_tv_minhits,synth_cells,40792
+redondela_tv_minhits,timed_endpoints,23622
+redondela_tv_minhits,wire_length_um,2.39578e+06
