@@ -7,7 +7,9 @@ come from the first review of the plan and S1 to S3 from the second. Rows R9 to 
 come from the plan's review of the low-power implementation's clock network, and L1 to
 L8 from a review of that network's design, made by a reviewer who had no part in it, on
 the design and on its first routed trial (run 3 of the trials in *Runs*, record 28),
-which ran while the review was under way. The design was changed as listed.
+which ran while the review was under way. Rows R13 to R16 come from the plan's review
+of the minimum frame size (MINHITS), and E1 to E6 from the review of that functional
+ECO as it was built and tried (record 31). The design was changed as listed.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +233,103 @@ which ran while the review was under way. The design was changed as listed.
      - low
      - Not built. *Release 1.4* states what the network would give the faster grade.
      - none; an estimate from run 3's routed slacks
+   * - R13
+     - ``min_hits`` = 5, track A (40 hits) waits with ``trk_valid`` = 1, ``trk_ready`` = 0,
+       and frame S (3 hits) is taken. Masking the D input of ``trk_valid`` withdraws A;
+       masking only its ``take`` term still loads S into the skid entry, and S leaves one
+       cycle after A.
+     - high
+     - The comparison masks ``eg_valid`` at the egress input, so the output register,
+       the skid entry and the egress clock gate see only kept results; ``eg_ready`` is
+       unchanged, so a suppressed result is taken at once.
+     - ``minhits_hold`` (short frames while a track waits with ``trk_ready`` low, with the
+       skid entry empty and full), ``minhits_stream`` and ``minhits_random``; a copy of the
+       RTL that let the short frame out through the skid entry failed ``minhits_hold``
+   * - R14
+     - The latency checker pushes at each last second-moment accumulation and pops on a
+       transfer, so a suppressed frame's entry is judged at the next kept track (about
+       290 cycles against 160) and the queue overflows after four suppressed frames.
+     - medium
+     - The egress strobes a suppressed take, and the checker drops that entry unjudged.
+       It counts the kept tracks taken and not yet transferred, because those entries
+       still stand in front of the suppressed one.
+     - ``minhits_stream``, ``minhits_random``, ``minhits_resets`` and
+       ``minhits_throughput`` (25% suppressed) with the assertions live
+   * - R15
+     - The APB bridge beside the register file forms the ``apb_clk`` chain, and nine
+       flip-flops added to any chain fail the scan check against 1.1's chain report.
+     - low
+     - The ECO joins the ``clk`` chain whose neighbouring pair is nearest the DRIFT
+       register (chain 1, between ``cfg_drift[15]`` and ``cfg_drift[2]``) and refuses the
+       APB bridge; it writes its own chain report, and the interface states the lengths.
+     - scan shift simulation and floorplan and scan check on the ECO layout (chain 1 at
+       609 flip-flops)
+   * - R16
+     - The register file's and the egress's gates are 1.66 mm apart, and a ceiling of 300
+       cells at 1.1's mean cell area would break the area goal.
+     - low
+     - The crossing is buffered every 350 um, and the area goal alone bounds the ECO.
+     - ``cells_added`` of the frozen check and the sign-off area goal
+   * - E1
+     - The register file's gated tree had room for three more sinks within 100 um of the
+       DRIFT register (one on leaf 40, two on leaf 41); filling leaves farther away, or
+       the ungated ``clk`` leaf that also serves the register file, would put the new
+       flip-flops off their unit's gate or beyond the fanout limit of 8.
+     - medium
+     - One leaf buffer like its neighbours, on the branch with room nearest the register,
+       takes the other six. It and the nine flip-flops stand in the frozen table's
+       exceptions by name.
+     - frozen check (clock tree: 10 changes, all excepted), clock slew check, sign-off
+       ``clocks`` and ``slack``
+   * - E2
+     - ``eg_valid`` reaches the egress through cells that the eigensolver's own handshake
+       shares (the ``take`` buffer chain ends at two eigensolver cells), so moving every
+       load to the masked net would hold a suppressed result in the eigensolver.
+     - high
+     - A load is classed by the units that its fan-out reaches. One that reaches only the
+       egress moves to the masked net; a shared one keeps the egress loads on the masked
+       net and a copy on the unmasked net serves the others (12 copies).
+     - equivalence of the ECO netlist with the resynthesized RTL, register by register,
+       and the ``minhits`` bench runs on the RTL
+   * - E3
+     - The functional stage held every net that it did not touch, the supply nets too, so
+       the fill cells placed again and the new cells had no supply: sign-off's grid check
+       found 156,770 supply pins on no net and the IR check could not count the new cells.
+     - high
+     - Supply nets are never held.
+     - sign-off ``grid`` and ``ir`` (record 31)
+   * - E4
+     - The patched RTL, synthesized by the same flat script, does not give 1.1's cells in
+       the units that the patch leaves alone. Changing only the ID constant moved several
+       hundred cells of the flat netlist; with units kept apart, the eigensolver, frame
+       store, moment unit and others are also built again as their border times move.
+     - medium
+     - Not changed: 1.1 is released from the flat script, and equivalence does not need
+       the same cells. The resynthesized netlist proves equal to the ECO layout's
+       register by register in seconds, and sign-off's ``equiv`` passes.
+     - equivalence trial on the first ECO netlist (record 31)
+   * - E5
+     - The bench takes twelve runs at most; the released twelve and seven new ones are 19.
+     - medium
+     - The design description keeps the six released runs that power and the register and
+       reset tests need and six new ones. The other seven run in the configuration's extra
+       bench, which sign-off runs only inside its coverage and mutant checks, so
+       ``make check-minhits-extra`` runs them and judges each.
+     - sign-off ``bench``, ``coverage`` and ``mutants``, and the extra bench check
+   * - E6
+     - The unit benches of the register file and the egress test the released units (ID
+       0x52540001, no ``min_hits`` port) and were not patched.
+     - low
+     - Not changed: the patched units are tested by the patched bench alone.
+     - none
+
+   * - E7
+     - In chain 2, ``eg_valid`` shifts into the egress's ``held_valid`` through a hold
+       buffer whose only load is that scan input, so the first ECO classed the buffer as
+       the egress's and moved it to the masked net, and the chain shifted the mask's
+       value. Equivalence holds ``scan_en`` at 0 and sign-off judges no shift, so neither
+       saw it.
+     - high
+     - Scan inputs are no load of the function: they keep the unmasked net, and the
+       classing of loads passes over them.
+     - scan shift check of the ECO layout (trials 5 and 7 of record 31, record 32)

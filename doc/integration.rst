@@ -609,6 +609,54 @@ which follow this layout's port buffers and pin wires (``make IMPL=lp check-view
 chip's antenna check must read this implementation's own LEF. Its stand-alone SDCs and
 Liberty views are checked against the block as the standard grade's are.
 
+The minimum frame size layout
+=============================
+
+Release 1.5 adds the register MINHITS to the standard grade as a functional ECO on the
+routed 1.1 layout (configuration ``redondela_tv_minhits``). The macro keeps the name
+``redondela_tv``, the outline, pins, pin order, memories, constraints and port budgets of
+release 1.1, and its LEF abstract is byte for byte release 1.1's, so the chip can place it
+in the 1.1 layout's slot. Its views are built into ``build/redondela_tv_minhits/views/`` by
+``make IMPL=minhits views``, with the same files and names. Software must read the ID
+register, which gives 0x52540002 on this layout, before it writes MINHITS
+(*REDONDELA-TV interface*, Minimum frame size).
+
+The clock tree is release 1.1's with nine more sinks and one more leaf buffer on the
+register file's gated tree, so the insertion delays are 1.1's within 1 ps, with other
+reference registers at the slow and fast corners (the register nearest the mean is chosen at
+each corner):
+
+===========  =====================================  ========  ========  ========
+Clock        Reference register (clock pin)         Slow      Typical   Fast
+===========  =====================================  ========  ========  ========
+``clk``      ``u_eigen_solver.quartered[1][19]``    1.826 ns  1.159 ns  0.774 ns
+``apb_clk``  ``u_apb_bridge.addr_hold[5]``          0.665 ns  0.417 ns  0.275 ns
+===========  =====================================  ========  ========  ========
+
+=======  =======  ============  ============  ============  ============  =========
+Corner   Load     Dynamic (mW)  Leakage (mW)  Cells (mW)    Share         SRAM (mW)
+=======  =======  ============  ============  ============  ============  =========
+slow     full     31.748        0.037         31.785        100%          9.970
+slow     quarter  11.022        0.038         11.059        34.8% (≤ 40)  0.644
+slow     idle     0.573         0.038         0.611         1.9% (≤ 15)   0.006
+typical  full     38.839        0.009         38.847        100%          11.975
+typical  quarter  13.480        0.009         13.488        34.7%         0.717
+typical  idle     0.695         0.009         0.704         1.8%          0.001
+fast     full     47.397        0.019         47.417        100%          15.552
+fast     quarter  16.424        0.019         16.443        34.7%         1.058
+fast     idle     0.832         0.019         0.851         1.8%          0.002
+=======  =======  ============  ============  ============  ============  =========
+
+The loads are the bench's runs with ``min_hits`` at 0, as for release 1.1, and the figures
+are those of the release record (run 32 in *Runs*, commit 765f47d). A threshold
+lowers the egress's and the port's activity with the share of frames suppressed; the
+rest of the block works as before.
+
+The scan chains hold 4,291 flip-flops: chain 1 holds 609 (``clk``), the other ``clk``
+chains 599 or 600 and chain 7 85, and the shift pattern of each chain is one longer by
+that count. The ``shift`` views and the asks on ``scan_en`` are those of release 1.1
+within a few picoseconds.
+
 Chip-level requirements
 =======================
 

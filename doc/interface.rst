@@ -369,8 +369,9 @@ Scan and test
 
 The block has full scan with K = 8 chains. Chains 0 to 6 are clocked by ``clk`` and
 chain 7 by ``apb_clk``, so no chain mixes clock domains. The chains are stitched by
-location after placement, with 601 or 602 flip-flops in each ``clk`` chain and 85 in
-chain 7. Each chain ends at its port through an AND with ``scan_en``, so ``scan_out`` is
+location after placement. The 1.1 layout's chain report gives 599 or 600 flip-flops in
+each ``clk`` chain and 85 in chain 7 (4,282 in all); the layouts of the other releases
+have their own reports. Each chain ends at its port through an AND with ``scan_en``, so ``scan_out`` is
 low and quiet in the ``func`` mode.
 
 In the ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks run at
@@ -379,6 +380,46 @@ and holds the SRAM access enables low. ``scan_mode`` connects ``rst_n`` and
 ``apb_rst_n`` straight to the asynchronous clears, bypassing the synchronizers, so both
 resets must be held high while shifting. In functional operation both test inputs are
 held low.
+
+Minimum frame size (release 1.5 layout)
+=======================================
+
+The layout of release 1.5 (configuration ``redondela_tv_minhits``) adds a minimum
+frame size to the 1.1 design. Everything above holds for it, with the changes below.
+The ports, pins and timing views are those of release 1.1.
+
+=========  ========  =======  ======  ==========  ========  =============================================
+Address    Register  Bits     Access  Reset       Field     Content
+=========  ========  =======  ======  ==========  ========  =============================================
+0x000      ID        31:0     RO      0x52540002  id        constant
+0x024      MINHITS   8:0      RW*     0           min_hits  least ``hits`` of a frame that leaves a track
+=========  ========  =======  ======  ==========  ========  =============================================
+
+MINHITS follows the access rule of DRIFT: a write while ``CTRL.enable`` is set or the
+block is busy is refused with ``apb_slverr`` and changes nothing, and a read is always
+answered. Bits 31:9 read as 0. A core reset clears it; an APB reset leaves it.
+
+A frame whose ``hits`` field (hits received, saturating at 511) is below ``min_hits``
+leaves no track. The frame still passes through the frame buffers, the moment unit and
+the eigensolver, and the egress takes its result in the cycle it is offered without
+raising ``trk_valid``, so the frames that leave keep their order, latency and rate, and
+a track already waiting at the port is never withdrawn. With ``min_hits`` at 0 or 1
+every frame leaves a track, as in release 1.1.
+
+FRAMES counts every frame and TRACKS the tracks transferred, so FRAMES less TRACKS is
+the number of frames suppressed once the block is idle. The ``first`` flag is set on the
+first track transferred after a core reset, whether or not frames before it were
+suppressed.
+
+The nine ``min_hits`` flip-flops stand in ``clk`` chain 1, between ``cfg_drift[15]``
+and ``cfg_drift[2]``, so the chains hold these flip-flops:
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+Chain  0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+1.1    599   600   599   600   599   600   600   85
+1.5    599   609   599   600   599   600   600   85
+=====  ====  ====  ====  ====  ====  ====  ====  ====
 
 Pin edges
 =========

@@ -984,6 +984,58 @@ every other target                as for release 1.1
 The power figures come from the same bench runs, windows, corner and method as those of
 release 1.1, with the activity simulated on the recovered netlist.
 
+Minimum frame size
+==================
+
+Release 1.5 adds the register MINHITS (*REDONDELA-TV interface*, Minimum frame size) as
+a functional ECO on the routed 1.1 layout, released as the configuration
+``redondela_tv_minhits``. The RTL, the model, the case generator and the testbench change
+by the patches of ``eco/minhits``, which make applies to copies in the build folder. The
+patched RTL is synthesized again by the same script to give the netlist that equivalence
+compares the ECO layout with.
+
+The register file decodes word 0x009 and holds ``min_hits`` in nine flip-flops behind its
+unit clock gate, written under the rule of DRIFT. The egress compares the ``hits`` field
+of each result with ``min_hits`` at its input and masks ``eg_valid`` for a frame below it,
+so the output register, the skid entry and the egress clock gate load only kept results.
+``eg_ready`` is unchanged, so a suppressed result is taken in the cycle it is offered and
+``trk_ready`` still only selects a flip-flop's next value. The comparison sits in front
+of the egress's ``take`` tree, which adds its delay to the path from the eigensolver's
+result registers to the 254 word flip-flops.
+
+The 9-bit value crosses about 1.3 mm from the register file to the egress on ordinary
+timed paths, with repeaters every 350 um. It changes only while the block is idle and
+disabled, but no exception is set on it, so it is timed as any other path.
+
+The top level's latency checker drops the entry of a suppressed frame without judging its
+age. It counts the kept tracks taken by the egress and not yet transferred, because their
+entries stand in front of the suppressed frame's.
+
+The ECO keeps every cell of the 1.1 layout in its place and the clock tree's cells and
+sinks, and routes only the nets that it touches. Each new flip-flop joins a leaf of the
+register file's gated tree with room under the fanout limit of 8 within 100 um of the
+DRIFT register, and one leaf buffer like its neighbours takes those that find none. The
+flip-flops join the core reset tree and the scan-enable tree at leaves with room, and the
+``clk`` chain whose neighbouring pair is nearest the DRIFT register.
+
+================================  =================================================
+Target of release 1.5             Against release 1.1, slow corner unless named
+================================  =================================================
+setup slack, func and shift       at least 0.10 ns as sign-off reads it
+standard-cell area                at most 0.5% higher, 669,940 µm²
+full-load standard-cell power     within 1% of 31.72 mW, ``min_hits`` at 0
+idle standard-cell power          within 2% of 0.609 mW
+placement and clock tree          every 1.1 cell in its place, the new sinks and the
+                                  leaf buffer excepted by name
+LEF abstract and pin order        equal to 1.1's
+every other target                as for release 1.1
+================================  =================================================
+
+The setup target is the standard grade's margin. The ECO repairs setup to 0.15 ns on the
+flow's timer, since sign-off reads shift-mode setup up to 20 ps worse (Power and area
+recovery). The area target allows about 2,000 µm² of planned content with room for the
+crossing's repeaters and hold buffers.
+
 Speed grades
 ============
 

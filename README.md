@@ -11,7 +11,9 @@ comes in two speed grades of the same RTL, outline, pins and abstract: the
 standard grade with a core clock of 137.5 MHz, and the 150 MHz grade
 `redondela_tv_150`. The standard grade has a second implementation,
 `redondela_tv_lp`, with its unit clock gates on the ungated clock trunk for
-lower idle and partial-load power.
+lower idle and partial-load power, and a third, `redondela_tv_minhits`, which
+adds a minimum frame size (register MINHITS) to the routed 1.1 layout as a
+functional ECO.
 
 ![Routed layout](doc/layout.png)
 
@@ -22,8 +24,10 @@ registers in the west region, the moment unit and the eigensolver in the east
 region. `doc/placed.png` (`make picture-placed`) shows the placed cells of the
 same layout coloured by unit, the scan-enable and reset trees, repair and hold
 buffers apart, with a legend. `doc/layout_150.png` (`make picture GRADE=150`,
-run 25) shows the 150 MHz grade's routed layout, and `doc/layout_lp.png`
-(`make IMPL=lp picture`, run 29) the low-power implementation's.
+run 25) shows the 150 MHz grade's routed layout, `doc/layout_lp.png`
+(`make IMPL=lp picture`, run 29) the low-power implementation's, and
+`doc/layout_minhits.png` (`make IMPL=minhits picture`, run 33) the ECO
+layout of release 1.5.
 
 ![Clock network of redondela_tv_lp](doc/clock_network_lp.png)
 
@@ -35,6 +39,18 @@ on it, and each unit's gated tree in its own colour.
 middle of their registers.
 
 ## Status
+
+**Signed off: release 1.5, `redondela_tv_minhits`, commit 765f47d.**
+Release 1.5 adds a minimum frame size (register MINHITS at 0x024, ID
+0x52540002) to the standard grade as a functional ECO on the routed 1.1
+layout (`eco/minhits`, `doc/release_1.5.rst`). Every cell of the 1.1 layout
+keeps its place, the ECO adds 170 cells (2,727 um2, +0.41%), and the abstract
+is byte for byte release 1.1's. Its sign-off configuration
+`signoff/redondela_tv_minhits.toml` ended SIGNOFF PASS in the release record
+from a clean checkout (run 32 in `runs/index.rst`), and every
+own check and report passed. **Recommended for a chip that needs MINHITS:
+release 1.5; for one that does not: release 1.1**, whose ID register and
+behaviour the chip's software may already assume.
 
 **Not signed off: release 1.4, `redondela_tv_lp`, commit 3dfcade.** The
 low-power implementation of the standard grade passes every check of its own
@@ -80,50 +96,52 @@ Release 1.0 is commit 162bd73 (runs 15 and 16, `doc/release_1.0.rst`). RTL
 freeze is at commit a5a40ab, the last change of `rtl/`; the outline is fixed
 since then (core 1654.56 x 1179.36 um, die 1674.72 x 1202.04 um).
 
-The figures below come from commit 3dfcade, built from a clean checkout with
-an empty `build/` by one `make signoff-record` (run 29), which rebuilt the
-1.1, 1.2 and 1.3 layouts byte for byte as in run 25 and gave the same
-sign-off figures, and built and signed off `redondela_tv_lp`; nothing in it
-was run again by hand. The 1.1 column also cites runs 18 and 25, the 1.2
-column run 22 and the 1.3 column run 25, whose figures run 29 repeated. The
-commits after 3dfcade fix a bad-input target of the 150 MHz grade's views
-and change documents, records and pictures.
+The figures below come from commit 765f47d, built from a clean checkout
+with an empty `build/` by one `make signoff-record` (run 32, 06:13 to 09:30 UTC, 196 minutes),
+which rebuilt the 1.1, 1.2, 1.3 and 1.4 layouts with DEFs byte for byte as
+in run 29 (their GDS files differ only in time stamps) and gave the same
+sign-off figures, and built and signed off the ECO layout of release 1.5;
+nothing in it was run again by hand. The 1.1 column also cites run 18, the
+1.2 column run 22, the 1.3 column run 25 and the lp column run 29, whose
+figures run 32 repeated. The commits after 765f47d add a report and a
+bad-input target of the ECO (`make IMPL=minhits report-minhits-paths`,
+`check-minhits-floorplan-fails`), tool notes, documents and records.
 
 ## Targets and results
 
-| Target | Specification | Release 1.1, 137.5 MHz (run 18) | Release 1.2, 137.5 MHz (run 22) | Release 1.3, 150 MHz (run 25) | Release 1.4 lp, 137.5 MHz (run 29) | Source |
-|---|---|---|---|---|------|
-| Setup, every mode and corner | >= 0 at the grade's period (7.27 or 6.667 ns), 0.22 ns uncertainty, 5% OCV | +0.423 ns (func, slow) | +0.224 ns (func, slow) | +0.080 ns (func, slow) | +0.282 ns (func, slow) | sign-off |
-| Setup guard of the recovery, slow, func and shift | >= 0.10 ns (1.2 only) | | +0.224 ns, +0.478 ns | lp: >= 0.10 ns; +0.282 ns, +0.551 ns | | sign-off goal |
-| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.115 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | +0.101 ns (fast) | sign-off |
-| Recovery and removal at every clear | >= 0, both modes | recovery +4.167 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +4.210 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +3.373 ns (func, slow), removal +0.333 ns (shift, fast) | recovery +4.213 ns (func, slow), removal +0.270 ns (shift, fast) | own report `report-paths` |
-| `scan_en` setup to `clk` in the shift view, slow | within one shift cycle after the port's budget (11.78 ns) | 1.976 ns | 1.957 ns | 1.804 ns | 1.546 ns at the smallest input transition (1.1: 1.957 read so) | hand-off view |
-| Clock-pin slew, typical | <= 150 ps | 121 ps | 121 ps | 128 ps | 139 ps | sign-off |
-| Port skew at port registers | within the limits (0.5 ns clk, 0.6 ns in shift) | 0.092 ns func, 0.523 ns shift | 0.090 ns func, 0.516 ns shift | 0.108 ns func, 0.522 ns shift | 0.125 ns func, 0.125 ns shift | sign-off |
-| Memory clock pins against the mean of their capture registers, slow | balanced (1.3); lp: within 0.15 ns at slow and fast | -0.49 to +0.39 ns (run 26, `make compare-grades`) | -0.49 to +0.38 ns | -0.40 to +0.13 ns | -0.11 to +0.20 ns, **missed** (0.15) | own report `report-clocks` |
-| Flip-flop skew of `clk`, slow (typical, fast) | lp: <= 0.40 ns at slow, capture registers included | 0.854 ns (0.486, 0.285) | 0.847 ns (0.483, 0.283) | 1.039 ns (0.641, 0.413) | 0.224 ns (0.142, 0.117) | own report `report-clocks` |
-| Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | bench `workload` |
-| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
-| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) | | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | 41,093 synthesized, 47,218 placed | 40,710 synthesized, 46,804 placed | sign-off |
-| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | 666,015 um2 (lp: <= 673,273) | sign-off goal |
-| Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | 52.04%, 55.95% final | 51.83%, 55.77% final | own check |
-| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
-| Static IR drop | <= 3% per rail | 0.056% | 0.055% | 0.041% | 0.050% | sign-off |
-| DRC (main and extra rules), LVS, antennas, routing | clean | clean | clean | clean | clean | sign-off |
-| Frozen parts against 1.1 | 1.2: ports, pins, order, outline, clock tree, logic; chains, trees, ties. 1.3: ports, pins, order, outline | | unchanged (217 cells added, 889 removed, 1,417 resized) | unchanged | unchanged | sign-off `frozen`, own checks `check-frozen` and `check-views` |
-| LEF abstract against the standard grade's | equal but for what the layout changes (1.3) | | | equal but for the antenna figures of 349 pins | equal but for the antenna figures of 264 pins | own check `check-views` |
-| Equivalence, RTL to final netlist | proved | proved in two steps | proved in two steps | proved in two steps | proved in two steps | `make equivalence`, sign-off `equiv` and `rtl` |
-| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | pass at 6.667 ns; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | sign-off |
-| Clock gating | >= 90% of flops | 99.35% | 99.35% | 99.35% | 99.35% | own check |
-| Full-load standard-cell power, slow corner | recovery: <= 30.13 mW (5% under 1.1) | 31.72 mW | 31.46 mW (-0.83%), **missed** | 34.49 mW (reference of the grade) | 31.44 mW (-0.9%; lp: within 1% of 31.72) | own check |
-| Standard-cell power at sign-off's typical corner | recovery: <= 29.30 mW | 30.84 mW | 30.58 mW, **missed** | 34.05 mW | 30.53 mW (lp: <= 31.15) | sign-off goal (1.2), figure (1.3) |
-| Quarter-load power, slow corner | <= 40% of full load; recovery: <= 11.04 mW | 34.8% (11.04 mW) | 34.8% (10.94 mW) | 34.8% (12.01 mW) | 34.7% (10.91 mW; lp: <= 11.04) | own check |
-| Idle power, slow corner | <= 15% of full load; recovery: <= 0.609 mW | 1.9% (0.6088 mW) | 1.9% (0.6083 mW) | 1.9% (0.666 mW) | 1.5% (0.465 mW), **missed** (lp: <= 0.30) | own check |
-| Scan shift | every chain intact | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | own check |
-| Four-state reset | no unknown control output | none | none | none | none | own check |
-| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | own check |
-| Clock-path slew limit in the SDC | measured where set | no such limit | no such limit | no such limit | no such limit | own check |
-| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass | pass | pass | pass | own check `check-views` |
+| Target | Specification | Release 1.1, 137.5 MHz (run 18) | Release 1.2, 137.5 MHz (run 22) | Release 1.3, 150 MHz (run 25) | Release 1.4 lp, 137.5 MHz (run 29) | Release 1.5 MINHITS, 137.5 MHz (run 32) | Source |
+|---|---|---|---|---|---|---|---|
+| Setup, every mode and corner | >= 0 at the grade's period (7.27 or 6.667 ns), 0.22 ns uncertainty, 5% OCV | +0.423 ns (func, slow) | +0.224 ns (func, slow) | +0.080 ns (func, slow) | +0.282 ns (func, slow) | +0.348 ns (func, slow) | sign-off |
+| Setup guard, slow, func and shift | >= 0.10 ns (1.2, lp and 1.5) |  | +0.224 ns, +0.478 ns |  | +0.282 ns, +0.551 ns | +0.348 ns, +0.502 ns | sign-off goal |
+| Hold, every mode and corner | >= 0, 0.05 ns uncertainty, fast corner too | +0.115 ns (fast) | +0.117 ns (fast) | +0.118 ns (fast) | +0.101 ns (fast) | +0.115 ns (fast) | sign-off |
+| Recovery and removal at every clear | >= 0, both modes | recovery +4.167 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +4.210 ns (func, slow), removal +0.269 ns (shift, fast) | recovery +3.373 ns (func, slow), removal +0.333 ns (shift, fast) | recovery +4.213 ns (func, slow), removal +0.270 ns (shift, fast) | recovery +4.160 ns (func, slow), removal +0.269 ns (shift, fast) | own report `report-paths` |
+| `scan_en` setup to `clk` in the shift view, slow | within one shift cycle after the port's budget (11.78 ns) | 1.976 ns | 1.957 ns | 1.804 ns | 1.546 ns at the smallest input transition (1.1: 1.957 read so) | 1.977 ns | hand-off view |
+| Clock-pin slew, typical | <= 150 ps | 121 ps | 121 ps | 128 ps | 139 ps | 121 ps | sign-off |
+| Port skew at port registers | within the limits (0.5 ns clk, 0.6 ns in shift) | 0.092 ns func, 0.523 ns shift | 0.090 ns func, 0.516 ns shift | 0.108 ns func, 0.522 ns shift | 0.125 ns func, 0.125 ns shift | 0.093 ns func, 0.521 ns shift | sign-off |
+| Memory clock pins against the mean of their capture registers, slow | balanced (1.3); lp: within 0.15 ns at slow and fast | -0.49 to +0.39 ns (run 26, `make compare-grades`) | -0.49 to +0.38 ns | -0.40 to +0.13 ns | -0.11 to +0.20 ns, **missed** (0.15) | -0.49 to +0.39 ns | own report `report-clocks` |
+| Flip-flop skew of `clk`, slow (typical, fast) | lp: <= 0.40 ns at slow, capture registers included | 0.854 ns (0.486, 0.285) | 0.847 ns (0.483, 0.283) | 1.039 ns (0.641, 0.413) | 0.224 ns (0.142, 0.117) | 0.853 ns (0.486, 0.285) | own report `report-clocks` |
+| Throughput | 1,000 hits per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | 1,000 (with 25% of frames suppressed: 1,000) | bench `workload` |
+| Latency from the last second moment | 160 cycles (two lanes) | 144 cycles | 144 cycles | 144 cycles | 144 cycles | 144 cycles | RTL assertion, benches `short` and `workload` |
+| Cells (planned 31,000, corrected to 41,600; bar 1.5 x 62,000) |  | 40,710 synthesized, 46,637 placed | 40,710 synthesized, 45,965 placed | 41,093 synthesized, 47,218 placed | 40,710 synthesized, 46,804 placed | 40,792 synthesized, 46,807 placed | sign-off |
+| Standard-cell area | recovery: <= 653,300 um2 (2% under 1.1); 1.5: <= 669,940 um2 (0.5% over) | 666,607 um2 | 657,261 um2 (-1.40%), **missed** | 668,469 um2 | 666,015 um2 (lp: <= 673,273) | 669,334 um2 (+0.41%) | sign-off goal |
+| Utilization | 52% at the floorplan | 51.83%, 55.85% final | 51.83%, 55.37% final | 52.04%, 55.95% final | 51.83%, 55.77% final | 51.83%, 55.99% final | own check |
+| Die area | <= 2,013,081 um2 (frozen outline) | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | 2,013,080 um2 | sign-off goal |
+| Static IR drop | <= 3% per rail | 0.056% | 0.055% | 0.041% | 0.050% | 0.056% | sign-off |
+| DRC (main and extra rules), LVS, antennas, routing | clean | clean | clean | clean | clean | clean | sign-off |
+| Frozen parts against 1.1 | 1.2: ports, pins, order, outline, clock tree, logic; chains, trees, ties. 1.3 and lp: ports, pins, order, outline. 1.5: ports, pins, order, outline, placement, clock tree but the new sinks and leaf |  | unchanged (217 cells added, 889 removed, 1,417 resized) | unchanged | unchanged | as asked (170 cells added, 0 removed, resized or moved; 319 nets routed again) | sign-off `frozen`, own checks `check-frozen` and `check-views` |
+| LEF abstract against the standard grade's | equal but for what the layout changes (1.3); equal to 1.1's (1.5) |  |  | equal but for the antenna figures of 349 pins | equal but for the antenna figures of 264 pins | byte for byte 1.1's; 1.2's but for the antenna figures of 3 pins | own check `check-views` |
+| Equivalence, RTL to final netlist | proved | proved in two steps | proved in two steps | proved in two steps | proved in two steps | proved in two steps, on the patched RTL | `make equivalence`, sign-off `equiv` and `rtl` |
+| Bench on RTL and netlists, coverage, mutants | pass, 90% lines and branches | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | pass at 6.667 ns; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.3%, 98.4%; mutants 93% and 95% | pass; 99.4%, 98.6%; mutants 93% and 95% | sign-off |
+| Clock gating | >= 90% of flops | 99.35% | 99.35% | 99.35% | 99.35% | 99.35% | own check |
+| Full-load standard-cell power, slow corner | recovery: <= 30.13 mW (5% under 1.1); lp and 1.5: within 1% of 31.72 mW | 31.72 mW | 31.46 mW (-0.83%), **missed** | 34.49 mW (reference of the grade) | 31.44 mW (-0.9%) | 31.79 mW (+0.20%) | own check |
+| Standard-cell power at sign-off's typical corner | recovery: <= 29.30 mW | 30.84 mW | 30.58 mW, **missed** | 34.05 mW | 30.53 mW (lp: <= 31.15) | 30.91 mW | sign-off goal (1.2), figure (1.3, 1.5) |
+| Quarter-load power, slow corner | <= 40% of full load; recovery: <= 11.04 mW | 34.8% (11.04 mW) | 34.8% (10.94 mW) | 34.8% (12.01 mW) | 34.7% (10.91 mW; lp: <= 11.04) | 34.8% (11.06 mW) | own check |
+| Idle power, slow corner | <= 15% of full load; recovery: <= 0.609 mW; 1.5: within 2% of 0.609 mW | 1.9% (0.6088 mW) | 1.9% (0.6083 mW) | 1.9% (0.666 mW) | 1.5% (0.465 mW), **missed** (lp: <= 0.30) | 1.9% (0.611 mW, +0.36%) | own check |
+| Scan shift | every chain intact | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,282 flops | 8 chains, 4,291 flops (chain 1: 609) | own check |
+| Four-state reset | no unknown control output | none | none | none | none | none | own check |
+| TopMetal2 spacing (TM2.bR) | 5 um beside wide lines | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | no TopMetal2 shape | own check |
+| Clock-path slew limit in the SDC | measured where set | no such limit | no such limit | no such limit | no such limit | no such limit | own check |
+| Hand-off views against the block | Liberty within 2% or 5 ps, SDC as the source | pass | pass | pass | pass | pass | own check `check-views` |
 
 The sign-off command's power counts every cell and the SRAMs over the whole
 workload run at the typical corner (36.91 mW for 1.1, 36.65 mW for 1.2); the
@@ -170,11 +188,39 @@ against the standard grade's abstract, and its sign-off at 6.667 ns; the
 low-power implementation `redondela_tv_lp` of release 1.4 with its unit gates
 and ungated flip-flops on the trunk, its capture registers and memory clocks
 balanced in the tree stage and trimmed on the routed layout, its clock
-network report, picture and own target check, and its sign-off; make's
-command-line variables kept to the implementation that they name, and `make
--n signoff` running no sign-off.
+network report, picture and own target check, and its sign-off; the minimum
+frame size of release 1.5 as patches of the RTL, model, case generator and
+bench, the resynthesized patched RTL proved equal to the RTL and to the ECO
+layout, the functional ECO on the routed 1.1 database with its repair
+rounds, frozen table, own checks (power against 1.1, scan at the new chain
+lengths, reset, floorplan, design description, extra bench) and new-path
+report, and its sign-off; make's command-line variables kept to the
+implementation that they name, and `make -n signoff` running no sign-off.
 
 Open, and listed in the release notes:
+- The release bars of release 1.5 ran after the record (run 33); those of
+  releases 1.1 to 1.4 were not run again on run 32's layouts, whose DEFs are
+  byte for byte run 29's, on which run 30 ran them.
+- Release 1.5: the leaves of the register file's gated tree near the DRIFT
+  register had room for three of the nine new flip-flops, so the ECO adds one
+  leaf buffer for six; the frozen table excepts it and the nine sinks by name.
+- Release 1.5: the patched RTL, synthesized by the release's flat script, does
+  not give 1.1's cells in the units that the patch leaves alone (changing the
+  ID constant alone moves several hundred cells, run 31). Equivalence passes
+  regardless, but the cause, the flat build, is not mended, since release 1.1
+  is built by that script.
+- Release 1.5: the crossing from MINHITS to the egress's word registers is the
+  ECO layout's worst setup path (+0.348 ns at the slow corner, against 1.1's
+  +0.423 ns elsewhere); the same ECO at 150 MHz would need the comparison
+  registered beside the eigensolver (`doc/release_1.5.rst`).
+- Release 1.5: the bench holds twelve runs; six released runs and the
+  throughput run with a threshold run in the configuration's extra bench,
+  which sign-off runs only inside coverage and mutants and does not count at a
+  release, so `make IMPL=minhits check-minhits-extra` runs and judges them.
+  The unit benches of the register file and the egress were not patched.
+- Release 1.5: the floorplan and scan check judges a copy of the routed layout
+  without fill and signal wires, since it counts fill and cannot read routed
+  wires; sign-off's routing check judges the wire layers.
 - `redondela_tv_lp` (release 1.4) misses two of its own targets, which stand
   in `signoff/pending` (runs 28 and 29): idle standard-cell power at the slow
   corner is 0.465 mW against 0.30 (1.1: 0.609), because the ungated
@@ -260,9 +306,13 @@ check, equivalence of the placed netlist with the RTL, the sign-off command's
 early checks on the placed design, and the floorplan and scan check with a
 damaged copy that must fail; then the 150 MHz grade's description against
 its generator (with a wrong copy that must fail), `check-make-isolation`
-with its failing case, and for the 150 MHz grade and `redondela_tv_lp` each
+with its failing case, for the 150 MHz grade and `redondela_tv_lp` each
 the flow through placement with its log check, equivalence and early
-sign-off checks. It took 5.8 minutes on a clean clone (commit 3dfcade). CI
+sign-off checks, and for release 1.5 the patches applied, the patched RTL
+synthesized, the patched model's tests, the sign-off command's design and
+bench checks on the patched bench, its extra bench runs with a failing case,
+and the design description against its generator with a failing case. It
+took 10.0 minutes on a clean clone (commit cb4b63a, beside a release record that used most of the cores). CI
 leaves out routing, the whole sign-off, the hand-off views and the own
 checks of every implementation, which `make signoff` runs.
 
@@ -276,21 +326,29 @@ check-frozen`) and reports (`make report-ties report-paths report-clocks
 report-trees report-clock-network`) on the recovered layout. It then does the
 same for the 150 MHz grade (`signoff/redondela_tv_150.toml`) and for
 `redondela_tv_lp` (`signoff/redondela_tv_lp.toml`, with `check-lp-targets`),
-without the recovery and its frozen check. `IMPL=150` or `IMPL=lp` runs one
-alone and serves every target, into `build/redondela_tv_150` or
-`build/redondela_tv_lp` (`GRADE=150` is the same as `IMPL=150`). A variable
+without the recovery and its frozen check, and for release 1.5
+(`signoff/redondela_tv_minhits.toml`), whose layout is the ECO on the 1.1
+layout and whose own checks add `check-minhits-targets`,
+`check-minhits-floorplan`, `check-minhits-reset`, `check-minhits-design` and
+`check-minhits-extra`. `IMPL=150`, `IMPL=lp` or `IMPL=minhits` runs one
+alone and serves every target, into `build/redondela_tv_150`,
+`build/redondela_tv_lp` or `build/redondela_tv_minhits` (`GRADE=150` is the
+same as `IMPL=150`); `make IMPL=minhits` builds the 1.1 layout first where it
+is missing. A variable
 given on make's command line reaches only the implementation that it names,
 and `make -n signoff` runs no sign-off (`make check-make-isolation`).
 `make signoff-record` also writes `runs/signoff.csv`, and `make release` runs
-the release bars on all four. The whole `make signoff-record` took
-141 minutes in run 29. `make compare-grades` writes
+the release bars on all five. The whole `make signoff-record` took
+196 minutes in run 32. `make compare-grades` writes
 `doc/grade_comparison.rst`.
 `make check-faults check-views-fails check-moment-pass-fails report-paths-fails
 report-clocks-fails report-resets-fails report-trees-fails check-frozen-fails
 report-power-classes-fails report-clock-network-fails check-make-isolation-fails
-picture-clock-fails`, `make IMPL=150 check-views-fails` and `make IMPL=lp
-check-views-fails check-lp-targets-fails` show each own check and report
-failing on its bad input. Stage targets: `synth`, `floorplan`, `global-place`,
+picture-clock-fails`, `make IMPL=150 check-views-fails`, `make IMPL=lp
+check-views-fails check-lp-targets-fails` and `make IMPL=minhits
+check-views-fails check-minhits-targets-fails check-minhits-design-fails
+check-minhits-extra-fails check-minhits-floorplan-fails check-scan-fails`
+show each own check and report failing on its bad input. Stage targets: `synth`, `floorplan`, `global-place`,
 `trees`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `final`,
 `power-eco`, `views`. `tests/run_bench.sh` runs the bench alone.
 
@@ -311,7 +369,7 @@ OpenROAD flow's platform files are read where they are installed.
 | `flow/` | one script per layout stage, the flow's settings, the settings of the 150 MHz grade (`impl_150.mk`) and of the low-power implementation (`impl_lp.mk`), and the hand-off views |
 | `tools/` | the tool layer (commands, synthesis script, hooks) |
 | `scripts/` | the project's own checks and reports, the placed picture and the clock network picture |
-| `eco/` | the power and area recovery of release 1.2 and its repair rounds |
+| `eco/` | the power and area recovery of release 1.2 and its repair rounds; `eco/minhits/`, the minimum frame size of release 1.5: patches of the RTL, model, case generator and bench, the functional ECO, its repair rounds, make rules and own checks |
 | `signoff/` | the four sign-off configurations, their shared settings, the specification's limits of each implementation and the open items |
 | `doc/` | specification, interface, integration, pin order, design review, release notes |
 | `runs/` | the run table and the records of deciding runs |
