@@ -49,8 +49,9 @@ is byte for byte release 1.1's. Its sign-off configuration
 `signoff/redondela_tv_minhits.toml` ended SIGNOFF PASS in the release record
 from a clean checkout (run 32 in `runs/index.rst`), and every
 own check and report passed. **Recommended for a chip that needs MINHITS:
-release 1.5; for one that does not: release 1.1**, whose ID register and
-behaviour the chip's software may already assume.
+release 1.5; for one that does not: release 1.1**, which has 0.075 ns more
+setup margin at the slow corner and 0.06 mW less full-load power, and whose
+abstract and slot release 1.5 shares.
 
 **Not signed off: release 1.4, `redondela_tv_lp`, commit 3dfcade.** The
 low-power implementation of the standard grade passes every check of its own
