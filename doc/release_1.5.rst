@@ -14,7 +14,7 @@ The configuration is ``redondela_tv_minhits`` (``make IMPL=minhits``), and its l
 **Release 1.5 is signed off.** Its configuration ended SIGNOFF PASS in the release record
 from a clean checkout (run 32 in *Runs*), every own check and report passed there,
 including the power targets against release 1.1 (full load +0.20%, idle +0.36% at the
-slow corner). Its release bars ran after the record (run 33). Release 1.1 stays the
+slow corner), and its release bars ended SIGNOFF PASS, 31 checks (run 33). Release 1.1 stays the
 recommended layout for a chip that does not need MINHITS.
 
 Release 1.5 is built from commit 765f47d.

@@ -356,3 +356,14 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 669,334 cells, 1,951,322 core
      - ``32_closing_run.rst``
+   * - 33
+     - 765f47d
+     - release bars of the ECO layout, its bad inputs, equivalence,
+       side-by-side table and picture
+     - +0.348 (minhits, sign-off)
+     - 0
+     - +0.115
+     -
+     - 0
+     - 669,334 cells, 1,951,322 core
+     - ``33_release.rst``

@@ -47,8 +47,8 @@ layout (`eco/minhits`, `doc/release_1.5.rst`). Every cell of the 1.1 layout
 keeps its place, the ECO adds 170 cells (2,727 um2, +0.41%), and the abstract
 is byte for byte release 1.1's. Its sign-off configuration
 `signoff/redondela_tv_minhits.toml` ended SIGNOFF PASS in the release record
-from a clean checkout (run 32 in `runs/index.rst`), and every
-own check and report passed. **Recommended for a chip that needs MINHITS:
+from a clean checkout (run 32 in `runs/index.rst`) and in its release bars
+(run 33), and every own check and report passed. **Recommended for a chip that needs MINHITS:
 release 1.5; for one that does not: release 1.1**, which has 0.075 ns more
 setup margin at the slow corner and 0.06 mW less full-load power, and whose
 abstract and slot release 1.5 shares.
@@ -199,9 +199,13 @@ report, and its sign-off; make's command-line variables kept to the
 implementation that they name, and `make -n signoff` running no sign-off.
 
 Open, and listed in the release notes:
-- The release bars of release 1.5 ran after the record (run 33); those of
-  releases 1.1 to 1.4 were not run again on run 32's layouts, whose DEFs are
-  byte for byte run 29's, on which run 30 ran them.
+- The release bars of releases 1.1 to 1.4 were not run again on run 32's
+  layouts, whose DEFs are byte for byte run 29's, on which run 30 ran them;
+  release 1.5's passed (run 33).
+- Release 1.5 at its release bars, where the extra bench does not count: the
+  mutant draw caught 26 of 30, the bar itself; the survivors are in units
+  that the patch leaves alone, and the released runs that moved to the extra
+  bench catch three of them (run 33).
 - Release 1.5: the leaves of the register file's gated tree near the DRIFT
   register had room for three of the nine new flip-flops, so the ECO adds one
   leaf buffer for six; the frozen table excepts it and the nine sinks by name.
