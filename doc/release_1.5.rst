@@ -237,6 +237,9 @@ These are new in this release:
   run in the configuration's extra bench, which sign-off runs only inside its coverage
   and mutant checks and does not count at a release, so ``make IMPL=minhits
   check-minhits-extra`` runs and judges them (design review, E5).
+* At the release bars, where the extra bench does not count, the mutant draw caught 26
+  of 30, the bar itself; three of the survivors are caught by the released runs that
+  moved to the extra bench (run 33).
 * The unit benches of the register file and the egress test the released units and were
   not patched (design review, E6).
 * The floorplan and scan check judges a copy of the routed layout without fill and signal
