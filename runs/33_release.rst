@@ -64,6 +64,8 @@ Then, in the same clone:
   ... 32.356 mW, +2.00%`` and ``FAULT chain 3: 500 flops, not 600``.
 * ``make IMPL=minhits equivalence``: both steps ``Verdict: EQUIVALENT (exit 0)``.
 * ``make IMPL=minhits picture``: ``doc/layout_minhits.png``.
+* ``make compare-grades``: ``doc/grade_comparison.rst`` with the release-1.5 column
+  (1.1, 1.3, 1.4 and 1.5 side by side).
 
 The two targets added after 765f47d ran in the working folder on a layout
 byte for byte equal to record 32's (``cmp`` of the DEF):
