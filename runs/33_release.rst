@@ -73,6 +73,13 @@ byte for byte equal to record 32's (``cmp`` of the DEF):
 round (``FAIL u_frame_store.u_frame_ram1.u_macro is placed R0, not MX``), and
 ``report-minhits-paths`` wrote the new paths of *Release 1.5*.
 
-Not run in this session: the release bars of releases 1.1 to 1.4 on record
-32's layouts. Their DEFs are byte for byte record 29's, on which run 30 ran
-the release bars (1.1, 1.3 and lp PASS, 1.2 FAIL on its listed goals).
+``make release IMPLS=`` (09:50 to 10:09 UTC) then ran the release bars of the
+standard grade's two layouts of record 32: release 1.1 ended ``SIGNOFF PASS
+redondela_tv: 30 passed``, and release 1.2 ``SIGNOFF FAIL redondela_tv_eco
+(not signed off): 30 passed; failed: goals``, on the area and power goals that
+``signoff/pending`` lists, as in run 30.
+
+Not run in this session: the release bars of the 150 MHz grade and of
+``redondela_tv_lp`` on record 32's layouts (stopped at the start of the 150 MHz
+grade's, for the session's time). Their DEFs are byte for byte record 29's, on
+which run 30 ran the release bars (both PASS).

@@ -358,7 +358,7 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - ``32_closing_run.rst``
    * - 33
      - 765f47d
-     - release bars of the ECO layout, its bad inputs, equivalence,
+     - release bars of the ECO layout, 1.1 and 1.2, the ECO's bad inputs, equivalence,
        side-by-side table and picture
      - +0.348 (minhits, sign-off)
      - 0

@@ -199,9 +199,9 @@ report, and its sign-off; make's command-line variables kept to the
 implementation that they name, and `make -n signoff` running no sign-off.
 
 Open, and listed in the release notes:
-- The release bars of releases 1.1 to 1.4 were not run again on run 32's
+- The release bars of releases 1.3 and 1.4 were not run again on run 32's
   layouts, whose DEFs are byte for byte run 29's, on which run 30 ran them;
-  release 1.5's passed (run 33).
+  those of 1.5, 1.1 (PASS) and 1.2 (FAIL on its listed goals) ran (run 33).
 - Release 1.5 at its release bars, where the extra bench does not count: the
   mutant draw caught 26 of 30, the bar itself; the survivors are in units
   that the patch leaves alone, and the released runs that moved to the extra
