@@ -1,4 +1,5 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
+SYNTHESIZE_TRIAL = gatesyn tools/synth_trial.tcl
 LAYOUT = laypnr -exit
 EQUIVALENCE = tools/equivalence.sh
 LAYOUT_LOG_CHECK = tools/layout_log_check.sh
