@@ -176,6 +176,54 @@ report-minhits-paths: $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST) $
 	  done; \
 	done | tee $(TIMING_DIR)/minhits_paths.txt
 
+# Resynthesis trials: why the units that the patch leaves alone do not come
+# out of the released (flat) script as in release 1.1, and what keeps them.
+# Each trial runs the released script unchanged, through the trial wrapper:
+#   released        1.1's RTL, writing its choices; must give 1.1's netlist byte for byte
+#   id              1.1's RTL with only the ID constant changed
+#   id_like         the same, built as 1.1's choices tell
+#   patched_like    the patched RTL, built as 1.1's choices tell
+#   units_released  1.1's RTL in the units form, writing its border times
+#   units_patched   the patched RTL in the units form
+#   units_borders   the same, keeping 1.1's border times
+# The netlists are reports and go no further.
+RESYNTH = $(BUILD)/resynthesis
+MINHITS_RELEASED_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RESYNTH_TRIAL = $(SYNTHESIZE_TRIAL)
+.PHONY: report-minhits-resynthesis
+report-minhits-resynthesis: $(MINHITS_APPLIED) $(SYNTH)/synth.v $(MINHITS_START)/final.def
+	rm -rf $(RESYNTH) && mkdir -p $(RESYNTH)/id_src $(REPORTS_DIR) $(LOGS)
+	VERILOG_FILES="$(MINHITS_RELEASED_FILES)" TRIAL_CHOICES_OUT=$(RESYNTH)/choices_1.1.txt \
+	  $(RESYNTH_TRIAL) $(RESYNTH)/released > $(LOGS)/resynthesis_released.log 2>&1
+	cmp $(RESYNTH)/released/synth.v build/$(DESIGN_NAME)/synth/synth.v
+	cp -r rtl $(RESYNTH)/id_src/
+	sed -i "s/32'h5254_0001/32'h5254_0002/" $(RESYNTH)/id_src/rtl/reg_file.sv
+	test "$$(diff rtl/reg_file.sv $(RESYNTH)/id_src/rtl/reg_file.sv | grep -c '^>')" = 1
+	VERILOG_FILES="$(addprefix $(RESYNTH)/id_src/,$(MINHITS_RELEASED_FILES))" \
+	  $(RESYNTH_TRIAL) $(RESYNTH)/id > $(LOGS)/resynthesis_id.log 2>&1
+	VERILOG_FILES="$(addprefix $(RESYNTH)/id_src/,$(MINHITS_RELEASED_FILES))" TRIAL_CHOICES_IN=$(RESYNTH)/choices_1.1.txt \
+	  $(RESYNTH_TRIAL) $(RESYNTH)/id_like > $(LOGS)/resynthesis_id_like.log 2>&1
+	TRIAL_CHOICES_IN=$(RESYNTH)/choices_1.1.txt $(RESYNTH_TRIAL) $(RESYNTH)/patched_like > $(LOGS)/resynthesis_patched_like.log 2>&1
+	VERILOG_FILES="$(MINHITS_RELEASED_FILES)" TRIAL_BORDERS_OUT=$(RESYNTH)/borders_1.1.txt \
+	  TRIAL_NETLIST_OUT=$(RESYNTH)/units_released.v $(RESYNTH_TRIAL) $(RESYNTH)/units_released units \
+	  > $(LOGS)/resynthesis_units_released.log 2>&1
+	TRIAL_NETLIST_OUT=$(RESYNTH)/units_patched.v $(RESYNTH_TRIAL) $(RESYNTH)/units_patched units \
+	  > $(LOGS)/resynthesis_units_patched.log 2>&1
+	TRIAL_BORDERS_IN=$(RESYNTH)/borders_1.1.txt TRIAL_NETLIST_OUT=$(RESYNTH)/units_borders.v \
+	  $(RESYNTH_TRIAL) $(RESYNTH)/units_borders units > $(LOGS)/resynthesis_units_borders.log 2>&1
+	{ echo "released script through the trial wrapper: netlist byte for byte release 1.1's"; \
+	  for trial in id_like patched_like; do grep -h 'FLOW-063' $(LOGS)/resynthesis_$$trial.log | sed "s/^/$$trial: /"; done; \
+	  grep -h 'FLOW-113' $(LOGS)/resynthesis_units_borders.log | sed 's/^/units_borders: /'; echo; \
+	  python3 eco/minhits/resynthesis.py --flat-reference build/$(DESIGN_NAME)/synth/synth.v \
+	    --flat "ID constant only=$(RESYNTH)/id/synth.v" \
+	    --flat "ID constant only, 1.1's choices=$(RESYNTH)/id_like/synth.v" \
+	    --flat "patched RTL (files.synth)=$(SYNTH)/synth.v" \
+	    --flat "patched RTL, 1.1's choices=$(RESYNTH)/patched_like/synth.v" \
+	    --units-reference $(RESYNTH)/units_released.v \
+	    --units "patched=$(RESYNTH)/units_patched.v" --units "patched, 1.1's borders=$(RESYNTH)/units_borders.v"; \
+	} > $(REPORTS_DIR)/resynthesis.txt
+	cat $(REPORTS_DIR)/resynthesis.txt
+
 ci-minhits: check-minhits-design check-minhits-design-fails $(SYNTH)/synth.v
 	cd $(MINHITS_SOURCE) && python3 -m pytest -q model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff_function
