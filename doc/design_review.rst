@@ -304,10 +304,20 @@ ECO as it was built and tried (record 31). The design was changed as listed.
        hundred cells of the flat netlist; with units kept apart, the eigensolver, frame
        store, moment unit and others are also built again as their border times move.
      - medium
-     - Not changed: 1.1 is released from the flat script, and equivalence does not need
-       the same cells. The resynthesized netlist proves equal to the ECO layout's
-       register by register in seconds, and sign-off's ``equiv`` passes.
-     - equivalence trial on the first ECO netlist (record 31)
+     - Cause found, not mended in this release. The script gives 1.1's netlist byte for
+       byte from 1.1's RTL; with every operator built as 1.1's run built it the flat
+       netlist still moves (674 cells by type for the ID change), so the cause is the flat
+       build, which optimises the whole block as one. Units kept apart with 1.1's border
+       times held come out character for character as 1.1's units build in all eight
+       untouched units; but 1.1's layout comes from the flat netlist, and the units form
+       misses the clock by 0.48 ns by synthesis's estimate on the DRIFT register's
+       unregistered path into the time-walk product. Mending it needs a new standard-grade
+       layout built from units, with a register at that border, which an ECO on the 1.1
+       layout cannot be. Equivalence does not need the same cells: the resynthesized
+       netlist proves equal to the ECO layout's register by register, and sign-off's
+       ``equiv`` passes.
+     - equivalence trial on the first ECO netlist (record 31); resynthesis trials (record
+       34)
    * - E5
      - The bench takes twelve runs at most; the released twelve and seven new ones are 19.
      - medium

@@ -228,9 +228,15 @@ These are new in this release:
   name (design review, E1).
 * The patched RTL synthesized by the release's flat script does not give 1.1's cells in
   the units that the patch leaves alone; a change of the ID constant alone moves several
-  hundred cells (record 31). Equivalence does not need the same cells and passes, but
-  the cause, the flat build, is not mended, since 1.1 is released from that script
-  (design review, E4).
+  hundred cells (record 31). The cause is the flat build, which optimises the whole block
+  as one: the script repeats 1.1's netlist byte for byte, and holding every operator as
+  1.1's run built it changes nothing (record 34). Units kept apart with 1.1's border
+  times held come out as 1.1's units build in all eight untouched units, but 1.1's
+  layout comes from the flat netlist, and the units form misses the clock by 0.48 ns by
+  synthesis's estimate on the DRIFT register's path into the time-walk product. The
+  cause is not mended: that needs a new standard-grade layout built from units, with a
+  register at that border. Equivalence does not need the same cells and passes (design
+  review, E4).
 * The crossing from the register file to the egress is the ECO layout's worst path at the
   slow corner (+0.348 ns, against release 1.1's worst of +0.423 ns elsewhere). It carries a static value but is timed as an ordinary path.
 * The bench's twelve runs hold six of the released runs and six new ones; the other seven

@@ -367,3 +367,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 669,334 cells, 1,951,322 core
      - ``33_release.rst``
+   * - 34
+     - b6ac6c9
+     - release 1.5: seven resynthesis trials (flat with and without 1.1's
+       operator choices, units with and without 1.1's border times) against
+       release 1.1's netlists
+     - (estimate) +0.06 flat, -0.48 units
+     -
+     -
+     -
+     -
+     - 40,715 to 41,024 cells
+     - ``34_resynthesis_trials.rst``

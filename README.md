@@ -211,9 +211,14 @@ Open, and listed in the release notes:
   leaf buffer for six; the frozen table excepts it and the nine sinks by name.
 - Release 1.5: the patched RTL, synthesized by the release's flat script, does
   not give 1.1's cells in the units that the patch leaves alone (changing the
-  ID constant alone moves several hundred cells, run 31). Equivalence passes
-  regardless, but the cause, the flat build, is not mended, since release 1.1
-  is built by that script.
+  ID constant alone moves several hundred cells, run 31). The cause is the
+  flat build, which optimises the whole block as one; units kept apart with
+  1.1's border times held come out as 1.1's units build (run 34,
+  `make IMPL=minhits report-minhits-resynthesis`). It is not mended: 1.1's
+  layout comes from the flat netlist, and a units build misses the clock by
+  0.48 ns by synthesis's estimate on the DRIFT register's path into the
+  time-walk product, so the cure needs a new standard-grade layout with a
+  register at that border. Equivalence passes regardless.
 - Release 1.5: the crossing from MINHITS to the egress's word registers is the
   ECO layout's worst setup path (+0.348 ns at the slow corner, against 1.1's
   +0.423 ns elsewhere); the same ECO at 150 MHz would need the comparison
