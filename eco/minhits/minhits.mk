@@ -81,7 +81,7 @@ $(RELEASE_FINAL)/final.gds: $(RELEASE_FINAL)/final.def flow/stream_gds.py
 # scan check on the routed layout, the power targets against release 1.1
 # and the design description.
 MINHITS_CHECKS = check-clock-gating check-minhits-utilization check-clock-slew check-tm2 check-power check-scan \
-  check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-design check-minhits-extra
+  check-minhits-reset check-minhits-floorplan check-minhits-targets check-minhits-design check-minhits-extra check-minhits-units
 .PHONY: check-minhits-utilization check-minhits-reset check-minhits-floorplan check-minhits-floorplan-fails check-minhits-targets check-minhits-targets-fails \
   check-minhits-design check-minhits-design-fails ci-minhits
 
@@ -224,9 +224,11 @@ report-minhits-resynthesis: $(MINHITS_APPLIED) $(SYNTH)/synth.v $(MINHITS_START)
 	} > $(REPORTS_DIR)/resynthesis.txt
 	cat $(REPORTS_DIR)/resynthesis.txt
 
-ci-minhits: check-minhits-design check-minhits-design-fails $(SYNTH)/synth.v
+ci-minhits: check-minhits-design check-minhits-design-fails check-minhits-units check-minhits-units-fails $(SYNTH)/synth.v
 	cd $(MINHITS_SOURCE) && python3 -m pytest -q model/test_model.py
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 8 --out $(BUILD)/signoff_function
 	$(MAKE) IMPL=minhits check-minhits-extra check-minhits-extra-fails
+
+include eco/minhits/units.mk
 
 endif
