@@ -8,7 +8,7 @@ come from the plan's review of the low-power implementation's clock network, and
 L8 from a review of that network's design, made by a reviewer who had no part in it, on
 the design and on its first routed trial (run 3 of the trials in *Runs*, record 28),
 which ran while the review was under way. Rows R13 to R16 come from the plan's review
-of the minimum frame size (MINHITS), and E1 to E6 from the review of that functional
+of the minimum frame size (MINHITS), and E1 to E7 from the review of that functional
 ECO as it was built and tried (record 31). The design was changed as listed.
 
 .. list-table::
@@ -330,8 +330,9 @@ ECO as it was built and tried (record 31). The design was changed as listed.
      - The unit benches of the register file and the egress test the released units (ID
        0x52540001, no ``min_hits`` port) and were not patched.
      - low
-     - Not changed: the patched units are tested by the patched bench alone.
-     - none
+     - The two benches are patched for the release (``eco/minhits/units.patch``) and run
+       on the patched RTL in both simulators; the released benches stay as they are.
+     - ``make IMPL=minhits check-minhits-units`` and its failing cases (record 35)
 
    * - E7
      - In chain 2, ``eg_valid`` shifts into the egress's ``held_valid`` through a hold

@@ -14,8 +14,10 @@ The configuration is ``redondela_tv_minhits`` (``make IMPL=minhits``), and its l
 **Release 1.5 is signed off.** Its configuration ended SIGNOFF PASS in the release record
 from a clean checkout (run 32 in *Runs*), every own check and report passed there,
 including the power targets against release 1.1 (full load +0.20%, idle +0.36% at the
-slow corner), and its release bars ended SIGNOFF PASS, 31 checks (run 33). Release 1.1 stays the
-recommended layout for a chip that does not need MINHITS.
+slow corner), and its release bars ended SIGNOFF PASS, 31 checks (run 33). On the same record the
+release bars of 1.1, 1.3 and 1.4 passed, and those of 1.2 failed on its listed goals
+(runs 33 and 35). Release 1.1 stays the recommended layout for a chip that does not need
+MINHITS.
 
 Release 1.5 is built from commit 765f47d.
 
@@ -246,8 +248,9 @@ These are new in this release:
 * At the release bars, where the extra bench does not count, the mutant draw caught 26
   of 30, the bar itself; three of the survivors are caught by the released runs that
   moved to the extra bench (run 33).
-* The unit benches of the register file and the egress test the released units and were
-  not patched (design review, E6).
+* The patched unit benches of the register file and the egress (record 35) test the
+  9-bit ``hits`` field only, so saturation at 511 is tested at the top level alone, and
+  no MINHITS write is cut off by a reset there.
 * The floorplan and scan check judges a copy of the routed layout without fill and signal
   wires, since it counts fill in the utilization and cannot read routed wires; sign-off's
   routing check judges the wires' layers.

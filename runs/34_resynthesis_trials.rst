@@ -7,8 +7,10 @@ that a change of the ID constant alone moves several hundred cells. This run
 looks for the cause and for what would keep those units.
 
 ``make IMPL=minhits report-minhits-resynthesis`` at commit b6ac6c9, in the
-working folder, whose release-1.1 layout and patched synthesis are byte for
-byte record 32's (``cmp`` of ``final.def`` and ``synth.v``). It took 3 min 22 s.
+working folder, took 3 min 22 s. Since ``tools/tools.mk`` had gained the
+trials' command, make first ran the patched synthesis and every stage of the
+1.1 layout again; both came out byte for byte as in record 32 (``cmp`` of
+``synth.v`` and ``final.def`` against run 32's clone).
 Every trial runs the released synthesis script unchanged, through a wrapper
 that only adds writing or following the run's operator choices and the
 units' border times (*Tools*, section "Resynthesis trials"). The report is

@@ -379,3 +379,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      -
      - 40,715 to 41,024 cells
      - ``34_resynthesis_trials.rst``
+   * - 35
+     - 765f47d, a630dc8
+     - release bars of 1.3 and lp on record 32's layouts (clone of run 32);
+       release 1.5's patched unit benches and their failing cases (working
+       folder)
+     - +0.080 (150), +0.282 (lp), sign-off
+     - 0
+     - +0.118, +0.101
+     -
+     - 0
+     - 668,469 (150), 666,015 (lp) cells
+     - ``35_bars_and_unit_benches.rst``

@@ -104,9 +104,14 @@ in run 29 (their GDS files differ only in time stamps) and gave the same
 sign-off figures, and built and signed off the ECO layout of release 1.5;
 nothing in it was run again by hand. The 1.1 column also cites run 18, the
 1.2 column run 22, the 1.3 column run 25 and the lp column run 29, whose
-figures run 32 repeated. The commits after 765f47d add a report and a
-bad-input target of the ECO (`make IMPL=minhits report-minhits-paths`,
-`check-minhits-floorplan-fails`), tool notes, documents and records.
+figures run 32 repeated. The commits after 765f47d add reports and
+bad-input targets of the ECO (`make IMPL=minhits report-minhits-paths`,
+`check-minhits-floorplan-fails`, the resynthesis trials of run 34), the
+patched unit benches of run 35, tool notes, documents and records. Of the
+files that the layouts are built from, only `tools/tools.mk` changed (it
+gained the trials' command); the stages that this reran in the working
+folder gave the 1.1 layout and the patched synthesis byte for byte as in
+run 32 (run 34).
 
 ## Targets and results
 
@@ -199,9 +204,6 @@ report, and its sign-off; make's command-line variables kept to the
 implementation that they name, and `make -n signoff` running no sign-off.
 
 Open, and listed in the release notes:
-- The release bars of releases 1.3 and 1.4 were not run again on run 32's
-  layouts, whose DEFs are byte for byte run 29's, on which run 30 ran them;
-  those of 1.5, 1.1 (PASS) and 1.2 (FAIL on its listed goals) ran (run 33).
 - Release 1.5 at its release bars, where the extra bench does not count: the
   mutant draw caught 26 of 30, the bar itself; the survivors are in units
   that the patch leaves alone, and the released runs that moved to the extra
@@ -227,7 +229,9 @@ Open, and listed in the release notes:
   throughput run with a threshold run in the configuration's extra bench,
   which sign-off runs only inside coverage and mutants and does not count at a
   release, so `make IMPL=minhits check-minhits-extra` runs and judges them.
-  The unit benches of the register file and the egress were not patched.
+  The patched unit benches of the register file and the egress test only
+  the egress's 9-bit `hits` field (saturation at 511 is tested at the top
+  level) and cut no MINHITS write off by a reset (run 35).
 - Release 1.5: the floorplan and scan check judges a copy of the routed layout
   without fill and signal wires, since it counts fill and cannot read routed
   wires; sign-off's routing check judges the wire layers.
@@ -321,7 +325,8 @@ the flow through placement with its log check, equivalence and early
 sign-off checks, and for release 1.5 the patches applied, the patched RTL
 synthesized, the patched model's tests, the sign-off command's design and
 bench checks on the patched bench, its extra bench runs with a failing case,
-and the design description against its generator with a failing case. It
+the patched unit benches with their failing cases, and the design
+description against its generator with a failing case. It
 took 10.0 minutes on a clean clone (commit cb4b63a, beside a release record that used most of the cores). CI
 leaves out routing, the whole sign-off, the hand-off views and the own
 checks of every implementation, which `make signoff` runs.
@@ -339,8 +344,8 @@ same for the 150 MHz grade (`signoff/redondela_tv_150.toml`) and for
 without the recovery and its frozen check, and for release 1.5
 (`signoff/redondela_tv_minhits.toml`), whose layout is the ECO on the 1.1
 layout and whose own checks add `check-minhits-targets`,
-`check-minhits-floorplan`, `check-minhits-reset`, `check-minhits-design` and
-`check-minhits-extra`. `IMPL=150`, `IMPL=lp` or `IMPL=minhits` runs one
+`check-minhits-floorplan`, `check-minhits-reset`, `check-minhits-design`,
+`check-minhits-extra` and `check-minhits-units` (the patched unit benches). `IMPL=150`, `IMPL=lp` or `IMPL=minhits` runs one
 alone and serves every target, into `build/redondela_tv_150`,
 `build/redondela_tv_lp` or `build/redondela_tv_minhits` (`GRADE=150` is the
 same as `IMPL=150`); `make IMPL=minhits` builds the 1.1 layout first where it
@@ -357,8 +362,10 @@ report-power-classes-fails report-clock-network-fails check-make-isolation-fails
 picture-clock-fails`, `make IMPL=150 check-views-fails`, `make IMPL=lp
 check-views-fails check-lp-targets-fails` and `make IMPL=minhits
 check-views-fails check-minhits-targets-fails check-minhits-design-fails
-check-minhits-extra-fails check-minhits-floorplan-fails check-scan-fails`
-show each own check and report failing on its bad input. Stage targets: `synth`, `floorplan`, `global-place`,
+check-minhits-extra-fails check-minhits-floorplan-fails check-minhits-units-fails
+check-scan-fails` show each own check and report failing on its bad input.
+`make IMPL=minhits report-minhits-resynthesis` runs the resynthesis trials
+of run 34. Stage targets: `synth`, `floorplan`, `global-place`,
 `trees`, `place`, `cts`, `global-route`, `detail-route`, `eco`, `final`,
 `power-eco`, `views`. `tests/run_bench.sh` runs the bench alone.
 
