@@ -327,7 +327,7 @@ synthesized, the patched model's tests, the sign-off command's design and
 bench checks on the patched bench, its extra bench runs with a failing case,
 the patched unit benches with their failing cases, and the design
 description against its generator with a failing case. It
-took 10.0 minutes on a clean clone (commit cb4b63a, beside a release record that used most of the cores). CI
+took 10.5 minutes on a clean clone with an empty `HOME` (commit f581108). CI
 leaves out routing, the whole sign-off, the hand-off views and the own
 checks of every implementation, which `make signoff` runs.
 
