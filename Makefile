@@ -14,7 +14,7 @@ include tools/tools.mk
 # standard grade, and signoff, signoff-record and release serve every
 # implementation.
 GRADES = 150
-IMPLS = $(GRADES) lp minhits
+IMPLS = $(GRADES) lp minhits spare
 IMPL ?= $(GRADE)
 ifneq ($(IMPL),)
 IMPL_FILE = flow/impl_$(IMPL).mk
@@ -88,9 +88,17 @@ $(eval $(call inputs,global_place,$(COMMON) flow/global_place.tcl flow/scan_stit
 $(eval $(call inputs,trees,$(COMMON) flow/trees.tcl flow/fences.tcl flow/clock_gates.tcl flow/distribution.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_global_place.odb $(MEMORY_LIBS)))
 $(eval $(call inputs,detail_place,$(COMMON) flow/detail_place.tcl flow/fences.tcl $(SDC_FILE),$(LAYOUT_DIR)/4_trees.odb $(MEMORY_LIBS)))
 
+# An implementation that takes another's netlist as it is names it in
+# SYNTH_COPY.
+ifeq ($(SYNTH_COPY),)
 $(SYNTH)/synth.v: $(HASHES)/synth.sha
 	@mkdir -p $(LOGS) $(SYNTH)
 	$(SYNTHESIZE) $(SYNTH) 2>&1 | tee $(LOGS)/synth.log
+else
+$(SYNTH)/synth.v: $(SYNTH_COPY)
+	@mkdir -p $(SYNTH)
+	cp $< $@
+endif
 
 $(SYNTH)/units/units.txt: $(HASHES)/synth.sha
 	@mkdir -p $(LOGS) $(SYNTH)/units
@@ -409,6 +417,7 @@ check-make-isolation-fails:
 # one, each of which must pass; signoff-record also writes runs/signoff.csv
 include scripts/checks.mk
 include eco/minhits/minhits.mk
+include eco/spare/spare.mk
 include scripts/reports.mk
 include tests/unit/unit.mk
 
@@ -461,7 +470,8 @@ else
 # another implementation alone: its own layout, which no recovery follows, so
 # that the frozen check against release 1.1 does not apply; the low-power
 # implementation's own targets follow its reports
-OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),checks) check-reset-layout check-views $(REPORTS) \
+OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),$(if $(filter spare,$(IMPL)),$(SPARE_CHECKS),checks)) \
+  check-reset-layout check-views $(REPORTS) \
   $(if $(filter lp,$(IMPL)),check-lp-targets)
 signoff signoff-record: final views
 	status=0; \

@@ -48,11 +48,16 @@ proc clock_source {pin} {
   return [list 0 "" "a loop"]
 }
 
-# flip-flops, without memories and clock gates
+# flip-flops, without memories and clock gates; spare flip-flops apart
 set flops {}
+set spares 0
 foreach inst [all_registers -edge_triggered -cells] {
   set cell [get_lib_cells -of_objects $inst]
   if {[get_property $cell is_memory] || [get_name $cell] in $gate_cells} continue
+  if {[string match spare_* [get_full_name $inst]]} {
+    incr spares
+    continue
+  }
   lappend flops $inst
 }
 if {[llength $flops] == 0} {
@@ -84,6 +89,9 @@ foreach inst $flops {
 }
 
 # report
+if {$spares} {
+  puts "spare flip-flops $spares, counted apart: their clock pins are tied low until a change joins one to a gated leaf"
+}
 set total [llength $flops]
 set gated_pct [expr {100.0 * $gated_count / $total}]
 puts [format "flip-flops %d, behind a clock gate %d, on a free clock %d, from no clock port %d" \
