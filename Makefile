@@ -346,6 +346,8 @@ ci: model-test function-check
 .PHONY: ci-impl
 ifeq ($(IMPL),minhits)
 ci-impl: ci-minhits
+else ifeq ($(IMPL),spare)
+ci-impl: ci-spare
 else
 ci-impl: ci-flow
 	$(MAKE) IMPL=$(IMPL) place

@@ -745,6 +745,101 @@ Signals route on Metal1 to TopMetal1. Nothing is drawn on TopMetal2, which belon
 chip grid. The pin order along each edge is written by the flow and handed over as the
 edge pin order in the hand-off views.
 
+Spare cells
+-----------
+
+From release 1.6 the standard-grade layout carries a pool of spare cells, so that a small
+functional change after the base layers are frozen can be made in metal alone. The pool
+is added to the routed release-1.5 layout by a stage of its own, which leaves every
+release-1.5 cell in its place and the abstract as release 1.1's.
+
+The pool is sized from what the minimum frame size took in release 1.5: 9 scan
+flip-flops with 9 multiplexers and about 34 gates beside the register file, about 45
+gates at the egress input, and 79 repeaters on the 1.66 mm crossing between them. A
+change of about half that size must find its cells near its logic in any region, so a
+full group holds four flip-flops, four multiplexers, ten gates, two buffers and a delay
+cell for hold.
+
+Reach is set by delay. A one-gate fix turns one wire into two, out to a group and back,
+and at the slow corner a drive-1 gate on 250 µm of wire costs 0.3 to 0.4 ns, with 0.1 to
+0.2 ns more on the first driver's longer wire. Logic whose paths keep about 0.6 ns of
+slack is therefore served within 250 µm. The moment unit and the eigensolver, whose
+single-cycle accumulates and iteration loop have the least slack, are served within
+125 µm by groups of drive-2 gates, where such a fix costs about 0.3 ns. A reach is the
+Manhattan distance from a cell's centre to the middle of the group's cells.
+
+==========  ==============================================================  =======  ========
+Group       Cells                                                           Ties     Area µm²
+==========  ==============================================================  =======  ========
+full        4 ``sdfrbpq_1``, 4 ``mux2_1``, ``nand2_1``, ``nand2_2``,        6 low,   517.1
+            ``nor2_1``, ``nor2_2``, ``a21o_1``, ``a21o_2``,                 1 high
+            2 ``xnor2_1``, ``inv_1``, ``inv_2``, 2 ``buf_2``,
+            ``dlygate4sd3_1``
+critical    ``sdfrbpq_1``, ``mux2_2``, ``nand2_2``, ``nor2_2``,             2 low,   188.7
+            ``a21o_2``, ``xnor2_1``, ``inv_2``, ``buf_2``,                  1 high
+            ``dlygate4sd3_1``
+channel     2 ``sdfrbpq_1``, 2 ``mux2_1``, ``nand2_1``, ``nor2_1``,         3 low,   250.4
+            ``a21o_1``, ``inv_1``, ``buf_2``, ``dlygate4sd3_1``             1 high
+repeater    2 ``buf_4``, 2 ``buf_8``                                        1 low    83.5
+==========  ==============================================================  =======  ========
+
+Every spare input is tied: the inputs of the inverters, buffers and delay cells to the
+group's tie-high cell and all others, the flip-flops' data, scan-data and clock pins
+included, to its tie-low cells. Each tie cell drives at most 8 pins, the Liberty's fanout
+limit, so a group holds as many tie cells as its pins need rather than one of each
+level. Outputs are left unconnected. A spare flip-flop's clock pin is tied low, so that
+it never switches and is on no clock tree. Its reset and scan-enable pins join the core
+reset and ``scan_en`` trees now, because a metal-only change cannot add a buffer to a
+tree net that is full: a group's flip-flops go onto a leaf of the tree with room within
+60 µm, or else onto a new ``buf_2`` at the group, which also takes the groups within
+200 µm up to 8 loads and hangs from the nearest leaf with room. No trunk net takes a new
+load. Spare flip-flops are in no scan chain, and the clock-gating figure counts them
+apart. Spare instances, their tie cells and tie nets are named
+``spare_KINDNN_CELLDRIVE_INDEX`` (``spare_critical07_nand2_0``) and
+``spare_KINDNN_tielo_INDEX``, and the buffers added to the trees
+``tree_rst_n_spare_N`` and ``tree_scan_en_spare_N``.
+
+Groups are placed on the released layout from its cells, whose units are traced from
+the named registers. A set of groups with reach *r* covers the plane with diamonds of
+area 2 *r*², so a staggered grid (rows *r* apart, groups 2 *r* apart in a row, every
+other row shifted by *r*) is the densest that serves every point, one group per
+125,000 µm² at 250 µm and per 31,250 µm² at 125 µm. The plan takes candidate places on a
+grid of *r*/2 outside the memory column and its halo, and picks first the place that
+serves most cells not yet served. Each place is taken to reach 5 µm less than its bound,
+because a group spreads when it is legalized, and 25 µm less where the rows within
+20 µm have room for fewer than three groups. The moment unit and the eigensolver (31,408
+of the 43,222 logic cells outside the channels, most of the east region and the two lanes
+below the column) take 59 groups. The west strip, 272 µm wide beside the column, has two
+groups a row; its rows must be at most 2 × (250 − 272 / 4 − 5) = 354 µm apart, so four
+rows cover its 1,179 µm. One more full group serves the rest.
+
+Each SRAM channel takes a group at each mouth, inside its fence, and at a quarter and
+three quarters of its length, where its rows have room for twice the group within
+50 µm. Channels A and B, at 16% and 18% cell fill, hold all four. The table strip, two
+rows at 67% fill, has 215 to 406 µm² free at those places against 443, so it takes
+none, and its cells are served by the nearest logic group (126 µm at most in run 36).
+Repeater groups stand every 300 µm along the west-east channel south of the column and
+along the bypass corridor.
+
+==========================  ======  =====  ========
+Kind                        Groups  Cells  Area µm²
+==========================  ======  =====  ========
+critical                    59      708    11,133
+full                        9       252    4,654
+channel                     8       112    2,003
+repeater                    7       35     584
+pool                        83      1,107  18,374
+tree buffers                49      49     450
+==========================  ======  =====  ========
+
+The pool is 2.76% of release 1.1's standard-cell area of 666,607 µm², within the 1.0 to
+3.0% that it may take, and the utilization may rise from release 1.5's 55.99% by the
+pool's and its tree buffers' share of the core and no more (run 36). The spare report of
+the release-1.6 layout gives each logic cell's distance to its nearest group, the channels
+apart, the pool by type and region, and the local density around each group. The list of
+groups that a metal-only change reads (place, cells and instance names, and the free
+loads of each tie net) is written from the final layout with the hand-off views.
+
 Power grid and clock tree
 =========================
 

@@ -71,7 +71,7 @@ $(REPORTS_DIR)/scan_chains.txt: $(SPARE_START_CHAINS)
 # 1.5, the floorplan and scan check on the routed layout, and the targets
 # against release 1.5.
 SPARE_CHECKS = check-clock-gating check-spare-utilization check-clock-slew check-tm2 check-power check-scan \
-  check-spare-reset check-spare-floorplan check-spare-targets report-spares
+  check-spare-reset check-spare-floorplan check-spare-targets check-spare-abstract report-spares report-spare-endpoints
 .PHONY: check-spare-utilization check-spare-reset check-spare-floorplan check-spare-floorplan-fails \
   check-spare-targets check-spare-targets-fails
 
@@ -118,6 +118,47 @@ check-spare-targets-fails: $(RELEASE_FINAL)/final.def
 	! python3 eco/spare/targets.py $(FAULTS)/power_high.txt $(CHECKS_DIR)/clock_gating_layout.txt \
 	  $(CHECKS_DIR)/utilization_layout.txt $< signoff/pending > $(FAULTS)/spare_targets.txt 2>&1
 	grep '^FAIL full_slow: full-load standard-cell power 32.103 mW, +1.00%' $(FAULTS)/spare_targets.txt
+
+# The abstract and pin order byte for byte release 1.1's, written from the
+# 1.1 layout by the same view script; the failing case holds them to release
+# 1.2's, whose antenna figures differ on three pins.
+ABSTRACT_1_1 = build/$(DESIGN_NAME)/views_1.1/$(DESIGN_NAME)
+SPARE_ABSTRACT_REFERENCE ?= $(ABSTRACT_1_1)
+.PHONY: check-spare-abstract check-spare-abstract-fails
+$(ABSTRACT_1_1).lef $(ABSTRACT_1_1)_pins.txt &: FORCE
+	$(OWN_VARIABLES_ONLY) env -u VERILOG_FILES $(MAKE) -f Makefile --no-print-directory IMPL= GRADE= BUILD=build/$(DESIGN_NAME) \
+	  RELEASE_FINAL=build/$(DESIGN_NAME)/final VIEWS=build/$(DESIGN_NAME)/views_1.1 $(ABSTRACT_1_1).lef $(ABSTRACT_1_1)_pins.txt
+
+check-spare-abstract: $(VIEW).lef $(VIEW)_pins.txt $(if $(filter $(ABSTRACT_1_1),$(SPARE_ABSTRACT_REFERENCE)),$(ABSTRACT_1_1).lef)
+	@mkdir -p $(CHECKS_DIR)
+	{ cmp $(SPARE_ABSTRACT_REFERENCE).lef $(VIEW).lef && cmp $(SPARE_ABSTRACT_REFERENCE)_pins.txt $(VIEW)_pins.txt \
+	  && echo "PASS abstract and pin order byte for byte those of $(SPARE_ABSTRACT_REFERENCE)" \
+	  || { echo "FAIL abstract or pin order differs from $(SPARE_ABSTRACT_REFERENCE)"; exit 1; }; } \
+	  | tee $(CHECKS_DIR)/abstract.txt
+
+check-spare-abstract-fails: $(VIEW).lef
+	@mkdir -p $(FAULTS)
+	! $(MAKE) --no-print-directory IMPL=spare check-spare-abstract SPARE_ABSTRACT_REFERENCE=$(STANDARD_VIEW) \
+	  CHECKS_DIR=$(FAULTS) > $(FAULTS)/abstract.txt 2>&1
+	grep '^FAIL abstract or pin order differs from $(STANDARD_VIEW)' $(FAULTS)/abstract.txt
+
+# In CI, which builds no layout: the configuration, and the plan, report and
+# targets scripts on inputs that are not there, which each must refuse.
+.PHONY: ci-spare
+ci-spare:
+	@mkdir -p $(BUILD)
+	signoff validate $(SIGNOFF_CONFIG)
+	for command in "plan $(BUILD)/missing.def $(BUILD)/plan.txt" \
+	  "spare_report $(BUILD)/missing.def $(BUILD)/groups.txt $(BUILD)/spares.txt"; do \
+	  set -- $$command; status=0; python3 eco/spare/$$1.py $$2 $$3 $${4:-} > $(BUILD)/ci_$$1.txt 2>&1 || status=$$?; \
+	  test $$status = 2 || { echo "FAIL $$1 on a missing layout ended with status $$status, not 2"; exit 1; }; \
+	  grep -q 'no DEF' $(BUILD)/ci_$$1.txt || { echo "FAIL $$1 did not name the missing layout"; exit 1; }; \
+	done
+	status=0; python3 eco/spare/targets.py $(BUILD)/power.txt $(BUILD)/gating.txt $(BUILD)/utilization.txt \
+	  $(BUILD)/missing.def signoff/pending > $(BUILD)/ci_targets.txt 2>&1 || status=$$?; \
+	  test $$status = 2 || { echo "FAIL targets on missing inputs ended with status $$status, not 2"; exit 1; }
+	grep -q '^ERROR cannot read $(BUILD)/power.txt' $(BUILD)/ci_targets.txt
+	@echo "PASS the spare scripts refuse missing inputs"
 
 -include eco/spare/report.mk
 
