@@ -330,11 +330,19 @@ proc scan_loads {net} {
   list $loads $ports
 }
 
+# spare flip-flops stand in no chain until a change stitches one in
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     lappend scan_flops $inst
   }
+}
+if {$spare_flops} {
+  puts "     $spare_flops spare flip-flops, counted apart"
 }
 set chained {}
 set chain_faults 0

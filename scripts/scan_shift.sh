@@ -49,11 +49,16 @@ PY
 [[ $? -ne 0 ]] && exit 1
 
 # Each chain is held to its length in the flow's chain report, and all of
-# them to the netlist's count of scan flops.
-flops=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist")
+# them to the netlist's count of scan flops. Spare flip-flops stand in no
+# chain until a change stitches one in, and are counted apart.
+flops=$(grep -E '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -cvE '^ *sg13g2_sdf[a-z0-9_]* +\\?spare_' || true)
+spares=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* +\\?spare_' "$netlist" || true)
 if [[ $flops -eq 0 ]]; then
   echo "ERROR $netlist has no scan flops"
   exit 2
+fi
+if [[ $spares -ne 0 ]]; then
+  echo "spare flip-flops $spares, counted apart"
 fi
 lengths=()
 if [[ -n "$report" ]]; then

@@ -65,6 +65,7 @@ $(RELEASE_FINAL)/final.gds: $(RELEASE_FINAL)/final.def flow/stream_gds.py
 $(REPORTS_DIR)/scan_chains.txt: $(SPARE_START_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
+check-scan check-scan-fails $(FAULTS)/chain_cut.v: $(REPORTS_DIR)/scan_chains.txt
 
 # The own checks of the spare layout: those of the standard grade, with the
 # four-state reset on release 1.5's RTL and netlist, the chains of release
