@@ -790,10 +790,12 @@ limit, so a group holds as many tie cells as its pins need rather than one of ea
 level. Outputs are left unconnected. A spare flip-flop's clock pin is tied low, so that
 it never switches and is on no clock tree. Its reset and scan-enable pins join the core
 reset and ``scan_en`` trees now, because a metal-only change cannot add a buffer to a
-tree net that is full: a group's flip-flops go onto a leaf of the tree with room within
-60 µm, or else onto a new ``buf_2`` at the group, which also takes the groups within
-200 µm up to 8 loads and hangs from the nearest leaf with room. No trunk net takes a new
-load. Spare flip-flops are in no scan chain, and the clock-gating figure counts them
+tree net that is full: a group's flip-flops go onto a net of the tree that has room and
+a pin within 60 µm of the group, a leaf or a branch, or else onto a new ``buf_2`` at the
+group, which also takes the groups within 200 µm up to 8 loads and hangs from the
+nearest leaf with room. No new buffer hangs from a branch, so the trunks keep their
+shape. Spare flip-flops are never clocked, so only the limits of slew, capacitance and
+fanout bind these nets. Spare flip-flops are in no scan chain, and the clock-gating figure counts them
 apart. Spare instances, their tie cells and tie nets are named
 ``spare_KINDNN_CELLDRIVE_INDEX`` (``spare_critical07_nand2_0``) and
 ``spare_KINDNN_tielo_INDEX``, and the buffers added to the trees

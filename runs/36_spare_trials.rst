@@ -40,9 +40,12 @@ the supply). The new buffers hung from the nearest net with room by the place
 of its driver, which picked trunk nets whose drivers stand near a group but
 whose wires span the block. Trial 3 measured the distance to the nearest pin
 of each net instead (6 nets flagged, ``tree_rst_n_net_1`` at 0.79). Trial 4
-takes leaves only, so that no trunk net gains a load: 6 nets are flagged, the
-worst ``tree_rst_n_net_80`` at 0.79 of the supply, by the placement estimate
-before routing. The repair buffered three of the new spare reset nets
+hangs new buffers from leaves only (nets that drive flip-flops), so that no
+buffer and its wire hang from a branch: 6 nets are flagged, the worst
+``tree_rst_n_net_80`` at 0.79 of the supply, by the placement estimate before
+routing. Spare flip-flops still join any tree net with room and a pin within
+60 um, so 41 branch nets of the two trees gained a flip-flop's pin (counted
+from the final DEF by ``eco/spare/rerouted.py``). The repair buffered three of the new spare reset nets
 (``load_slew17391`` to ``17393``). The warning stays as a weakness of the
 release; the sign-off's electrical check judges slew, capacitance and fanout,
 and all pass.

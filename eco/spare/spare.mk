@@ -72,7 +72,8 @@ check-scan check-scan-fails $(FAULTS)/chain_cut.v: $(REPORTS_DIR)/scan_chains.tx
 # 1.5, the floorplan and scan check on the routed layout, and the targets
 # against release 1.5.
 SPARE_CHECKS = check-clock-gating check-spare-utilization check-clock-slew check-tm2 check-power check-scan \
-  check-spare-reset check-spare-floorplan check-spare-targets check-spare-abstract report-spares report-spare-endpoints
+  check-spare-reset check-spare-floorplan check-spare-targets check-spare-abstract report-spares report-spare-endpoints \
+  report-spare-nets
 .PHONY: check-spare-utilization check-spare-reset check-spare-floorplan check-spare-floorplan-fails \
   check-spare-targets check-spare-targets-fails
 
@@ -142,6 +143,12 @@ check-spare-abstract-fails: $(VIEW).lef
 	! $(MAKE) --no-print-directory IMPL=spare check-spare-abstract SPARE_ABSTRACT_REFERENCE=$(STANDARD_VIEW) \
 	  CHECKS_DIR=$(FAULTS) > $(FAULTS)/abstract.txt 2>&1
 	grep '^FAIL abstract or pin order differs from $(STANDARD_VIEW)' $(FAULTS)/abstract.txt
+
+# the nets whose wiring differs from release 1.5's, by cause
+.PHONY: report-spare-nets
+report-spare-nets: $(SPARE_START)/final.def $(RELEASE_FINAL)/final.def
+	@mkdir -p $(REPORTS_DIR)
+	python3 eco/spare/rerouted.py $^ | tee $(REPORTS_DIR)/rerouted.txt
 
 # In CI, which builds no layout: the configuration, and the plan, report and
 # targets scripts on inputs that are not there, which each must refuse.

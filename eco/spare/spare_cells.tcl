@@ -188,11 +188,11 @@ proc nearest {nets x y need {within_reach 0}} {
 }
 
 # The spare flip-flops' reset and scan-enable pins join the core reset and
-# scan_en trees: on a leaf with room near the group, or else on a new buffer
-# at the group, which takes the groups within its wider reach too and hangs
-# from the nearest leaf with room. The trunks take no new load, so that their
-# wires stay as they are. Spare flip-flops are never clocked, so only the
-# limits of slew, capacitance and fanout bind these nets.
+# scan_en trees: on a tree net with room and a pin near the group, or else on
+# a new buffer at the group, which takes the groups within its wider reach too
+# and hangs from the nearest leaf with room, so that no new wire hangs from a
+# branch. Spare flip-flops are never clocked, so only the limits of slew,
+# capacitance and fanout bind these nets.
 set tree_buffers {}
 foreach {tree pin} {tree_rst_n RESET_B tree_scan_en SCE} {
   set nets [tree_nets $tree]
