@@ -657,6 +657,35 @@ chains 599 or 600 and chain 7 85, and the shift pattern of each chain is one lon
 that count. The ``shift`` views and the asks on ``scan_en`` are those of release 1.1
 within a few picoseconds.
 
+The spare-cell layout
+=====================
+
+Release 1.6 adds a pool of spare cells to the release-1.5 layout (configuration
+``redondela_tv_spare``), and it is the standard grade's mainline from then on. The macro
+is the release-1.5 macro with the same name, outline, pins, pin order, memories,
+constraints and port budgets, and its LEF abstract is byte for byte release 1.1's, so the
+chip places it in the 1.1 layout's slot. Its views are built into
+``build/redondela_tv_spare/views/`` by ``make IMPL=spare views``, with the same files and
+names and one more, ``redondela_tv_spare_groups.txt``, the list of spare groups that a
+later metal-only change reads. The interface is release 1.5's.
+
+The clock tree keeps its cells and sinks. The router moved 20 clock nets beside the new
+wires, so the insertion delays differ from release 1.5's by a few picoseconds:
+
+===========  ========================================  ========  ========  ========
+Clock        Reference register (clock pin)            Slow      Typical   Fast
+===========  ========================================  ========  ========  ========
+``clk``      ``u_eigen_solver.scale_shift[5]``         1.828 ns  1.160 ns  0.775 ns
+``apb_clk``  ``u_apb_bridge.req_wdata[6]``             0.665 ns  0.417 ns  0.275 ns
+===========  ========================================  ========  ========  ========
+
+The figures are the mean arrivals at the registers. The spare flip-flops' clock pins are
+tied low, so they are no sinks of the chip's clock. Standard-cell power differs from
+release 1.5's by at most 0.1% at every corner and load (full load 31.802 mW, quarter
+load 11.068 mW and idle 0.613 mW at the slow corner), since the spares never switch and
+add leakage only. The scan chains are release 1.5's, and the spare flip-flops are in
+none.
+
 Chip-level requirements
 =======================
 

@@ -381,12 +381,14 @@ and holds the SRAM access enables low. ``scan_mode`` connects ``rst_n`` and
 resets must be held high while shifting. In functional operation both test inputs are
 held low.
 
-Minimum frame size (release 1.5 layout)
-=======================================
+Minimum frame size (release 1.5 and 1.6 layouts)
+================================================
 
 The layout of release 1.5 (configuration ``redondela_tv_minhits``) adds a minimum
-frame size to the 1.1 design. Everything above holds for it, with the changes below.
-The ports, pins and timing views are those of release 1.1.
+frame size to the 1.1 design, and the layout of release 1.6 (configuration
+``redondela_tv_spare``) is that layout with spare cells, which change no port, register
+or chain. Everything above holds for both, with the changes below. The ports, pins and
+timing views are those of release 1.1.
 
 =========  ========  =======  ======  ==========  ========  =============================================
 Address    Register  Bits     Access  Reset       Field     Content
