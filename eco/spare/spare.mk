@@ -7,7 +7,7 @@ SPARE_START = $(MINHITS_BUILD)/eco_final
 SPARE_START_CHAINS = $(MINHITS_BUILD)/reports/scan_chains.txt
 $(SPARE_START)/final.def $(SPARE_START)/final.odb $(SPARE_START_CHAINS) $(SYNTH_COPY) &: FORCE
 	$(OWN_VARIABLES_ONLY) env -u VERILOG_FILES $(MAKE) -f Makefile --no-print-directory IMPL=minhits GRADE= \
-	  $(SPARE_START)/final.def $(SYNTH_COPY)
+	  BUILD=$(MINHITS_BUILD) $(SPARE_START)/final.def $(SYNTH_COPY)
 
 SPARE_ECO = $(BUILD)/eco
 SPARE_START_SPEF = $(SPARE_ECO)/extraction/start_slow.spef $(SPARE_ECO)/extraction/start_fast.spef
