@@ -97,6 +97,7 @@ $(SYNTH)/synth.v: $(HASHES)/synth.sha
 else
 $(SYNTH)/synth.v: $(SYNTH_COPY)
 	@mkdir -p $(SYNTH)
+	rm -rf $(SYNTH)/hints && cp -r $(dir $(SYNTH_COPY))hints $(SYNTH)/hints
 	cp $< $@
 endif
 
