@@ -108,6 +108,17 @@ check-spare-floorplan-fails: $(RELEASE_FINAL)/final.def
 	  CHECKS_DIR=$(FAULTS) > $(FAULTS)/check_floorplan.txt 2>&1
 	grep 'FAIL u_frame_store.u_frame_ram1.u_macro is placed R0, not MX' $(FAULTS)/check_floorplan.txt
 
+# the same on a copy with a spare flip-flop stitched into the head of chain 0
+.PHONY: check-spare-chain-fails
+check-spare-chain-fails: $(RELEASE_FINAL)/final.def
+	@mkdir -p $(FAULTS)/placed $(FAULTS)/chain
+	$(MAKE) --no-print-directory IMPL=spare check-spare-floorplan CHECKS_DIR=$(FAULTS)/placed > $(FAULTS)/placed/log.txt 2>&1
+	python3 tests/faults/spare_in_chain.py $(FAULTS)/placed/placed.def spare_full01_flop1_0 $(FAULTS)/spare_in_chain.def
+	! $(MAKE) --no-print-directory IMPL=spare check-spare-floorplan SPARE_FLOORPLAN_DEF=$(FAULTS)/spare_in_chain.def \
+	  CHECKS_DIR=$(FAULTS)/chain > $(FAULTS)/chain/log.txt 2>&1
+	grep '^FAIL chain 0 holds spare_full01_flop1_0, clocked from nothing' $(FAULTS)/chain/check_floorplan.txt
+	grep '^FAIL 4292 of 4291 scan flops are on a chain' $(FAULTS)/chain/check_floorplan.txt
+
 check-spare-targets: $(RELEASE_FINAL)/final.def
 	@mkdir -p $(CHECKS_DIR)
 	python3 eco/spare/targets.py $(CHECKS_DIR)/power.txt $(CHECKS_DIR)/clock_gating_layout.txt \
