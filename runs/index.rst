@@ -391,3 +391,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 668,469 (150), 666,015 (lp) cells
      - ``35_bars_and_unit_benches.rst``
+   * - 36
+     - b0a2f70 to ddb93da
+     - release 1.6: spare-cell stage trials on the 1.5 layout (area, tree
+       hook-up, frozen table, reach after legalization) and the working
+       layout's whole sign-off and own checks
+     - +0.333 (spare, sign-off)
+     - 0
+     - +0.118
+     -
+     - 0
+     - 688,158 cells, pool 18,374
+     - ``36_spare_trials.rst``
