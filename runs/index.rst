@@ -403,3 +403,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 688,158 cells, pool 18,374
      - ``36_spare_trials.rst``
+   * - 37
+     - 2e402d7
+     - closing record of release 1.6: six configurations from a clean
+       checkout by one ``make signoff-record`` (244 min); 1.1 to 1.5 byte for
+       byte run 32's, the spare layout SIGNOFF PASS with every own check
+     - +0.333 (spare, sign-off)
+     - 0
+     - +0.118
+     -
+     - 0
+     - 688,158 cells, pool 18,374
+     - ``37_closing_run.rst``

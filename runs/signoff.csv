@@ -101,3 +101,23 @@ redondela_tv_minhits,setup_slack_ns,0.348233
 redondela_tv_minhits,synth_cells,40792
 redondela_tv_minhits,timed_endpoints,23622
 redondela_tv_minhits,wire_length_um,2.39578e+06
+redondela_tv_spare,bench_cycles,8744
+redondela_tv_spare,bench_hits_per_kcycle,1000
+redondela_tv_spare,bench_load_end_ns,63061.7
+redondela_tv_spare,bench_load_start_ns,13836.5
+redondela_tv_spare,bench_max_track_wait,542
+redondela_tv_spare,bench_quarter_hits_per_kcycle,251.7
+redondela_tv_spare,bench_stream_cycles,6772
+redondela_tv_spare,cell_area_um2,688158
+redondela_tv_spare,core_area_um2,1.95132e+06
+redondela_tv_spare,die_area_um2,2.01308e+06
+redondela_tv_spare,excepted_endpoints,1272
+redondela_tv_spare,exceptions,12
+redondela_tv_spare,hold_slack_ns,0.118001
+redondela_tv_spare,max_delays_ns,30.905
+redondela_tv_spare,period_ns,7.27
+redondela_tv_spare,power_mw,36.9932
+redondela_tv_spare,setup_slack_ns,0.332577
+redondela_tv_spare,synth_cells,40792
+redondela_tv_spare,timed_endpoints,23622
+redondela_tv_spare,wire_length_um,2.42269e+06
