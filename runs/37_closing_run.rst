@@ -107,11 +107,12 @@ Beside the record, once it had left each implementation, the bad inputs of
 the standard grade, the 150 MHz grade, ``redondela_tv_lp`` and the ECO of
 release 1.5 failed each own check and report as expected (each step's status
 0), and ``make equivalence`` proved the final netlists of 1.2, 1.3, 1.4 and
-1.5 equal to their RTL. The spare layout's bad inputs, its equivalence and its
-pictures started when the record ended; their results were not in when this
-record was written. The pictures committed with it were drawn in the working
-folder from a DEF byte for byte the record's, and the working folder's
-``make IMPL=spare equivalence`` gave EQUIVALENT (run 36's layout).
+1.5 equal to their RTL. After the record ended, the spare layout's bad inputs (``check-views-fails``,
+``check-spare-targets-fails``, ``check-spare-floorplan-fails``,
+``check-spare-abstract-fails``, ``report-spares-fails``, ``check-scan-fails``
+and ``ci-spare``) failed as expected, ``make IMPL=spare equivalence`` gave
+EQUIVALENT, and the two pictures came out byte for byte those committed from
+the working folder (16:57 to 17:00 UTC).
 
 Not run in this record: the release bars of the six configurations, and the
 spare layout's chain-count bad input (``check-spare-chain-fails``), which was
