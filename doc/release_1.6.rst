@@ -18,7 +18,10 @@ and report of it passed there: the power targets against release 1.5, the pool's
 and reach, the chains at release 1.5's lengths, the reset, the floorplan and scan check,
 the abstract byte for byte release 1.1's and the hand-off views. The same record
 rebuilt the 1.1 to 1.5 layouts byte for byte in their DEF. The release bars of run 37's
-layouts have not been run yet.
+layouts (``make release`` in its clone, run 38) passed on the spare layout with the same
+figures (SIGNOFF PASS, 31 checks; setup +0.333 ns, hold +0.118 ns; lines 98.8%, branches
+98.259%, mutants 26 of 30 and 18 of 20 in control logic), and on 1.1, 1.3, 1.4 and 1.5;
+release 1.2 ended SIGNOFF FAIL on its two listed goals alone.
 
 The pool
 ========
@@ -220,3 +223,9 @@ Known weaknesses
 * The chain and floorplan checks count spare flip-flops apart by their name prefix.
   ``make IMPL=spare check-spare-chain-fails`` stitches one into chain 0 of a copy and sees
   the floorplan and scan check fail; the scan shift has no such case.
+* At the release bars the mutant draw, taken from release 1.5's patched RTL, caught 26 of
+  30, exactly the bar of 85%, as release 1.5's did (runs 33 and 38). Of the four
+  survivors, the eigensolver's ``direction_b[0]`` at step 28 and ``eg_ux`` at step 31 are
+  caught by the extra bench, which a release does not count; ``u_apb_bridge.busy`` stuck
+  at 0 and ``u_hit_ingress.frame_open`` never reset are two of the three survivors without
+  a test that every release lists (*REDONDELA-TV releases*, Open in every release).

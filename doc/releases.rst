@@ -15,17 +15,17 @@ and partial-load power, a functional ECO ``redondela_tv_minhits`` that adds a mi
 frame size (register MINHITS) to the routed 1.1 layout, and the spare cells of release 1.6
 on the routed 1.5 layout.
 
-=======  ========================  ===================  ==========================================  ======================
+=======  ========================  ===================  ==========================================  ==================================
 Release  Configuration             Commit               Verdict                                     Records
-=======  ========================  ===================  ==========================================  ======================
-1.6      ``redondela_tv_spare``    2e402d7              signed off; release bars not yet run        36, 37
-1.5      ``redondela_tv_minhits``  765f47d              signed off                                  31 to 35
-1.4      ``redondela_tv_lp``       3dfcade              not signed off, two own targets missed      28 to 30, 32, 35
-1.3      ``redondela_tv_150``      e5a5e28              signed off at 150 MHz                       24 to 26, 32, 35
-1.2      ``redondela_tv_eco``      775e169              not signed off, two goals missed            20 to 23, 25, 26, 32, 33
-1.1      ``redondela_tv``          d935fcb              signed off at 137.5 MHz                     18, 19, 25, 26, 32, 33
+=======  ========================  ===================  ==========================================  ==================================
+1.6      ``redondela_tv_spare``    2e402d7              signed off                                  36 to 38
+1.5      ``redondela_tv_minhits``  765f47d              signed off                                  31 to 35, 37, 38
+1.4      ``redondela_tv_lp``       3dfcade              not signed off, two own targets missed      28 to 30, 32, 35, 37, 38
+1.3      ``redondela_tv_150``      e5a5e28              signed off at 150 MHz                       24 to 26, 32, 35, 37, 38
+1.2      ``redondela_tv_eco``      775e169              not signed off, two goals missed            20 to 23, 25, 26, 32, 33, 37, 38
+1.1      ``redondela_tv``          d935fcb              signed off at 137.5 MHz                     18, 19, 25, 26, 32, 33, 37, 38
 1.0      ``redondela_tv``          162bd73              signed off                                  15, 16
-=======  ========================  ===================  ==========================================  ======================
+=======  ========================  ===================  ==========================================  ==================================
 
 The records are those of *Runs*. A layout is signed off only where its configuration
 ended SIGNOFF PASS on the sign-off command and every release target of its own was met.
@@ -49,8 +49,9 @@ with setup +0.333 ns and hold +0.118 ns, and every own check and report of it pa
 full-load power +0.05% and idle +0.33% against release 1.5 at the slow corner, the
 chains at release 1.5's lengths, the abstract byte for byte release 1.1's. The same
 record rebuilt the 1.1, 1.2, 1.3, 1.4 and 1.5 layouts byte for byte in their DEF as run
-32 did. The release bars of this record have not been run yet. The release note is
-*REDONDELA-TV release 1.6*.
+32 did. The release bars of the six layouts of this record (run 38) passed on 1.1, 1.3,
+1.4, 1.5 and 1.6, and ended SIGNOFF FAIL on release 1.2's two listed goals alone, with
+the same figures as before. The release note is *REDONDELA-TV release 1.6*.
 
 Release 1.5
 ===========

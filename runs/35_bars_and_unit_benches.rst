@@ -28,7 +28,10 @@ goals                       2 of 2                       6 of 6
 The survivors are those of the earlier releases (``u_apb_bridge.busy`` stuck
 at 0 in the bridge's gate enable, ``u_hit_ingress.frame_open`` never reset).
 The extra rules of the kit's DRC and the density check were not run at the
-release, for a layout of over 10,000 cells; record 32 ran them and passed.
+release, for a layout of over 10,000 cells; record 32 ran the extra rules and
+passed. (Correction, run 38: the density check is not known to have run in
+record 32; runs 37 and 38 note "density was not checked" on the same kind of
+layout, without metal fill.)
 With these, every configuration has had its release bars on record 32's
 layouts: 1.1, 1.3, 1.4 and 1.5 SIGNOFF PASS, 1.2 SIGNOFF FAIL on its listed
 goals (run 33).

@@ -114,6 +114,7 @@ and ``ci-spare``) failed as expected, ``make IMPL=spare equivalence`` gave
 EQUIVALENT, and the two pictures came out byte for byte those committed from
 the working folder (16:57 to 17:00 UTC).
 
-Not run in this record: the release bars of the six configurations, and the
-spare layout's chain-count bad input (``check-spare-chain-fails``), which was
-added after 2e402d7 and ran in the working folder.
+Not run in this record: the release bars of the six configurations, which ran
+afterwards in the same clone (run 38), and the spare layout's chain-count bad
+input (``check-spare-chain-fails``), which was added after 2e402d7 and ran in
+the working folder.

@@ -415,3 +415,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 688,158 cells, pool 18,374
      - ``37_closing_run.rst``
+   * - 38
+     - 2e402d7
+     - release bars of all six configurations on record 37's layouts (clone
+       of run 37, one ``make release``, 62 min): 1.1, 1.3, 1.4, 1.5 and 1.6
+       SIGNOFF PASS, 1.2 SIGNOFF FAIL on its listed goals
+     - +0.333 (spare, sign-off)
+     - 0
+     - +0.118
+     -
+     - 0
+     - 688,158 cells, pool 18,374
+     - ``38_release_bars.rst``

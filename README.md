@@ -21,7 +21,7 @@ groups are drawn in `doc/spares.png`. The earlier layouts' pictures are in
 
 | Release | Configuration | Commit | Verdict | Use |
 |---|---|---|---|---|
-| 1.6 | `redondela_tv_spare` | 2e402d7 | SIGNOFF PASS at 137.5 MHz (run 37); release bars not yet run | recommended, the standard-grade mainline for metal-only changes |
+| 1.6 | `redondela_tv_spare` | 2e402d7 | SIGNOFF PASS at 137.5 MHz (runs 37, 38) | recommended, the standard-grade mainline for metal-only changes |
 | 1.5 | `redondela_tv_minhits` | 765f47d | SIGNOFF PASS (runs 32, 33) | kept as released |
 | 1.4 | `redondela_tv_lp` | 3dfcade | not signed off, two own targets open | kept as released |
 | 1.3 | `redondela_tv_150` | e5a5e28 | SIGNOFF PASS at 150 MHz (runs 25, 26, 35) | recommended at 150 MHz |
@@ -78,10 +78,10 @@ window. The figures of every release, with the run that made each, are in
 
 Closed are the specification and manuals, the model, the frozen RTL, the
 bench, the constraints, the flow to GDS, the hand-off views, the own checks,
-and the sign-off of releases 1.1, 1.3 and 1.5. Open:
+and the sign-off of releases 1.1, 1.3, 1.5 and 1.6 with their release bars
+(repeated at commit 2e402d7 in runs 37 and 38). Open:
 
-- Release 1.6: its release bars (`make release` on run 37's layouts) have not
-  been run yet. The router reports crosstalk on six reset nets by its own
+- Release 1.6: the router reports crosstalk on six reset nets by its own
   estimate, which no limit asks for, and the table strip holds no spare group
   (*REDONDELA-TV release 1.6*, Known weaknesses).
 - Release 1.4 misses two own targets in `signoff/pending`: idle power 0.465 mW
@@ -90,8 +90,8 @@ and the sign-off of releases 1.1, 1.3 and 1.5. Open:
 - Release 1.2 misses its goals in `signoff/pending`: full-load power 0.83%
   under 1.1 against 5%, and area 1.40% under against 2% (runs 20 and 21).
 - Release 1.5's patched RTL, synthesized flat, does not give 1.1's cells in
-  the untouched units (runs 31 and 34), and its mutant draw caught 26 of 30,
-  its bar (run 33).
+  the untouched units (runs 31 and 34), and its mutant draw, like 1.6's,
+  caught 26 of 30 at the release bars, the bar (runs 33 and 38).
 - The 150 MHz grade keeps 0.080 ns of setup on the eigensolver's operand
   select, and 1.04 ns of flip-flop skew that moving the capture registers
   did not mend (run 24).
