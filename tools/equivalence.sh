@@ -33,6 +33,27 @@ PY
 }
 without_scan_out "$synth" in/synth.v
 without_scan_out "$layout" in/layout.v
+
+# A metal-only change builds new registers from spare flip-flops, which keep
+# their instance names: EQ_RENAME lists each as LAYOUT_INSTANCE RTL_REGISTER,
+# and the copy of the layout netlist takes the synthesized register's name.
+if [[ -n "${EQ_RENAME:-}" ]]; then
+  python3 - "$EQ_RENAME" in/synth.v in/layout.v <<'PY'
+import re, sys
+pairs = [line.split() for line in open(sys.argv[1]) if line.strip()]
+synth = open(sys.argv[2]).read()
+layout = open(sys.argv[3]).read()
+for spare, register in pairs:
+    found = re.findall(r"\\(" + re.escape(register) + r"\$\S*) ", synth)
+    if len(found) != 1:
+        sys.exit(f"ERROR {len(found)} registers of the synthesized netlist are named {register}")
+    layout, count = re.subn(r"(\s)" + re.escape(spare) + r" \(", r"\1\\" + found[0].replace("\\", "\\\\") + r"  (", layout)
+    if count != 1:
+        sys.exit(f"ERROR {count} cells of the layout netlist are named {spare}")
+    print(f"equivalence: {spare} stands as {found[0]}")
+open(sys.argv[3], "w").write(layout)
+PY
+fi
 cp -r "$hints" in/hints
 
 # an x of the RTL, as the findings name them, may take any value
