@@ -423,6 +423,82 @@ Chain  0     1     2     3     4     5     6     7
 1.5    599   609   599   600   599   600   600   85
 =====  ====  ====  ====  ====  ====  ====  ====  ====
 
+Sticky status flags (release 1.7 layout)
+========================================
+
+The layout of release 1.7 (configuration ``redondela_tv_flags``) adds two sticky flags
+to STATUS on the release-1.6 layout. Everything in the two sections above holds, with
+the changes below. The ports, pins and timing views are those of release 1.1.
+
+=========  ========  =======  ======  ==========  ==========  ==========================================
+Address    Register  Bits     Access  Reset       Field       Content
+=========  ========  =======  ======  ==========  ==========  ==========================================
+0x000      ID        31:0     RO      0x52540003  id          constant
+0x008      STATUS    0        RO      0           running     as before
+0x008      STATUS    1        RO      1           idle        as before
+0x008      STATUS    2        W1C     0           dropped     a hit was dropped beyond 256 in a frame
+0x008      STATUS    3        W1C     0           suppressed  the egress took a result that MINHITS
+                                                              suppressed
+0x008      STATUS    6:4      RO      4           free        as before
+=========  ========  =======  ======  ==========  ==========  ==========================================
+
+``dropped`` is set in the cycle after a hit is dropped beyond 256 in a frame, the event
+that DROPS counts, so it is set in the same cycle as DROPS grows. ``suppressed`` is set
+in the cycle after the egress takes a result whose frame has fewer than ``min_hits``
+hits (the frames that FRAMES counts and TRACKS does not). A STATUS read whose request
+reaches the core after that cycle sees the flag. With no dropped hit and ``min_hits`` at
+0 or 1 both flags stay 0 and STATUS reads as in release 1.6: 0x42 after a core reset,
+0x43 when the block is enabled and idle.
+
+Each flag is write-one-to-clear: a STATUS write with bit 2 set clears ``dropped``, and
+one with bit 3 set clears ``suppressed``. A 0 in either bit leaves that flag as it is,
+and all other bits of the written word are ignored. A flag that is set by its event in
+the cycle in which a write clears it stays set, so no event is lost. A STATUS write
+changes nothing else: DROPS, FRAMES and the other counters, CTRL and the configuration
+keep their values.
+
+A STATUS write is accepted and completes without ``apb_slverr`` whenever the core is out
+of reset, whatever CTRL and STATUS show: while ``CTRL.enable`` is set, while frames
+stream and while the block is busy. While the APB side sees the core in reset it ends
+with ``apb_slverr`` and no effect, like every access (Resets, Core reset above).
+
+Both flags are cleared by the core reset and kept by the APB reset, like the counters:
+
+=============  =================================================================
+Reset          Effect on ``dropped`` and ``suppressed``
+=============  =================================================================
+``rst_n``      cleared to 0
+``apb_rst_n``  kept
+=============  =================================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - STATUS write while ``CTRL.enable`` is 1 or the block is busy
+     - Performed without error; only the flags whose bits are written as 1 are cleared.
+   * - STATUS write with bits 2 and 3 at 0
+     - Completes without error and changes nothing.
+   * - A flag's event in the cycle in which a write clears it
+     - The flag stays set.
+   * - STATUS read while drops or suppressed frames occur
+     - Order free. An event in the cycle of the read shows in this read or the next. No
+       event is lost.
+   * - ``trk_ready`` low while suppressed frames are taken
+     - ``suppressed`` is set; ``trk_valid`` and ``trk_data`` of the waiting track hold.
+
+The flip-flops of the two flags are spare flip-flops of release 1.6 stitched into
+``clk`` chains (Scan and test above); the chains' lengths in the 1.7 layout are:
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+Chain  0     1     2     3     4     5     6     7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+1.5    599   609   599   600   599   600   600   85
+1.7    CHAIN_LENGTHS_1_7
+=====  ====  ====  ====  ====  ====  ====  ====  ====
+
 Pin edges
 =========
 
