@@ -14,7 +14,7 @@ include tools/tools.mk
 # standard grade, and signoff, signoff-record and release serve every
 # implementation.
 GRADES = 150
-IMPLS = $(GRADES) lp minhits spare
+IMPLS = $(GRADES) lp minhits spare flags
 IMPL ?= $(GRADE)
 ifneq ($(IMPL),)
 IMPL_FILE = flow/impl_$(IMPL).mk
@@ -421,6 +421,7 @@ check-make-isolation-fails:
 include scripts/checks.mk
 include eco/minhits/minhits.mk
 include eco/spare/spare.mk
+include eco/flags/flags.mk
 include scripts/reports.mk
 include tests/unit/unit.mk
 
