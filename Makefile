@@ -349,6 +349,8 @@ ifeq ($(IMPL),minhits)
 ci-impl: ci-minhits
 else ifeq ($(IMPL),spare)
 ci-impl: ci-spare
+else ifeq ($(IMPL),flags)
+ci-impl: ci-flags
 else
 ci-impl: ci-flow
 	$(MAKE) IMPL=$(IMPL) place
@@ -438,8 +440,17 @@ signoff signoff-record: final views
 	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
 	$(DRY_RUN) signoff run $(ECO_SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_eco || status=1; \
 	$(MAKE) -f Makefile $(OWN_CHECKS) || status=1; \
-	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl $@ || status=1; done; \
+	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl RECORD_CHAIN= $@ || status=1; done; \
 	$(if $(DRY_RUN),,date -u +"end %FT%TZ" | tee -a $(BUILD)/signoff_time.txt;) \
+	exit $$status
+
+# the 1.1 layout alone, signed off and recorded with its own checks, as the
+# start of release 1.7's record
+.PHONY: signoff-record-1.1
+signoff-record-1.1: final views
+	status=0; \
+	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 --record --out $(BUILD)/signoff_full || status=1; \
+	$(MAKE) -f Makefile checks check-reset-layout check-views $(REPORTS) || status=1; \
 	exit $$status
 
 # The standard grade's 1.1 layout against every faster grade's: the path
@@ -468,17 +479,25 @@ release: final views
 	status=0; \
 	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release || status=1; \
 	$(DRY_RUN) signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_eco_release || status=1; \
-	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl $@ || status=1; done; \
+	for impl in $(IMPLS); do $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl RECORD_CHAIN= $@ || status=1; done; \
 	exit $$status
 else
 # another implementation alone: its own layout, which no recovery follows, so
 # that the frozen check against release 1.1 does not apply; the low-power
 # implementation's own targets follow its reports
-OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),$(if $(filter spare,$(IMPL)),$(SPARE_CHECKS),checks)) \
+OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),$(if $(filter spare,$(IMPL)),$(SPARE_CHECKS),$(if \
+  $(filter flags,$(IMPL)),$(FLAGS_CHECKS),checks))) \
   check-reset-layout check-views $(REPORTS) \
   $(if $(filter lp,$(IMPL)),check-lp-targets)
+# The record of release 1.7 also signs off and records the layouts that it
+# is built on, releases 1.1, 1.5 and 1.6, each with its own checks.
+RECORD_CHAIN = $(if $(filter flags,$(IMPL)),standard minhits spare)
 signoff signoff-record: final views
 	status=0; \
+	$(if $(filter signoff-record,$@),for impl in $(RECORD_CHAIN); do \
+	  if test $$impl = standard; then $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL= GRADE= signoff-record-1.1 || status=1; \
+	  else $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl signoff-record || status=1; fi; \
+	done;) \
 	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) -f Makefile IMPL=$(IMPL) $(OWN_CHECKS) || status=1; \
 	exit $$status

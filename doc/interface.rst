@@ -496,7 +496,7 @@ The flip-flops of the two flags are spare flip-flops of release 1.6 stitched int
 Chain  0     1     2     3     4     5     6     7
 =====  ====  ====  ====  ====  ====  ====  ====  ====
 1.5    599   609   599   600   599   600   600   85
-1.7    CHAIN_LENGTHS_1_7
+1.7    599   609   600   601   599   600   600   85
 =====  ====  ====  ====  ====  ====  ====  ====  ====
 
 Pin edges

@@ -330,19 +330,28 @@ proc scan_loads {net} {
   list $loads $ports
 }
 
-# spare flip-flops stand in no chain until a change stitches one in
+# spare flip-flops stand in no chain until a change takes one, which joins
+# its clock pin to a leaf and stitches it into a chain
 set scan_flops {}
 set spare_flops 0
+set used_spares 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
-  if {[string match spare_* [$inst getName]]} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_* [$inst getName]] && ($clock_net eq "NULL" || [string match spare_* [$clock_net getName]])} {
     incr spare_flops
   } else {
+    if {[string match spare_* [$inst getName]]} {
+      incr used_spares
+    }
     lappend scan_flops $inst
   }
 }
 if {$spare_flops} {
   puts "     $spare_flops spare flip-flops, counted apart"
+}
+if {$used_spares} {
+  puts "     $used_spares spare flip-flops on a clock, counted with the scan flops"
 }
 set chained {}
 set chain_faults 0

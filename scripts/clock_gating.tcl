@@ -48,15 +48,22 @@ proc clock_source {pin} {
   return [list 0 "" "a loop"]
 }
 
-# flip-flops, without memories and clock gates; spare flip-flops apart
+# flip-flops, without memories and clock gates; spare flip-flops apart while
+# their clock pins are on their groups' tie nets, and with the function's once
+# a change has taken them
 set flops {}
 set spares 0
+set used_spares 0
 foreach inst [all_registers -edge_triggered -cells] {
   set cell [get_lib_cells -of_objects $inst]
   if {[get_property $cell is_memory] || [get_name $cell] in $gate_cells} continue
   if {[string match spare_* [get_full_name $inst]]} {
-    incr spares
-    continue
+    set clock_net [get_nets -of_objects [get_pins -of_objects $inst -filter "is_register_clock==1"]]
+    if {[llength $clock_net] == 0 || [string match spare_* [get_full_name $clock_net]]} {
+      incr spares
+      continue
+    }
+    incr used_spares
   }
   lappend flops $inst
 }
@@ -91,6 +98,9 @@ foreach inst $flops {
 # report
 if {$spares} {
   puts "spare flip-flops $spares, counted apart: their clock pins are tied low until a change joins one to a gated leaf"
+}
+if {$used_spares} {
+  puts "spare flip-flops on a clock $used_spares, counted with the function's"
 }
 set total [llength $flops]
 set gated_pct [expr {100.0 * $gated_count / $total}]

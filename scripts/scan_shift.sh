@@ -50,9 +50,20 @@ PY
 
 # Each chain is held to its length in the flow's chain report, and all of
 # them to the netlist's count of scan flops. Spare flip-flops stand in no
-# chain until a change stitches one in, and are counted apart.
-flops=$(grep -E '^ *sg13g2_sdf[a-z0-9_]* ' "$netlist" | grep -cvE '^ *sg13g2_sdf[a-z0-9_]* +\\?spare_' || true)
-spares=$(grep -cE '^ *sg13g2_sdf[a-z0-9_]* +\\?spare_' "$netlist" || true)
+# chain until a change takes one, joining its clock pin to a leaf and
+# stitching it into a chain; until then they are counted apart.
+read -r flops spares < <(python3 - "$netlist" <<'PY'
+import re, sys
+flops = spares = 0
+for name, pins in re.findall(r"^ *sg13g2_sdf\w* +(\\?\S+) *\((.*?)\);", open(sys.argv[1]).read(), re.M | re.S):
+    clock = re.search(r"\.CLK\(\s*(\S+?)\s*\)", pins)
+    if name.lstrip("\\").startswith("spare_") and (clock is None or clock.group(1).startswith("spare_")):
+        spares += 1
+    else:
+        flops += 1
+print(flops, spares)
+PY
+)
 if [[ $flops -eq 0 ]]; then
   echo "ERROR $netlist has no scan flops"
   exit 2

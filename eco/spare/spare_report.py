@@ -169,6 +169,7 @@ def main(def_file, groups_file, report_file):
         return driver
 
     # contents, ties and hook-up of every group
+    used = set()
     for name, group in sorted(groups.items()):
         kind = group["kind"]
         planned = Counter()
@@ -191,8 +192,19 @@ def main(def_file, groups_file, report_file):
             group["nets"].append((tie, side, net, loads[net]))
             if loads[net] > TIE_FANOUT:
                 failures.append(f"{net} has {loads[net]} loads, over the fanout limit of {TIE_FANOUT}")
+        # a cell that a metal-only change has taken drives a net or reads one
+        # that is no tie of its group
         for inst in group["cells"]:
             master = layout.cells[inst][0]
+            reads = [net_of.get((inst, pin)) for pin in inputs[master]
+                     if not (tie_side.get(master) == "flop" and pin in ("RESET_B", "SCE"))]
+            if any(net_of.get((inst, pin)) for pin in layout.outputs[master]) \
+                    or any(net is not None and net not in nets["lo"] | nets["hi"] for net in reads):
+                used.add(inst)
+        for inst in group["cells"]:
+            master = layout.cells[inst][0]
+            if inst in used:
+                continue
             for pin in inputs[master]:
                 net = net_of.get((inst, pin))
                 if net is None:
@@ -219,7 +231,8 @@ def main(def_file, groups_file, report_file):
             out.write(f"\ngroup {name} {group['kind']} {x:.2f} {y:.2f} {region(group['place'])}\n")
             for inst in sorted(group["cells"]) + sorted(tie for tie, _ in group["ties"]):
                 master, cell_x, cell_y, _, _ = layout.cells[inst]
-                out.write(f"  cell {inst} {master} {cell_x:.2f} {cell_y:.2f} {orient[inst]}\n")
+                out.write(f"  cell {inst} {master} {cell_x:.2f} {cell_y:.2f} {orient[inst]}"
+                          f"{' used' if inst in used else ''}\n")
             for tie, side, net, count in group["nets"]:
                 out.write(f"  tie {net} {side} {tie} loads {count} free {TIE_FANOUT - count}\n")
 
@@ -237,6 +250,13 @@ def main(def_file, groups_file, report_file):
         say(f"  {master:24s} {by_master[master]:6d} {area_of[master]:10,.1f}")
     say(f"  {'total':24s} {len(spare_insts):6d} {total:10,.1f}")
     say()
+    if used:
+        say(f"Used by metal-only changes: {len(used)} cells, marked 'used' in the groups list")
+        for master, count in sorted(Counter(layout.cells[inst][0] for inst in used).items()):
+            say(f"  {master:24s} {count:6d}")
+        left = Counter(layout.cells[inst][0] for group in groups.values() for inst in group["cells"] if inst not in used)
+        say(f"Left in the pool: {sum(left.values())} cells, {left['sg13g2_sdfrbpq_1']} of them flip-flops")
+        say()
 
     say("Pool by kind and region of the group's place (tie cells included)")
     say(f"  {'kind':9s} {'region':12s} {'groups':>6s} {'cells':>6s} {'area um2':>10s}")
