@@ -9,7 +9,10 @@ L8 from a review of that network's design, made by a reviewer who had no part in
 the design and on its first routed trial (run 3 of the trials in *Runs*, record 28),
 which ran while the review was under way. Rows R13 to R16 come from the plan's review
 of the minimum frame size (MINHITS), and E1 to E7 from the review of that functional
-ECO as it was built and tried (record 31). The design was changed as listed.
+ECO as it was built and tried (record 31). Rows R17 to R21 come from the plan's review of
+the spare cells of release 1.6, R22 to R24 from its review of the sticky status flags of
+release 1.7, and F1 to F4 from the flags' metal-only change as it was built and tried
+(record 39). The design was changed as listed.
 
 .. list-table::
    :header-rows: 1
@@ -344,3 +347,117 @@ ECO as it was built and tried (record 31). The design was changed as listed.
      - Scan inputs are no load of the function: they keep the unmasked net, and the
        classing of loads passes over them.
      - scan shift check of the ECO layout (trials 5 and 7 of record 31, record 32)
+   * - R17
+     - The SRAM channels span the column's 784 um and hold the capture registers; with no
+       group in the column or its halo, a channel's middle is 392 um or more from any
+       group. In the 272 um west strip one group a grid row leaves the column's edge
+       272 um from the nearest group.
+     - high
+     - A group at each channel mouth, and at a quarter and three quarters of each channel
+       where its rows have room; two groups a row in the west strip; the spare report
+       measures the channels apart.
+     - spare report of the 1.6 layout (records 36 and 37), of the 1.7 layout (record 40)
+   * - R18
+     - A new register needs a clock leaf, the core reset and ``scan_en``, whose trees are
+       built to the fanout limit of 8, and a metal-only change cannot add a buffer; the
+       groups held no buffer or delay cell for hold. About 100 spare flip-flops behind no
+       gate would lower the gating figure by two points.
+     - medium
+     - The spare flip-flops' reset and scan-enable pins join their trees in release 1.6,
+       with the buffers that fanout needs, and their clock pins are tied low; each group
+       has two drive-2 buffers and a delay cell; the gating figure counts spare
+       flip-flops apart until a change joins one to a leaf.
+     - sign-off ``electrical`` on the 1.6 and 1.7 layouts, the reset check, the gating
+       figure with the used spares counted (records 37 and 40)
+   * - R19
+     - A one-gate fix sends a wire out to a group and back; a drive-1 gate on 250 um of
+       wire costs 0.3 to 0.4 ns at the slow corner, against the 0.10 ns guard and the
+       accumulate and eigensolver paths.
+     - medium
+     - Reach set by delay: groups of drive-2 gates within about 125 um over the moment
+       unit and the eigensolver; the pool bound is 3.0% of 1.1's area; the release note
+       lists the endpoints that a one-gate fix would not cover.
+     - spare report's reach by region and the endpoint list (record 37)
+   * - R20
+     - With ``spare*`` in a later change's ``[frozen]`` exceptions, a spare moved or
+       resized still passes ``base_layers``; with ``spare_*`` allowed as undriven, a spare
+       input cut from its tie and never joined again passes the structure check, and
+       equivalence reads it as 0.
+     - medium
+     - The prefix is excepted only in release 1.6's ``[frozen]`` table; no logic or
+       equivalence entry names spares; release 1.7 keeps ``base_layers`` with no exception
+       and excepts its two used flip-flops by name in ``clock_tree`` alone.
+     - the 1.6 and 1.7 configurations as written; sign-off ``frozen`` and ``structure``
+       on the 1.7 layout (records 39 and 40)
+   * - R21
+     - "Under 58% utilization" was stated in no measure: cells and memories over the core
+       gave 59.5% for release 1.5, the own check 55.99%.
+     - low
+     - Utilization in the own check's measure may rise from 1.5's figure by the pool's
+       share and no more; the spare report gives the density around each group.
+     - utilization and spare report of the 1.6 layout (record 37)
+   * - R22
+     - A new flip-flop on a gated leaf with its event ORed into the gate's enable: the
+       clear strobe in the DROPS counter's gate loads DROPS+1 on a write of 0x4 without a
+       drop, and the suppression pulse in the track register's gate changes a waiting
+       track's ``trk_data`` under ``trk_valid``.
+     - high
+     - No gate enable grows. ``dropped`` takes a leaf of the register file's unit gate,
+       which opens on every counted event and every request; ``suppressed`` is set in
+       place at the egress on one ungated leaf, the clear crossing east and the flag west.
+     - equivalence of the 1.7 layout with the resynthesized patched RTL; the bench's flag
+       tests in mid-traffic (counters unchanged by a clear, a waiting track's data stable
+       while suppressed frames are taken); idle power against 1.6 (record 40)
+   * - R23
+     - About fifteen start nets gain or lose a pin; one with a Metal5 segment that is
+       ripped up and routed again loses its Metal5 and Via4 shapes or gains new ones.
+     - medium
+     - No start net is routed again whole: each edit is a cut or a branch on Metal1 to
+       Metal4, the change is routed with every other net held, and the router's top layer
+       is Metal4. A start net that runs on Metal5 is tapped through a copy on the lower
+       layers, or held and extended by a branch from its nearest pin (F1).
+     - sign-off ``frozen`` with ``base_layers`` and the four upper masks held (records 39
+       and 40); the splice's comparison of every start net's wiring
+   * - R24
+     - With ``rst_n`` asserted, firmware writes 0x0C to STATUS; the bridge ends every
+       access during a core reset with ``apb_slverr``, while "a STATUS write is never
+       refused" says otherwise.
+     - low
+     - A STATUS write is accepted without error whenever the core is out of reset, and
+       ends with ``apb_slverr`` during a core reset like every access.
+     - the bench's STATUS access in the first cycle after each reset and during a core
+       reset (record 40)
+   * - F1
+     - A start net with wire above the router's top layer is routed anew, and with Metal5
+       open the router laid new wire on Via4, Metal5, TopVia1 and TopMetal1 in 19 nets.
+       Holding the net's own wire, blocking Via4 or routing the change first did not keep
+       it off the upper masks.
+     - high
+     - The mapping taps buffered or inverted copies that run below Metal5 for four of the
+       six start nets on Metal5; the other two are held whole and extended by a branch
+       from a pin, and the router's top layer is Metal4.
+     - trials 7 to 11 of record 39; sign-off ``frozen`` (records 39 and 40)
+   * - F2
+     - Spare pins under held wires: ``spare_full01_ao2_0`` under ``u_reg_file.hits[31]``,
+       ``spare_full03_flop1_0`` under ``u_time_walk.entry_toa[11]``; the router could not
+       reach them without moving a held net.
+     - medium
+     - The mapping takes other cells of the same groups (a ``nand2``, an inverter and a
+       ``nor2`` for the access AND, ``spare_full03_flop1_1`` for ``dropped``).
+     - trials 5 to 7 of record 39 (0 violations left)
+   * - F3
+     - A repeater group's tie wire ran over the used ``buf_4`` input to the group's
+       ``buf_8`` inputs, so cutting the shapes over the pin cut the ``buf_8`` off its tie.
+     - medium
+     - The cut keeps only what stays joined to the driver and hands every pin that lost
+       its access to the router again; the splice checks that every pin of the 57 changed
+       nets is joined to its driver.
+     - trial 4 of record 39; sign-off ``lvs`` (records 39 and 40)
+   * - F4
+     - ``eg_valid`` runs on Metal5, so the flag's set term reads it through ``hold17189``,
+       the hold buffer whose only load was ``held_valid``'s scan input (E7).
+     - low
+     - Taken as it is: the buffer is a copy of ``eg_valid`` in every mode, and the path has
+       more than 5 ns to spare. A later change that removes that hold buffer must keep the
+       flag's tap.
+     - equivalence of the 1.7 layout; sign-off ``slack`` (record 40)

@@ -1133,6 +1133,69 @@ flow's timer, since sign-off reads shift-mode setup up to 20 ps worse (Power and
 recovery). The area target allows about 2,000 µm² of planned content with room for the
 crossing's repeaters and hold buffers.
 
+Sticky status flags
+===================
+
+Release 1.7 adds two sticky flags to STATUS (*REDONDELA-TV interface*, Sticky status
+flags) in the metal layers alone, on the routed release-1.6 layout, and is released as
+the configuration ``redondela_tv_flags``. The RTL, the model and the testbench change by
+the patches of ``eco/flags`` on top of release 1.5's, and the patched RTL is synthesized
+again by the same script to give the netlist that equivalence compares the layout with.
+The patched RTL describes the two registers as the layout builds them, so that each
+used spare flip-flop is one RTL register under another name.
+
+``dropped`` stands beside the register file on a leaf of its unit clock gate, whose
+enable already opens on every counted event and every request, so the gate opens in
+every cycle in which the flag can change. ``suppressed`` stands in a spare group at the
+egress on an ungated leaf, and is set there from the suppressed-take term
+(``eg_valid``, the MINHITS comparison and ``held_valid``, the same three signals as
+``eg_suppressed``). No clock-gate enable grows: a gate inferred from register enables has
+no hold path behind it, so a wider enable would load its registers with wrong values.
+The one ungated flip-flop costs a few microwatts at idle. The write-one-to-clear strobe
+for ``suppressed`` is formed in the register file from the synchronized access
+(``perform``), the STATUS decode, the write bit and ``req_wdata[3]``, and crosses east
+through the ``buf_4`` of four repeater groups of the west-east channel, and the flag
+crosses west through the other four. Both are quiet but for a STATUS access and are
+timed as ordinary single-cycle paths, with no exception.
+
+The change is mapped by hand onto the pool of release 1.6 (Floorplan, Spare cells) from
+its groups list: each new gate is a spare of the same or a richer function in the
+nearest group, read and wired by name in ``eco/flags/map.tcl``, and no cell is added,
+removed, moved or resized, fill included. A ``mux2`` with one input tied low serves as
+an AND of the other two. Where a start net runs on Metal5, a buffered or inverted copy
+of it on the lower layers is tapped instead, so that the edit stays below the held
+masks. The ID bit is set by tying the input of release 1.5's gate that cleared it, so
+ID reads 0x52540003.
+
+Every wire of release 1.6 is held but the edits. A start net that loses a pin is cut on
+Metal1 to Metal4 back to its first junction, another pin or a shape on a held mask,
+which stays as a dead end, and a pin whose only access ran over the cut pin is joined
+again. A start net that gains a pin keeps its wiring and gets a branch. The change is
+routed in a scratch session in which every other net is special wiring and the router's
+top layer is Metal4, and the new wiring is spliced into the 1.6 DEF. Via4, Metal5,
+TopVia1 and TopMetal1 are therefore unchanged besides the base layers, and only Metal1
+to Metal4 and Via1 to Via3 are new masks.
+
+The two flip-flops join the ``clk`` chains nearest them by taking the scan input of a
+neighbour, ``dropped`` in chain 3 and ``suppressed`` in chain 2, and their reset and
+scan-enable pins are on the trees since release 1.6.
+
+================================  =================================================
+Target of release 1.7             Against release 1.6, slow corner unless named
+================================  =================================================
+setup slack, func and shift       at least 0.10 ns as sign-off reads it
+standard-cell area                release 1.6's, 688,158 µm², no cell added
+masks                             base layers, Via4, Metal5, TopVia1 and TopMetal1
+                                  unchanged
+full-load standard-cell power     within 0.5% of 31.80 mW, ``min_hits`` at 0
+idle standard-cell power          within 2% of 0.613 mW
+clock gating                      at least 90% of the function's flip-flops, the
+                                  used spare flip-flops among them
+scan chains                       release 1.6's lengths plus the used flip-flops
+LEF abstract and pin order        byte for byte 1.1's
+every other target                as for release 1.1
+================================  =================================================
+
 Speed grades
 ============
 

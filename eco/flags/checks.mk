@@ -5,6 +5,7 @@
 # spare report with the used cells marked.
 FLAGS_CHECKS = check-clock-gating check-flags-utilization check-clock-slew check-tm2 check-power check-scan \
   check-flags-reset check-flags-floorplan check-flags-targets check-flags-abstract report-flags-spares report-flags-nets \
+  report-flags-paths \
   $(FLAGS_FUNCTION_CHECKS)
 .PHONY: check-flags-utilization check-flags-reset check-flags-floorplan check-flags-floorplan-fails check-flags-targets \
   check-flags-targets-fails check-flags-abstract check-flags-abstract-fails report-flags-spares report-flags-spares-fails \
@@ -99,3 +100,19 @@ report-flags-spares-fails: $(RELEASE_FINAL)/final.def
 report-flags-nets: $(FLAGS_START)/final.def $(RELEASE_FINAL)/final.def
 	@mkdir -p $(REPORTS_DIR)
 	python3 eco/spare/rerouted.py $^ | tee $(REPORTS_DIR)/rerouted.txt
+
+# The change's new paths by group, setup at the slow corner and hold at the
+# fast one, in both modes. The layout copy and its parasitics have their rules
+# in scripts/reports.mk, which is read after this file, so a sub-make brings
+# them up to date.
+.PHONY: report-flags-paths
+report-flags-paths: $(FLAGS_REGISTERS) $(MEMORY_LIBS)
+	$(MAKE) -f Makefile --no-print-directory IMPL=flags $(REPORT_LAYOUT) $(REPORT_SPEF_SLOW) $(REPORT_SPEF_FAST)
+	for mode in func shift; do \
+	  sdc=$$(test $$mode = func && echo $(SDC_FILE) || echo $(SHIFT_SDC_FILE)); \
+	  for corner in slow fast; do \
+	    echo "$$mode $$corner"; \
+	    FLAGS_REGISTERS=$(FLAGS_REGISTERS) REPORT_SDC=$$sdc CHECK_CORNER=$$corner REPORT_SPEF=$(TIMING_DIR)/layout_$$corner.spef \
+	      CHECK_DEF=$(REPORT_LAYOUT) $(REPORT_OPENROAD) eco/flags/new_paths.tcl 2>&1 | grep -v '^\[' || exit 1; \
+	  done; \
+	done | tee $(TIMING_DIR)/flags_paths.txt

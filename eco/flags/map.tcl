@@ -124,7 +124,7 @@ set write_data_3 [register_output {u_apb_bridge.req_wdata[3]}]
 set perform [find_net eco_minhits_net_perform]
 set drop_n [find_net _00781_]
 set valid [find_net net15951]
-set short_frame [find_net eco_minhits_net_below_8_0]
+set kept_n [find_net _00719_]
 set held_valid [register_output u_track_egress.held_valid]
 set gated_leaf [find_net clknet_leaf_14__00323_]
 set egress_leaf [find_net clknet_leaf_15_clk]
@@ -159,7 +159,13 @@ expect_copy $valid sg13g2_buf_1 u_eigen_solver.eg_valid
 expect_driver $word_low_n sg13g2_nand3b_1
 expect_driver $drop_n sg13g2_nand2b_1
 expect_driver $perform sg13g2_nor3_1
-expect_driver $short_frame sg13g2_a21o_1
+# The suppressed take reads the inverse of release 1.5's kept term rather
+# than the comparison itself, whose weak driver feeds the egress's most
+# critical path (held_word, +0.33 ns in release 1.6).
+set kept_inverter [expect_driver $kept_n sg13g2_inv_2]
+if {[[$kept_inverter findITerm A] getNet] ne [find_net eco_minhits_net_kept]} {
+  error "flags: _00719_ is not the inverse of eco_minhits_net_kept"
+}
 set gated_buffer [expect_driver $gated_leaf sg13g2_buf_2]
 set egress_buffer [expect_driver $egress_leaf sg13g2_buf_8]
 
@@ -232,7 +238,7 @@ foreach group {05 01 02 03} {
 # suppressed, on an ungated leaf at the egress, critical group 51
 set cell [spare spare_critical51_nand2_0 sg13g2_nand2_2]
 connect $cell A $valid
-connect $cell B $short_frame
+connect $cell B $kept_n
 set short_valid_n [output $cell Y short_valid_n]
 
 set cell [spare spare_critical51_nor2_0 sg13g2_nor2_2]
