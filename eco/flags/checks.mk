@@ -116,3 +116,11 @@ report-flags-paths: $(FLAGS_REGISTERS) $(MEMORY_LIBS)
 	      CHECK_DEF=$(REPORT_LAYOUT) $(REPORT_OPENROAD) eco/flags/new_paths.tcl 2>&1 | grep -v '^\[' || exit 1; \
 	  done; \
 	done | tee $(TIMING_DIR)/flags_paths.txt
+
+# the change on the layout: the used spare cells and the new wiring
+.PHONY: picture-flags
+picture-flags: doc/flags.png
+doc/flags.png: $(RELEASE_FINAL)/final.def $(FLAGS_START)/final.def $(FLAGS_GROUPS) eco/flags/change_picture.py eco/flags/wiring.py
+	@mkdir -p $(LOGS)
+	$(KLAYOUT) -r eco/flags/change_picture.py -rd start_def=$(FLAGS_START)/final.def -rd def_file=$< \
+	  -rd groups=$(FLAGS_GROUPS) -rd out_file=$@ 2>&1 | tee $(LOGS)/picture_flags.log
