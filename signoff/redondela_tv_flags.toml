@@ -42,3 +42,16 @@ min = 0.10
 [[goal]]
 figure = "cell_area_um2"
 max = 688158.3744
+
+# The bench takes twelve runs at most: the six runs of the released bench
+# that the power figures and the register and reset tests need and six of
+# the flags stand in the design description, and the others, release 1.5's
+# among them, run here, on the same patched bench.
+[[extra_bench]]
+top = "redondela_tv_tb"
+files = ["build/redondela_tv_flags/src/tb/redondela_tv_tb.sv"]
+plusargs = ["+test=flags_events +seed=31", "+test=minhits_registers +seed=21", "+test=minhits_thresholds +seed=22",
+  "+test=minhits_hold +seed=23", "+test=minhits_stream +seed=24", "+test=minhits_random +seed=25",
+  "+test=minhits_resets +seed=26 +verilator+rand+reset+2", "+test=minhits_throughput +seed=27",
+  "+test=random +seed=7", "+test=short", "+test=reset_phases +seed=5 +verilator+rand+reset+2",
+  "+test=reset_phases +seed=6 +verilator+rand+reset+2", "+test=table_reset +seed=8", "+test=apb_reset_write +seed=9"]

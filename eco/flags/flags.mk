@@ -5,7 +5,7 @@ ifeq ($(IMPL),flags)
 # the released sources with release 1.5's patches and the change's on top, in
 # the build folder
 FLAGS_PATCHES = eco/minhits/rtl.patch eco/minhits/model.patch eco/minhits/cases.patch eco/minhits/bench.patch \
-  eco/flags/rtl.patch eco/flags/model.patch $(wildcard eco/flags/bench.patch)
+  eco/flags/rtl.patch eco/flags/model.patch eco/flags/bench.patch
 FLAGS_APPLIED = $(FLAGS_SOURCE)/applied
 FLAGS_COPIED = rtl tb model tests scripts tools design.json
 

@@ -517,12 +517,16 @@ def splice(lef, edits, cut_report, def_cut, def_routed, def_out, report):
 
 
 def main():
-    if len(sys.argv) == 7 and sys.argv[1] == "cut":
-        cut(*sys.argv[2:])
-    elif len(sys.argv) == 9 and sys.argv[1] == "splice":
-        splice(*sys.argv[2:])
-    else:
-        sys.exit(__doc__)
+    try:
+        if len(sys.argv) == 7 and sys.argv[1] == "cut":
+            cut(*sys.argv[2:])
+        elif len(sys.argv) == 9 and sys.argv[1] == "splice":
+            splice(*sys.argv[2:])
+        else:
+            sys.exit(__doc__)
+    except OSError as error:
+        print(f"ERROR cannot read {error.filename}: {error.strerror}")
+        sys.exit(2)
 
 
 if __name__ == "__main__":
