@@ -151,5 +151,40 @@ the sign-off's ``frozen`` check passed with every held layer unchanged:
     PASS  frozen       12 of 12 items passed, 51 s
     cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 57
 
+Sign-off trials and trial 13
+----------------------------
+
+A sign-off of that layout with every check but those that run the bench
+(``--only`` all others) passed ``frozen``, ``equiv``, ``rtl``, ``lvs``,
+``routing``, ``antenna``, ``slack`` and the rest, and met the area goal
+exactly (688,158.3744 um2), but setup at the slow corner fell from release
+1.6's +0.333 ns to +0.172 ns, on the egress's most critical path:
+
+::
+
+    u_reg_file.cfg_min_hits[2]$_DFFE_PP0P_  ->  u_track_egress.held_word[113]$_DFFE_PP_   +0.172 ns (1.6: +0.333)
+        eco_minhits_below_8_0/X (sg13g2_a21o_1)   fanout 2, 0.326 ns
+
+The suppressed take tapped the MINHITS comparison's output, a drive-1 gate on
+that path, with a 70 um branch. Trial 13 takes the inverse of the kept term
+instead (``_00719_``, the output of an ``inv_2`` whose one load leads to the
+egress clock gate with +2.99 ns), which gives the same term. The stage's
+result is otherwise alike (one report left, the same six moves). A second
+sign-off trial (``--only slack,frozen,equiv,goals``) read:
+
+::
+
+    PASS  slack        42 of 42 items passed, 53 s
+    setup_slack_func_slow_1p08V_125C_ns 0.222045, setup_slack_shift_slow_1p08V_125C_ns 0.501535, hold_slack_ns 0.118001
+    0.2220 u_eigen_solver.eg_valid$_DFFE_PP0P_  ->  u_reg_file.ack_rdata[2]$_DFFE_PP_
+    0.3162 u_reg_file.cfg_min_hits[2]$_DFFE_PP0P_  ->  u_track_egress.held_word[113]$_DFFE_PP_
+
+The held-word path is back within 17 ps of release 1.6's. The worst path is
+now STATUS bit 2's read, which leaves the register file's read mux for the
+multiplexer in full group 03, 300 um away, and comes back to ``ack_rdata[2]``;
+no group stands nearer the read mux, and the path keeps 0.12 ns over the
+goal. The ``goals`` check there reported only the figures that a run of
+``slack`` alone does not measure.
+
 Not run in these trials: the bench, coverage and mutants (the bench patch was
 still being written), and the power checks, which run the bench's workload.
