@@ -155,20 +155,29 @@ set unit_gate_pattern {^u_([A-Za-z0-9_]+)\.u_clock_gate\.u_cell$}
 set dbu [$block getDbUnitsPerMicron]
 
 # register clock pins and buffer cells as the timer sees them; spare
-# flip-flops, whose clock pins are tied low, apart
+# flip-flops apart while their clock pins are tied low, and with the
+# registers once a change has joined one to a leaf
 array set register_pin {}
 set spare_flops 0
+set used_spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [get_cells -of_objects $pin]
   if {[get_property $inst is_memory] || [get_property $inst is_macro] || [get_property $inst ref_name] in $gate_cells} continue
   if {[string match spare_* [get_full_name $inst]]} {
-    incr spare_flops
-    continue
+    set clock_net [get_nets -of_objects $pin]
+    if {[llength $clock_net] == 0 || [string match spare_* [get_full_name $clock_net]]} {
+      incr spare_flops
+      continue
+    }
+    incr used_spares
   }
   set register_pin([get_full_name $pin]) $pin
 }
 if {$spare_flops} {
   puts "spare flip-flops $spare_flops, on no clock, counted apart"
+}
+if {$used_spares} {
+  puts "spare flip-flops on a clock $used_spares, counted with the registers"
 }
 array set buffer_master {}
 foreach lib_cell [get_lib_cells */*] {
