@@ -5,7 +5,7 @@
 # spare report with the used cells marked.
 FLAGS_CHECKS = check-clock-gating check-flags-utilization check-clock-slew check-tm2 check-power check-scan \
   check-flags-reset check-flags-floorplan check-flags-targets check-flags-abstract report-flags-spares report-flags-nets \
-  report-flags-paths \
+  report-flags-paths report-flags-causes \
   $(FLAGS_FUNCTION_CHECKS)
 .PHONY: check-flags-utilization check-flags-reset check-flags-floorplan check-flags-floorplan-fails check-flags-targets \
   check-flags-targets-fails check-flags-abstract check-flags-abstract-fails report-flags-spares report-flags-spares-fails \
@@ -124,3 +124,10 @@ doc/flags.png: $(RELEASE_FINAL)/final.def $(FLAGS_START)/final.def $(FLAGS_GROUP
 	@mkdir -p $(LOGS)
 	$(KLAYOUT) -r eco/flags/change_picture.py -rd start_def=$(FLAGS_START)/final.def -rd def_file=$< \
 	  -rd groups=$(FLAGS_GROUPS) -rd out_file=$@ 2>&1 | tee $(LOGS)/picture_flags.log
+
+# each start net that the change touched, with its cause
+.PHONY: report-flags-causes
+report-flags-causes: $(FLAGS_ECO)/20_spliced.def
+	@mkdir -p $(REPORTS_DIR)
+	python3 eco/flags/net_causes.py $(FLAGS_ECO)/edits.txt $(FLAGS_ECO)/cut_report.txt $(FLAGS_ECO)/splice_report.txt \
+	  | tee $(REPORTS_DIR)/net_causes.txt
