@@ -495,8 +495,9 @@ RECORD_CHAIN = $(if $(filter flags,$(IMPL)),standard minhits spare)
 signoff signoff-record: final views
 	status=0; \
 	$(if $(filter signoff-record,$@),for impl in $(RECORD_CHAIN); do \
-	  if test $$impl = standard; then $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL= GRADE= signoff-record-1.1 || status=1; \
-	  else $(OWN_VARIABLES_ONLY) $(MAKE) -f Makefile IMPL=$$impl signoff-record || status=1; fi; \
+	  if test $$impl = standard; then $(OWN_VARIABLES_ONLY) env -u VERILOG_FILES -u EQ_RENAME $(MAKE) -f Makefile IMPL= GRADE= \
+	    signoff-record-1.1 || status=1; \
+	  else $(OWN_VARIABLES_ONLY) env -u VERILOG_FILES -u EQ_RENAME $(MAKE) -f Makefile IMPL=$$impl signoff-record || status=1; fi; \
 	done;) \
 	$(DRY_RUN) signoff run $(SIGNOFF_CONFIG) -j 8 $(if $(filter signoff-record,$@),--record) --out $(BUILD)/signoff_full || status=1; \
 	$(MAKE) -f Makefile IMPL=$(IMPL) $(OWN_CHECKS) || status=1; \
