@@ -686,6 +686,28 @@ load 11.068 mW and idle 0.613 mW at the slow corner), since the spares never swi
 add leakage only. The scan chains are release 1.5's, and the spare flip-flops are in
 none.
 
+The sticky-flag layout
+======================
+
+Release 1.7 (configuration ``redondela_tv_flags``) adds two sticky flags to STATUS on the
+release-1.6 layout in the metal layers alone (*REDONDELA-TV interface*, Sticky status
+flags), and it is the standard grade's mainline from then on. The macro keeps release
+1.6's cells, outline, pins, pin order, memories, constraints and port budgets, and its
+LEF abstract is byte for byte release 1.1's, so the chip places it in the same slot. Its
+views are built into ``build/redondela_tv_flags/views/`` by ``make IMPL=flags views``,
+with ``redondela_tv_flags_groups.txt``, the groups list with the used spare cells marked,
+for a later change.
+
+Firmware sees the flags in STATUS bits 2 and 3, clears them by writing 1 to those bits,
+and reads ID 0x52540003. The two flag flip-flops are new sinks of the core clock:
+``dropped`` on a leaf of the register file's gated tree and ``suppressed`` on an ungated
+leaf at the egress, whose wiring the router extended. They stand in ``clk`` chains 3
+and 2, which are one flip-flop longer (601 and 600), so the chains hold 4,293
+flip-flops and the shift patterns of those two chains are one bit longer. Standard-cell
+power at the slow corner rises from release 1.6's by 0.07% at full load (31.825 mW),
+0.12% at quarter load (11.081 mW) and 8 µW at idle (0.621 mW), most of it the ungated
+flip-flop's clock.
+
 Chip-level requirements
 =======================
 

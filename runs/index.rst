@@ -427,3 +427,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 0
      - 688,158 cells, pool 18,374
      - ``38_release_bars.rst``
+   * - 39
+     - 1987f61 to 1d4aa45
+     - release 1.7 stage trials on the 1.6 layout (13 trials of the mapping, cuts,
+       scratch routing and splice), two sign-off trials
+     - +0.222 (sign-off, trial 13)
+     - 0
+     - +0.118
+     -
+     - sign-off DRC clean (first trial)
+     - 688,158 cells, 0 added
+     - ``39_flags_trials.rst``
+
