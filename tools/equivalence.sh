@@ -7,6 +7,12 @@ hints=$(realpath "$4")
 sources=$(for file in $VERILOG_FILES; do realpath "$file"; done)
 libs=$(for lib in $SLOW_LIB_FILES; do realpath "$lib"; done)
 lib_list=$(printf "'%s', " $libs | sed 's/, $//')
+# the register list of a metal-only change (EQ_RENAME, below), read after the
+# change of folder
+rename=""
+if [[ -n "${EQ_RENAME:-}" ]]; then
+  rename=$(realpath -e "$EQ_RENAME")
+fi
 
 # eqcheck refuses a path through a link and inputs in its own folder
 work=$(realpath -m "$1")
@@ -37,8 +43,8 @@ without_scan_out "$layout" in/layout.v
 # A metal-only change builds new registers from spare flip-flops, which keep
 # their instance names: EQ_RENAME lists each as LAYOUT_INSTANCE RTL_REGISTER,
 # and the copy of the layout netlist takes the synthesized register's name.
-if [[ -n "${EQ_RENAME:-}" ]]; then
-  python3 - "$EQ_RENAME" in/synth.v in/layout.v <<'PY'
+if [[ -n "$rename" ]]; then
+  python3 - "$rename" in/synth.v in/layout.v <<'PY'
 import re, sys
 pairs = [line.split() for line in open(sys.argv[1]) if line.strip()]
 synth = open(sys.argv[2]).read()
