@@ -31,7 +31,10 @@ endif
 # Another implementation's sub-make takes make's flags but none of the
 # variables given on this command line, which make passes down both in
 # MAKEFLAGS and in the environment, so that it builds into its own folder.
-COMMAND_LINE_NAMES = $(foreach setting,$(MAKEOVERRIDES),$(firstword $(subst =, ,$(subst :=,=,$(setting)))))
+# A value with spaces comes in several words, of which only the first holds
+# the name and an equals sign.
+COMMAND_LINE_NAMES = $(foreach setting,$(MAKEOVERRIDES),$(if $(findstring =,$(setting)),$(firstword \
+  $(subst =, ,$(subst :=,=,$(setting))))))
 OWN_VARIABLES_ONLY = env $(addprefix -u ,$(COMMAND_LINE_NAMES)) \
   MAKEFLAGS="$$(printf '%s' "$$MAKEFLAGS" | sed -E 's/(^| )-- .*$$//')"
 
@@ -383,7 +386,8 @@ print-%:
 	@echo $($*)
 
 # make -n signoff, with a stand-in for the sign-off command that leaves a
-# mark, and a build folder on the command line: nothing may run the command,
+# mark, and a build folder and a value with spaces on the command line:
+# nothing may run the command,
 # the standard grade must take the folder and every other implementation its
 # own
 ISOLATION = $(BUILD)/isolation
@@ -393,7 +397,7 @@ check-make-isolation:
 	printf '#!/bin/sh\ntouch %s\n' $(abspath $(ISOLATION))/ran > $(ISOLATION)/bin/signoff
 	chmod +x $(ISOLATION)/bin/signoff
 	PATH=$(abspath $(ISOLATION))/bin:$$PATH $(OWN_VARIABLES_ONLY) $(MAKE) -n --no-print-directory signoff \
-	  BUILD=$(ISOLATION)/standard $(ISOLATION_BREAK) > $(ISOLATION)/dry_run.txt 2>&1 \
+	  BUILD=$(ISOLATION)/standard ISOLATION_WORDS="a value of four words" $(ISOLATION_BREAK) > $(ISOLATION)/dry_run.txt 2>&1 \
 	  && echo 0 > $(ISOLATION)/status || echo $$? > $(ISOLATION)/status
 	@if test -e $(ISOLATION)/ran; then echo "FAIL make -n signoff ran the sign-off command"; exit 1; fi
 	@test "$$(cat $(ISOLATION)/status)" = 0 || \
