@@ -493,10 +493,18 @@ OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),$(if $(filter spar
   $(filter flags,$(IMPL)),$(FLAGS_CHECKS),checks))) \
   check-reset-layout check-views $(REPORTS) \
   $(if $(filter lp,$(IMPL)),check-lp-targets)
+# Every other implementation is held to the 1.1 layout, which is the
+# sign-off's frozen start of the 150 MHz and low-power grades, and to the
+# standard grade's abstract (check-views): make brings both up to date first,
+# in the standard grade's folder.
+.PHONY: standard-reference
+standard-reference:
+	$(OWN_VARIABLES_ONLY) env -u BUILD -u GRADE -u VERILOG_FILES -u EQ_RENAME $(MAKE) -f Makefile --no-print-directory \
+	  IMPL= GRADE= BUILD=build/$(DESIGN_NAME) final views
 # The record of release 1.7 also signs off and records the layouts that it
 # is built on, releases 1.1, 1.5 and 1.6, each with its own checks.
 RECORD_CHAIN = $(if $(filter flags,$(IMPL)),standard minhits spare)
-signoff signoff-record: final views
+signoff signoff-record: final views standard-reference
 	status=0; \
 	$(if $(filter signoff-record,$@),for impl in $(RECORD_CHAIN); do \
 	  if test $$impl = standard; then $(OWN_VARIABLES_ONLY) env -u VERILOG_FILES -u EQ_RENAME $(MAKE) -f Makefile IMPL= GRADE= \
@@ -507,6 +515,6 @@ signoff signoff-record: final views
 	$(MAKE) -f Makefile IMPL=$(IMPL) $(OWN_CHECKS) || status=1; \
 	exit $$status
 
-release: final views
+release: final views standard-reference
 	signoff run $(SIGNOFF_CONFIG) -j 8 --release --out $(BUILD)/signoff_release
 endif
