@@ -16,16 +16,19 @@ include tools/tools.mk
 GRADES = 150
 IMPLS = $(GRADES) lp minhits spare flags
 IMPL ?= $(GRADE)
+# the settings that an implementation's file exports, which the standard
+# grade neither takes from the environment nor passes on
+IMPL_VARIABLES = CORE_PERIOD_NS ECO_BALANCE_MEMORY_CLOCKS MEMORY_CLOCK_WIRE_ALLOWANCE CLOCK_TRUNK CAPTURE_BALANCE \
+  CAPTURE_TOLERANCE CAPTURE_MAX_BUFFERS CAPTURE_DELAY_BUFFER CAPTURE_BUFFER_DELAY CLOCK_CELLS_STAY \
+  CAPTURE_MOVE_REACH ECO_SETUP_SLACK_MARGIN CLOCK_OUTLIER_LATE CLOCK_OUTLIER_WIRE CLOCK_OUTLIER_BUFFER \
+  CAPTURE_PIN_TOLERANCE
 ifneq ($(IMPL),)
 IMPL_FILE = flow/impl_$(IMPL).mk
 include $(IMPL_FILE)
 else
 IMPL_FILE =
 export DESIGN_JSON = design.json
-unexport CORE_PERIOD_NS ECO_BALANCE_MEMORY_CLOCKS MEMORY_CLOCK_WIRE_ALLOWANCE CLOCK_TRUNK CAPTURE_BALANCE \
-  CAPTURE_TOLERANCE CAPTURE_MAX_BUFFERS CAPTURE_DELAY_BUFFER CAPTURE_BUFFER_DELAY CLOCK_CELLS_STAY \
-  CAPTURE_MOVE_REACH ECO_SETUP_SLACK_MARGIN CLOCK_OUTLIER_LATE CLOCK_OUTLIER_WIRE CLOCK_OUTLIER_BUFFER \
-  CAPTURE_PIN_TOLERANCE
+unexport $(IMPL_VARIABLES)
 endif
 
 # Another implementation's sub-make takes make's flags but none of the
@@ -499,8 +502,8 @@ OWN_CHECKS = $(if $(filter minhits,$(IMPL)),$(MINHITS_CHECKS),$(if $(filter spar
 # in the standard grade's folder.
 .PHONY: standard-reference
 standard-reference:
-	$(OWN_VARIABLES_ONLY) env -u BUILD -u GRADE -u VERILOG_FILES -u EQ_RENAME $(MAKE) -f Makefile --no-print-directory \
-	  IMPL= GRADE= BUILD=build/$(DESIGN_NAME) final views
+	$(OWN_VARIABLES_ONLY) env $(addprefix -u ,$(IMPL_VARIABLES)) -u BUILD -u GRADE -u VERILOG_FILES -u EQ_RENAME \
+	  $(MAKE) -f Makefile --no-print-directory IMPL= GRADE= BUILD=build/$(DESIGN_NAME) final views
 # The record of release 1.7 also signs off and records the layouts that it
 # is built on, releases 1.1, 1.5 and 1.6, each with its own checks.
 RECORD_CHAIN = $(if $(filter flags,$(IMPL)),standard minhits spare)
