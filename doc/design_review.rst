@@ -407,7 +407,8 @@ release 1.7, and F1 to F4 from the flags' metal-only change as it was built and 
        place at the egress on one ungated leaf, the clear crossing east and the flag west.
      - equivalence of the 1.7 layout with the resynthesized patched RTL; the bench's flag
        tests in mid-traffic (counters unchanged by a clear, a waiting track's data stable
-       while suppressed frames are taken); idle power against 1.6 (record 40)
+       while suppressed frames are taken); idle power against 1.6 (record 40);
+       ``make IMPL=flags equivalence`` on the record's layout (record 41)
    * - R23
      - About fifteen start nets gain or lose a pin; one with a Metal5 segment that is
        ripped up and routed again loses its Metal5 and Via4 shapes or gains new ones.
@@ -460,4 +461,5 @@ release 1.7, and F1 to F4 from the flags' metal-only change as it was built and 
      - Taken as it is: the buffer is a copy of ``eg_valid`` in every mode, and the path has
        more than 5 ns to spare. A later change that removes that hold buffer must keep the
        flag's tap.
-     - equivalence of the 1.7 layout; sign-off ``slack`` (record 40)
+     - sign-off ``equiv`` and ``slack`` (record 40); ``make IMPL=flags equivalence``
+       (record 41)

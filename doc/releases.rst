@@ -6,31 +6,51 @@ REDONDELA-TV is the track vectorizer of a GridPix TPC readout concentrator, a fl
 macro on IHP SG13G2. Every release keeps the same outline, pins and pin order. The RTL was
 frozen at commit a5a40ab, the last change of ``rtl/``, and the outline is fixed since then
 (core 1654.56 × 1179.36 µm, die 1674.72 × 1202.04 µm). Release 1.5, and release 1.6 on its
-layout, change the RTL only by the patches of ``eco/minhits``, which are applied to copies
-in the build folder. The block comes in two speed grades: the standard grade with a core
+layout, change the RTL only by the patches of ``eco/minhits``, and release 1.7 by those of
+``eco/flags`` on top, which are applied to copies in the build folder. The block comes in two speed grades: the standard grade with a core
 clock of 137.5 MHz, and the 150 MHz grade ``redondela_tv_150``. The standard grade has,
 besides its own layout, a power and area recovery on it, a low-power implementation
 ``redondela_tv_lp`` with its unit clock gates on the ungated clock trunk for lower idle
 and partial-load power, a functional ECO ``redondela_tv_minhits`` that adds a minimum
-frame size (register MINHITS) to the routed 1.1 layout, and the spare cells of release 1.6
-on the routed 1.5 layout.
+frame size (register MINHITS) to the routed 1.1 layout, the spare cells of release 1.6
+on the routed 1.5 layout, and the sticky status flags of release 1.7, made in the metal
+layers alone on the 1.6 layout.
 
 =======  ========================  ===================  ==========================================  ==================================
 Release  Configuration             Commit               Verdict                                     Records
 =======  ========================  ===================  ==========================================  ==================================
-1.6      ``redondela_tv_spare``    2e402d7              signed off                                  36 to 38
-1.5      ``redondela_tv_minhits``  765f47d              signed off                                  31 to 35, 37, 38
-1.4      ``redondela_tv_lp``       3dfcade              not signed off, two own targets missed      28 to 30, 32, 35, 37, 38
-1.3      ``redondela_tv_150``      e5a5e28              signed off at 150 MHz                       24 to 26, 32, 35, 37, 38
-1.2      ``redondela_tv_eco``      775e169              not signed off, two goals missed            20 to 23, 25, 26, 32, 33, 37, 38
-1.1      ``redondela_tv``          d935fcb              signed off at 137.5 MHz                     18, 19, 25, 26, 32, 33, 37, 38
+1.7      ``redondela_tv_flags``    1bb27a6              signed off                                  39 to 41
+1.6      ``redondela_tv_spare``    2e402d7              signed off                                  36 to 38, 40, 41
+1.5      ``redondela_tv_minhits``  765f47d              signed off                                  31 to 35, 37, 38, 40, 41
+1.4      ``redondela_tv_lp``       3dfcade              not signed off, two own targets missed      28 to 30, 32, 35, 37, 38, 41
+1.3      ``redondela_tv_150``      e5a5e28              signed off at 150 MHz                       24 to 26, 32, 35, 37, 38, 41
+1.2      ``redondela_tv_eco``      775e169              not signed off, two goals missed            20 to 23, 25, 26, 32, 33, 37, 38, 41
+1.1      ``redondela_tv``          d935fcb              signed off at 137.5 MHz                     18, 19, 25, 26, 32, 33, 37, 38, 40, 41
 1.0      ``redondela_tv``          162bd73              signed off                                  15, 16
 =======  ========================  ===================  ==========================================  ==================================
 
 The records are those of *Runs*. A layout is signed off only where its configuration
 ended SIGNOFF PASS on the sign-off command and every release target of its own was met.
-Each release has a release note of its own (*REDONDELA-TV release 1.0* to *1.6*), which
+Each release has a release note of its own (*REDONDELA-TV release 1.0* to *1.7*), which
 gives its changes and its before-and-after figures.
+
+Release 1.7
+===========
+
+Release 1.7 adds two sticky flags to STATUS, ``dropped`` and ``suppressed``, made in the
+metal layers alone on the routed release-1.6 layout, and ID reads 0x52540003. Its
+configuration is ``redondela_tv_flags``, built by ``make IMPL=flags`` into
+``build/redondela_tv_flags``, and it replaces release 1.6 as the standard-grade mainline.
+The change took 25 spare cells of the pool (two flip-flops, 15 gates and eight
+repeaters) and added, removed, moved and resized no cell; only Metal1 to Metal4 and Via1
+to Via3 changed, and the base layers, Via4, Metal5, TopVia1 and TopMetal1 are release
+1.6's. Its configuration ended SIGNOFF PASS in the record of commit 1bb27a6 (run 40),
+``make IMPL=flags signoff-record`` from a clean checkout, with setup +0.222 ns and hold
++0.118 ns and every own check passed; the same record rebuilt and signed off releases 1.1,
+1.5 and 1.6 with their DEFs byte for byte those of run 37. The release bars of all seven
+configurations followed (run 41): 1.1, 1.3, 1.4, 1.5, 1.6 and 1.7 passed, and 1.2 failed
+on its two listed goals, as in every earlier bar. The release note is *REDONDELA-TV
+release 1.7*.
 
 Release 1.6
 ===========
@@ -188,8 +208,8 @@ also cites run 18, the 1.2 column run 22, the 1.3 column run 25 and the lp colum
 whose figures run 32 repeated.
 
 Run 37 (commit 2e402d7) rebuilt these five layouts byte for byte in their DEF and
-repeated their sign-off figures; release 1.6's figures are in its release note and the
-README.
+repeated their sign-off figures. Release 1.6's figures follow the table below, and
+release 1.7's are in its release note and the README.
 
 The commits after 765f47d add reports and bad-input targets of the ECO (``make
 IMPL=minhits report-minhits-paths``, ``check-minhits-floorplan-fails``, the resynthesis
@@ -482,6 +502,80 @@ states contain a multiplier that synthesis restructured, which the check's bound
 search does not decide. The RTL is frozen and the netlist is synthesis's, so no change of
 either is well founded, and the two-step proof stands in for them.
 
+Release 1.6's figures come from its closing record at commit 2e402d7 (run 37), as the
+README gave them while release 1.6 was the recommended layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Target
+     - Specification
+     - Release 1.6 spare, 137.5 MHz (run 37)
+   * - Core clock ``clk``
+     - 7.27 ns standard, 6.667 ns 150 MHz grade
+     - 7.27 ns
+   * - Setup, every mode and corner
+     - >= 0, 0.22 ns uncertainty, 5% OCV
+     - +0.333 ns (func, slow); goal >= 0.10
+   * - Hold, every mode and corner
+     - >= 0, 0.05 ns uncertainty
+     - +0.118 ns (fast)
+   * - Recovery, removal
+     - >= 0, both modes
+     - +3.958 ns, +0.269 ns
+   * - Clock-pin slew, typical
+     - <= 150 ps
+     - 121 ps
+   * - Port skew, func and shift
+     - 0.5 ns and 0.6 ns
+     - 0.092 ns, 0.516 ns
+   * - Throughput
+     - 1,000 hits per 1,000 cycles
+     - 1,000
+   * - Latency from the last second moment
+     - 160 cycles
+     - 144 cycles
+   * - Die area
+     - <= 2,013,081 um2 (frozen outline)
+     - 2,013,080 um2
+   * - Standard-cell area
+     - release goals only
+     - 688,158 um2 (goal <= 689,400)
+   * - Utilization
+     - 52% at the floorplan
+     - 51.83%, 56.95% final (+0.96 for the pool)
+   * - Full-load power, slow
+     - reference
+     - 31.80 mW (+0.05% on 1.5)
+   * - Quarter-load power, slow
+     - <= 40% of full load
+     - 34.8% (11.07 mW)
+   * - Idle power, slow
+     - <= 15% of full load
+     - 1.9% (0.613 mW, +0.33% on 1.5)
+   * - Clock gating
+     - >= 90% of flops
+     - 99.35%, 111 spare flops apart
+   * - Static IR drop
+     - <= 3% per rail
+     - 0.056%
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+   * - Equivalence, RTL to final netlist
+     - proved
+     - proved
+   * - Bench, coverage, mutants
+     - pass, 90% lines and branches
+     - pass; 99.4%, 98.6%; mutants 93%, 95%
+   * - Scan shift
+     - every chain intact
+     - 8 chains, 4,291 flops (1.5's)
+   * - Hand-off views against the block
+     - Liberty within 2% or 5 ps
+     - pass; abstract byte for byte 1.1's
+
 Closed work
 ===========
 
@@ -516,6 +610,13 @@ Release  Closed
          frozen table, own checks (power against 1.1, scan at the new chain lengths,
          reset, floorplan, design description, extra bench) and new-path report, and
          its sign-off
+1.6      the spare-cell pool on the routed 1.5 database, planned by reach, with its
+         groups list, spare report, endpoint list, picture and own targets, and its
+         sign-off
+1.7      the sticky status flags as patches of the RTL, model and benches, made in
+         the metal layers alone from 25 spare cells with every other wire held, the
+         upper masks and base layers unchanged, its own checks against 1.6 and its
+         sign-off
 =======  ============================================================================
 
 Open items
@@ -550,6 +651,31 @@ In release 1.2 the clock network and the registers, which the recovery may not c
 take 72% of full-load power, and the Liberty's fanout limit holds two thirds of the repair
 buffers (runs 20 and 21). Release 1.2's idle power is under 1.1's by 0.5 µW only, and the
 rerouted wires beside the clock trunk move it by a few microwatts (run 21).
+
+Open in release 1.7
+-------------------
+
+STATUS bit 2's read leaves the register file's read mux for the multiplexer in full group
+03, about 300 µm away, and comes back; it is the layout's worst setup path, +0.222 ns at
+the slow corner against release 1.6's +0.333 ns. The cut of ``ack_rdata[2]``'s old data
+net leaves its Metal5 run of about 150 µm as a dead end, since the held masks keep it.
+The router moved six small pieces of four start nets to let a branch in, which the splice
+report lists. The flag ``suppressed`` reads ``eg_valid`` through the hold buffer of a
+scan input. The bench's set-against-clear test relies on a read and a write opened at the
+same APB phase reaching the core in the same cycle, which the bridge does but the
+interface does not state (run 39; *REDONDELA-TV release 1.7*, Known weaknesses). No record
+covers all seven configurations at one commit: record 40 signed off 1.1, 1.5, 1.6 and 1.7,
+and the records of 1.2, 1.3 and 1.4 are those of run 37, whose layouts run 41 rebuilt byte
+for byte for their release bars.
+
+Open in release 1.6
+-------------------
+
+The router reports crosstalk on six reset nets by its own estimate, which no limit asks
+for; 41 branch nets of the reset and ``scan_en`` trees gained a spare flip-flop's pin;
+some west-strip group cells were legalized up to 63.5 µm from their place; the table
+strip holds no group; the scan shift has no bad input with a spare in a chain; and at the
+release bars the mutant draw caught 26 of 30, the bar (runs 36 to 38).
 
 Open in release 1.5
 -------------------
@@ -687,7 +813,16 @@ release 1.5                           the patches applied, the patched RTL synth
                                       with a failing case, the patched unit benches with their
                                       failing cases, and the design description against its
                                       generator with a failing case
+release 1.6                           its configuration, and the plan, report and targets
+                                      scripts refusing missing inputs
+release 1.7                           as for release 1.5 on the flags' patches (the patched
+                                      synthesis, model tests, unit benches with failing units,
+                                      design, bench and extra bench), and the wiring script
+                                      refusing missing inputs
 ====================================  =========================================================
+
+At commit 20a4f96, with releases 1.6 and 1.7 in it, CI took 15.7 minutes on a clean clone
+with an empty ``HOME``.
 
 It took 10.5 minutes on a clean clone with an empty ``HOME``. CI leaves
 out routing, the whole sign-off, the hand-off views and the own checks of every
@@ -718,6 +853,14 @@ Configuration                                   Layout      Own checks and repor
                                                             ``check-minhits-extra`` and
                                                             ``check-minhits-units`` (the patched unit
                                                             benches)
+``signoff/redondela_tv_spare.toml``             1.6         as for 1.3, with the spare checks
+                                                            (targets, utilization, reset, floorplan,
+                                                            abstract) and the spare reports
+``signoff/redondela_tv_flags.toml``             1.7         as for 1.3, with the flags' checks
+                                                            (targets, utilization, reset, floorplan,
+                                                            abstract, design, extra bench, unit
+                                                            benches) and reports (spares, nets,
+                                                            new paths)
 ==============================================  ==========  ==========================================
 
 The layout of release 1.5 is the ECO on the 1.1 layout, and ``make IMPL=minhits`` builds
