@@ -141,10 +141,17 @@ Checks on the first layout
 --------------------------
 
 Before any closure work, equivalence ran on this layout's netlist against
-the patched RTL synthesized again: ``make IMPL=flags equivalence`` gave
+the patched RTL synthesized again: the project's equivalence script gave
 EQUIVALENT in both steps (the layout step with the two used spare flip-flops
 named after ``u_reg_file.dropped`` and ``u_track_egress.suppressed``), and
-the sign-off's ``frozen`` check passed with every held layer unchanged:
+the sign-off's ``frozen`` check passed with every held layer unchanged.
+
+Correction (run 40): this record first said that ``make IMPL=flags
+equivalence`` made these two steps. They came from the script called with the
+register list by its absolute path; through make, which gives a relative
+path, the script stopped before either step, since it read the list after
+changing folder. Run 40 met it on a clean build, commit 2da34e2 fixes it, and
+run 41 gives make's result on the record's layout.
 
 ::
 

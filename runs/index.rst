@@ -439,3 +439,25 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - 688,158 cells, 0 added
      - ``39_flags_trials.rst``
 
+   * - 40
+     - 1bb27a6
+     - release 1.7 record from a clean checkout: 1.1, 1.5, 1.6 and 1.7 signed off
+       with their own checks (``make IMPL=flags signoff-record``, 187 min)
+     - +0.222 (1.7)
+     - 0
+     - +0.118
+     -
+     - sign-off DRC clean
+     - 688,158 cells, 0 added
+     - ``40_flags_record.rst``
+   * - 41
+     - 1bb27a6, db886e3
+     - release bars of all seven configurations after record 40, nothing rebuilt;
+       ``make IMPL=flags equivalence`` at 2da34e2 on record 40's layout
+     - +0.222 (1.7)
+     - 0
+     - +0.118
+     -
+     - sign-off DRC clean (kit's extra rules left out at the bars)
+     - 688,158 cells, 0 added
+     - ``41_release_bars.rst``

@@ -60,6 +60,25 @@ redondela_tv_eco,setup_slack_ns,0.223866
 redondela_tv_eco,synth_cells,40710
 redondela_tv_eco,timed_endpoints,23559
 redondela_tv_eco,wire_length_um,2.36548e+06
+redondela_tv_flags,bench_cycles,8744
+redondela_tv_flags,bench_hits_per_kcycle,1000
+redondela_tv_flags,bench_load_end_ns,63061.7
+redondela_tv_flags,bench_load_start_ns,13836.5
+redondela_tv_flags,bench_quarter_hits_per_kcycle,251.7
+redondela_tv_flags,bench_stream_cycles,6772
+redondela_tv_flags,cell_area_um2,688158
+redondela_tv_flags,core_area_um2,1.95132e+06
+redondela_tv_flags,die_area_um2,2.01308e+06
+redondela_tv_flags,excepted_endpoints,1280
+redondela_tv_flags,exceptions,12
+redondela_tv_flags,hold_slack_ns,0.118001
+redondela_tv_flags,max_delays_ns,30.905
+redondela_tv_flags,period_ns,7.27
+redondela_tv_flags,power_mw,37.0175
+redondela_tv_flags,setup_slack_ns,0.222045
+redondela_tv_flags,synth_cells,40906
+redondela_tv_flags,timed_endpoints,23636
+redondela_tv_flags,wire_length_um,2.42905e+06
 redondela_tv_lp,bench_cycles,8744
 redondela_tv_lp,bench_hits_per_kcycle,1000
 redondela_tv_lp,bench_load_end_ns,63061.7
