@@ -822,7 +822,9 @@ release 1.7                           as for release 1.5 on the flags' patches (
 ====================================  =========================================================
 
 At commit 20a4f96, with releases 1.6 and 1.7 in it, CI took 15.7 minutes on a clean clone
-with an empty ``HOME``.
+with an empty ``HOME``, and at commit 3c2290d 20.3 minutes on the same machine (each of
+its sign-off steps ran 10 to 30% slower than at 20a4f96, and the make isolation check
+gained a value with spaces, about 10 s).
 
 It took 10.5 minutes on a clean clone with an empty ``HOME``. CI leaves
 out routing, the whole sign-off, the hand-off views and the own checks of every
@@ -867,7 +869,11 @@ The layout of release 1.5 is the ECO on the 1.1 layout, and ``make IMPL=minhits`
 the 1.1 layout first where it is missing. ``IMPL=150``, ``IMPL=lp`` or ``IMPL=minhits``
 runs one implementation alone and serves every target, into ``build/redondela_tv_150``,
 ``build/redondela_tv_lp`` or ``build/redondela_tv_minhits``, and ``GRADE=150`` is the
-same as ``IMPL=150``. A variable given on make's command line reaches only the
+same as ``IMPL=150``. Every implementation alone brings the 1.1 layout and the
+standard grade's views up to date before its sign-off or release bars (``make IMPL=...
+standard-reference``), since the 150 MHz and low-power grades' frozen check starts from
+the 1.1 layout and every ``check-views`` compares with the standard grade's abstract. A
+variable given on make's command line, a value with spaces included, reaches only the
 implementation that it names, and ``make -n signoff`` runs no sign-off (``make
 check-make-isolation``).
 
