@@ -822,9 +822,9 @@ release 1.7                           as for release 1.5 on the flags' patches (
 ====================================  =========================================================
 
 At commit 20a4f96, with releases 1.6 and 1.7 in it, CI took 15.7 minutes on a clean clone
-with an empty ``HOME``, and at commit 3c2290d 20.3 minutes on the same machine (each of
-its sign-off steps ran 10 to 30% slower than at 20a4f96, and the make isolation check
-gained a value with spaces, about 10 s).
+with an empty ``HOME``, at commit 1bb27a6 15.3 minutes, and at commit 3c2290d 20.3
+minutes on the same machine (each of its sign-off steps ran 10 to 50% slower than at
+1bb27a6, and the make isolation check gained a value with spaces, about 10 s).
 
 It took 10.5 minutes on a clean clone with an empty ``HOME``. CI leaves
 out routing, the whole sign-off, the hand-off views and the own checks of every
