@@ -86,7 +86,8 @@ Hit input
 
 A hit is transferred on a rising edge of ``clk`` at which ``hit_valid`` and
 ``hit_ready`` are both high. The event builder must hold ``hit_data`` stable while
-``hit_valid`` is high and ``hit_ready`` is low. The block takes at most one hit a clock.
+``hit_valid`` is high and ``hit_ready`` is low, and ``hit_valid``, once high, stays high
+until the transfer. The block takes at most one hit a clock.
 
 ================  ======  =====================================================
 Bits              Field   Content
@@ -108,8 +109,9 @@ become points. Later hits are accepted and counted but dropped.
 
 ``hit_ready`` is low only between frames and around a core reset. Between frames it is
 low while no frame buffer is free, or while ``CTRL.enable`` is low. After a frame of one
-hit it is also low for two cycles, and after a frame of two hits for one. When it rises
-again, the next frame is taken whole.
+hit it is also low for two cycles, and after a frame of two hits for one. A frame's first
+hit is taken no earlier than the third rising edge after the previous frame's first hit.
+When it rises again, the next frame is taken whole.
 
 The hit port has no skid buffer. The next value of ``hit_ready`` is formed from
 ``hit_valid`` and ``hit_data[63]`` through about two gate levels, so that no hit of the
@@ -123,8 +125,11 @@ A track is transferred on a rising edge of ``clk`` at which ``trk_valid`` and
 the transfer, except that a core reset withdraws them. Tracks leave in frame order, one
 per frame. With ``trk_ready`` high, ``trk_valid`` rises at most 160 cycles after the
 cycle in which the frame's last second-moment accumulation is registered. A frame of
-``N`` points that finds the block empty leaves ``N + 212`` cycles after its last hit. A
-stream of frames shorter than 145 hits is limited to one frame per 145 cycles.
+``N`` points that finds the block empty leaves ``N + 212`` cycles after its last hit. In a
+stream at one hit a clock with ``trk_ready`` high, frames of ``N`` points leave one per 145
+cycles for ``N ≤ 140``, one per ``(N + 150)/2`` cycles on average for ``N`` = 141 to 149,
+and one per ``N`` cycles for ``N ≥ 150``. A frame leaves ``max(N, 145)`` to
+``max(N + 5, 145)`` cycles after the frame before it.
 
 Track word
 ----------
@@ -183,7 +188,9 @@ Address    Register  Bits     Access  Reset       Field     Content
 =========  ========  =======  ======  ==========  ========  =============================================
 0x000      ID        31:0     RO      0x52540001  id        constant
 0x004      CTRL      0        RW      0           enable    frames are accepted while set
-0x008      STATUS    0        RO      0           running   the ingress accepts frames
+0x008      STATUS    0        RO      0           running   ``CTRL.enable`` is set, or the current frame
+                                                            is still being received; a wait for a free
+                                                            buffer leaves it at 1
 0x008      STATUS    1        RO      1           idle      no hit, point, frame or track in the block,
                                                             ``trk_valid`` low
 0x008      STATUS    6:4      RO      4           free      free frame buffers, 0 to 4
@@ -242,7 +249,9 @@ Resets
 ======
 
 Each reset is asserted low, may arrive at any time, and is sampled by two flip-flops on
-its own clock. Both clocks must run during either reset.
+its own clock. Both clocks must run during either reset. Each clock may run at its rated
+period or slower, at any ratio to the other. Either clock may stop outside a reset; an
+APB access waits while ``clk`` is stopped.
 
 =============  ====================  =============================================  ==============================
 Reset          Minimum length        Clears                                         Keeps
@@ -325,8 +334,9 @@ Where requests meet
    * - ``trk_ready`` low
      - ``trk_valid`` and ``trk_data`` hold. The frames behind wait in the eigensolver,
        the moment unit and the buffers. Once all four buffers are held, ``hit_ready``
-       goes low at the next frame boundary. No hit or track is lost. The latency bound
-       applies only while ``trk_ready`` has been high.
+       goes low at the next frame boundary. The block takes up to eight frames beyond
+       those transferred. No hit or track is lost. The latency bound applies only while
+       ``trk_ready`` has been high.
    * - Frame of 257 to 511 hits
      - Accepted at one hit a clock. The first 256 hits are used, ``hits`` is the number
        received and DROPS grows by the rest.
@@ -336,11 +346,16 @@ Where requests meet
      - A track with the point as centroid, ``hits`` = 1 and a zero scatter matrix.
    * - Zero scatter matrix (all points of the frame equal)
      - ``ux``, ``uy``, ``uz``, ``exp``, ``trace_mant`` and ``lambda_mant`` are 0.
-   * - Stream of frames shorter than 145 hits
-     - Limited by the eigensolver to one frame per 145 cycles. ``hit_ready`` goes low
-       between frames and no hit is lost.
+   * - Stream of frames shorter than 150 hits
+     - In a stream at one hit a clock with ``trk_ready`` high, frames of ``N`` points
+       leave one per 145 cycles for ``N ≤ 140``, one per ``(N + 150)/2`` cycles on average
+       for ``N`` = 141 to 149, and one per ``N`` cycles for ``N ≥ 150``. A frame leaves
+       ``max(N, 145)`` to ``max(N + 5, 145)`` cycles after the frame before it.
+       ``hit_ready`` goes low between frames and no hit is lost.
    * - APB access while ``rst_n`` is asserted
-     - ``apb_slverr``, no effect, without waiting for the core.
+     - ``apb_slverr``, no effect. An access that opens before the APB side sees the reset,
+       up to 3 ``clk`` plus 3 ``apb_clk`` cycles after ``rst_n`` falls, waits until it
+       does.
    * - APB access in flight when ``rst_n`` asserts
      - Either response. A register write is cleared by the reset anyway. A table write
        answered with ``apb_slverr`` may or may not have been written, and the entry holds

@@ -314,8 +314,10 @@ the track. A zero scatter matrix gives ``U = 0`` and ``R = 0``.
 
 **Accuracy.** The model tests compare the solver with a double-precision eigensolver on
 random clouds, tracks, compact frames and frames spread over the whole module, with block
-shifts from −22 to 14. Over the frames with ``λ₂/λ₁ < 0.5`` the worst direction error is
-1.9·10\ :sup:`-4` rad and the worst eigenvalue error 1.0·10\ :sup:`-5` relative.
+shifts from −22 to 14. Over the frames with ``λ₂/λ₁ < 0.47`` the worst direction error is
+1.9·10\ :sup:`-4` rad, and it rises to about 5·10\ :sup:`-4` rad just below 0.5. The model
+tests' frames reach 1.2·10\ :sup:`-4` rad below 0.47 and 1.9·10\ :sup:`-4` rad from 0.47
+to 0.5. The worst eigenvalue error below 0.5 is 1.0·10\ :sup:`-5` relative.
 
 Two weaknesses remain and are accepted. Twelve products leave a visible direction error
 once ``λ₂/λ₁`` is well above 0.5, and the selection margin can keep an iteration A that
@@ -384,8 +386,9 @@ A hit reaches the time walk (``ing_valid``) one cycle after it is taken, the con
 buffer fills at one point a clock. The frame's last point closes it, and the divider
 forms the three centroid coordinates in 3 × 18 = 54 cycles, taking frames in order. The
 moment pass then reads the buffer at one point a clock, and the buffer is freed when the
-pass has read its last point. The eigensolver takes the six moments into its registers,
-so the next pass can follow at once. The egress holds two tracks, in the output register
+pass has read its last point. The eigensolver takes the six moments into its registers.
+A pass starts while the previous frame's sums are in the moment pipeline only if the
+eigensolver is ready to take them. The egress holds two tracks, in the output register
 and one more entry, and ``trk_ready`` drives the output register's load enable through
 one gate level.
 
@@ -398,8 +401,9 @@ read latency of 3 plus centering and product), so that a pass whose first read i
 ``t₀`` and that never pauses registers its last accumulation in cycle ``t₀ + N + D``.
 
 A pass starts as soon as the head frame's centroid is known, except while the previous
-frame's sums wait to be taken. It then starts only in a cycle in which the eigensolver is
-ready to take them, because its first product meets their transfer in that cycle. Only
+frame's sums are in the pipeline, from its final read to their transfer. It then starts
+only in a cycle in which the eigensolver is ready to take them, because its first product
+meets their transfer in that cycle. Only
 its final read waits, until the eigensolver has taken the previous frame's sums and
 
 .. math::
@@ -415,8 +419,11 @@ is low. A pass that finished before the eigensolver would hold its moments in a 
 which is how a stream of short frames missed the latency bound.
 
 At two lanes the eigensolver takes one frame every 145 cycles (122 at three lanes).
-Consecutive frames close at least ``N`` cycles apart, so for ``N ≥ 145`` the final read
-never waits, and the full-rate frame of 160 hits keeps 15 cycles of margin.
+When a frame's final read comes while the eigensolver is still busy, the next pass starts
+only at the transfer of those sums, so its last accumulation follows up to ``N + 5``
+cycles after theirs. Consecutive tracks therefore leave ``max(N, 145)`` to
+``max(N + 5, 145)`` cycles apart, frames of ``N ≥ 150`` points leave one per ``N``
+cycles, and the full-rate frame of 160 hits keeps 10 cycles of margin.
 
 Buffer hold
 -----------
@@ -465,9 +472,12 @@ Throughput and latency
 ----------------------
 
 The hit port accepts one hit a clock within a frame. At two lanes a stream of frames of
-160 hits or more runs at one hit a clock with no gap between frames. Shorter frames are
-limited by the eigensolver to about one frame per ``max(N, 145)`` cycles, and the hit
-port then holds ``hit_ready`` low between frames. The bench's ``workload`` run reports the
+150 hits or more runs at one hit a clock with no gap between frames. Shorter frames are
+limited by the eigensolver: in a stream at one hit a clock with ``trk_ready`` high,
+frames of ``N`` points leave one per 145 cycles for ``N ≤ 140``, one per ``(N + 150)/2``
+cycles on average for ``N`` = 141 to 149, and one per ``N`` cycles for ``N ≥ 150``. A
+frame leaves ``max(N, 145)`` to ``max(N + 5, 145)`` cycles after the frame before it,
+and the hit port holds ``hit_ready`` low between frames. The bench's ``workload`` run reports the
 accepted hits per thousand cycles as the figure ``hits_per_kcycle``, which must be 1,000.
 With 160-hit frames it measures 1,000.
 
@@ -594,9 +604,9 @@ These rules make an access cut off by ``apb_rst_n`` take effect completely or no
 The address and data that the core captures do not change under it, and a new request
 cannot start while the core still acknowledges the old one. The core raises no
 acknowledge for a table access whose request fell before the table answered, because the
-bridge would take that late acknowledge as the answer to its next request. After a core
-reset the core is not armed, so a request that was high across the reset is not
-performed twice.
+bridge would take that late acknowledge as the answer to its next request. The minimum
+length of ``rst_n`` lets the APB side refuse an access in flight and drop its request
+before the core leaves reset.
 
 The APB side also synchronizes a flop-driven copy of the core reset. While it is set, an
 access completes without waiting for the core, with ``apb_slverr`` and no effect, and

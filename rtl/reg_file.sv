@@ -66,8 +66,8 @@ module reg_file (
   );
 
   // one access per rise of req
-  // armed leaves reset cleared, so that a req still high after a core reset is
-  // not taken
+  // a req still high at the release of a core reset is taken again: the minimum
+  // length of rst_n lets the APB side drop its req before the core leaves reset
   logic perform;
 
   assign perform = req_sync & armed & ~ack & ~tbl_req;
