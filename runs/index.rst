@@ -461,3 +461,16 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - sign-off DRC clean (kit's extra rules left out at the bars)
      - 688,158 cells, 0 added
      - ``41_release_bars.rst``
+   * - 43
+     - 0be0b7c
+     - the figures of the corrected interface and specification: frame rate of
+       short frames, frames taken while ``trk_ready`` is low, first-hit spacing,
+       STATUS while every buffer is held (simulator, 41 s), and the solver's
+       direction error by ``λ₂/λ₁`` (model, 166 s); no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``43_document_figures.rst``
