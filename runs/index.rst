@@ -461,6 +461,18 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      - sign-off DRC clean (kit's extra rules left out at the bars)
      - 688,158 cells, 0 added
      - ``41_release_bars.rst``
+   * - 42
+     - 1a59caf
+     - record of all seven configurations with the specification's limits at
+       0.5% static IR drop per rail (``make signoff-record``, 302 min): 1.1,
+       1.3 to 1.7 SIGNOFF PASS, 1.2 open on its goals; IR drop 0.041% to 0.056%
+     - +0.222 (1.7)
+     - 0
+     - +0.118
+     -
+     - sign-off DRC clean
+     - 688,158 cells, 0 added
+     - ``42_ir_share_record.rst``
    * - 43
      - 0be0b7c
      - the figures of the corrected interface and specification: frame rate of
