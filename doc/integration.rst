@@ -262,9 +262,11 @@ TopMetal2 line over the block is the chip's.
 
 The specification's static IR-drop limit is 3% per rail. The drop of the chip grid to the
 block's straps and the block's own drop from its straps add at each cell, so the limit is
-shared out between the levels. The block takes 0.5% per rail as its share and measures
-0.055% (0.66 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off of release
-1.2, run 22). The chip grid may therefore drop up to 2.5% per rail to the block's straps.
+shared out between the levels. The block takes 0.5% per rail as its share, which the
+specification's limits hold every configuration to at sign-off, and measures at most
+0.056% (0.67 mV of 1.2 V) at full load, fed at its TopMetal1 straps (sign-off record
+of commit 1a59caf, run 42). The chip grid may therefore drop up to 2.5% per rail to the
+block's straps.
 
 Bypass bus
 ==========

@@ -281,9 +281,6 @@ Known weaknesses
 * The scratch routing session ends with one report of its own, a minimum area on the
   held ``req_wdata[3]``'s access at the tap, which the splice restores; the sign-off's
   DRC judges the spliced layout.
-* No record of all seven configurations at one commit: record 40 signed off 1.1, 1.5,
-  1.6 and 1.7, and releases 1.2, 1.3 and 1.4 stand on record 37 (run 41 rebuilt their
-  layouts byte for byte and passed their release bars, 1.2 but for its listed goals).
 * Release 1.6's weaknesses stand, but that the flags now sit in chains: the table strip
   holds no group, the tree nets that gained a spare pin, and the router's crosstalk
   estimate on six reset nets.

@@ -3,8 +3,10 @@ REDONDELA-TV releases
 =====================
 
 REDONDELA-TV is the track vectorizer of a GridPix TPC readout concentrator, a flat hard
-macro on IHP SG13G2. Every release keeps the same outline, pins and pin order. The RTL was
-frozen at commit a5a40ab, the last change of ``rtl/``, and the outline is fixed since then
+macro on IHP SG13G2. Every release keeps the same outline, pins and pin order. The RTL's
+logic was frozen at commit a5a40ab; the only later change of ``rtl/`` is two comment lines
+of the register file (commit 0be0b7c), after which synthesis gives the same netlist byte
+for byte. The outline is fixed since a5a40ab
 (core 1654.56 × 1179.36 µm, die 1674.72 × 1202.04 µm). Release 1.5, and release 1.6 on its
 layout, change the RTL only by the patches of ``eco/minhits``, and release 1.7 by those of
 ``eco/flags`` on top, which are applied to copies in the build folder. The block comes in two speed grades: the standard grade with a core
@@ -19,13 +21,13 @@ layers alone on the 1.6 layout.
 =======  ========================  ===================  ==========================================  ==================================
 Release  Configuration             Commit               Verdict                                     Records
 =======  ========================  ===================  ==========================================  ==================================
-1.7      ``redondela_tv_flags``    1bb27a6              signed off                                  39 to 41
-1.6      ``redondela_tv_spare``    2e402d7              signed off                                  36 to 38, 40, 41
-1.5      ``redondela_tv_minhits``  765f47d              signed off                                  31 to 35, 37, 38, 40, 41
-1.4      ``redondela_tv_lp``       3dfcade              not signed off, two own targets missed      28 to 30, 32, 35, 37, 38, 41
-1.3      ``redondela_tv_150``      e5a5e28              signed off at 150 MHz                       24 to 26, 32, 35, 37, 38, 41
-1.2      ``redondela_tv_eco``      775e169              not signed off, two goals missed            20 to 23, 25, 26, 32, 33, 37, 38, 41
-1.1      ``redondela_tv``          d935fcb              signed off at 137.5 MHz                     18, 19, 25, 26, 32, 33, 37, 38, 40, 41
+1.7      ``redondela_tv_flags``    1bb27a6              signed off                                  39 to 42
+1.6      ``redondela_tv_spare``    2e402d7              signed off                                  36 to 38, 40 to 42
+1.5      ``redondela_tv_minhits``  765f47d              signed off                                  31 to 35, 37, 38, 40 to 42
+1.4      ``redondela_tv_lp``       3dfcade              not signed off, two own targets missed      28 to 30, 32, 35, 37, 38, 41, 42
+1.3      ``redondela_tv_150``      e5a5e28              signed off at 150 MHz                       24 to 26, 32, 35, 37, 38, 41, 42
+1.2      ``redondela_tv_eco``      775e169              not signed off, two goals missed            20 to 23, 25, 26, 32, 33, 37, 38, 41, 42
+1.1      ``redondela_tv``          d935fcb              signed off at 137.5 MHz                     18, 19, 25, 26, 32, 33, 37, 38, 40 to 42
 1.0      ``redondela_tv``          162bd73              signed off                                  15, 16
 =======  ========================  ===================  ==========================================  ==================================
 
@@ -351,7 +353,7 @@ layout and the patched synthesis byte for byte as in run 32 (run 34).
      - 2,013,080 µm²
      - sign-off goal
    * - Static IR drop
-     - <= 3% per rail
+     - <= 0.5% per rail
      - 0.056%
      - 0.055%
      - 0.041%
@@ -558,7 +560,7 @@ README gave them while release 1.6 was the recommended layout:
      - >= 90% of flops
      - 99.35%, 111 spare flops apart
    * - Static IR drop
-     - <= 3% per rail
+     - <= 0.5% per rail
      - 0.056%
    * - DRC, LVS, antennas, routing
      - clean
@@ -663,10 +665,7 @@ The router moved six small pieces of four start nets to let a branch in, which t
 report lists. The flag ``suppressed`` reads ``eg_valid`` through the hold buffer of a
 scan input. The bench's set-against-clear test relies on a read and a write opened at the
 same APB phase reaching the core in the same cycle, which the bridge does but the
-interface does not state (run 39; *REDONDELA-TV release 1.7*, Known weaknesses). No record
-covers all seven configurations at one commit: record 40 signed off 1.1, 1.5, 1.6 and 1.7,
-and the records of 1.2, 1.3 and 1.4 are those of run 37, whose layouts run 41 rebuilt byte
-for byte for their release bars.
+interface does not state (run 39; *REDONDELA-TV release 1.7*, Known weaknesses).
 
 Open in release 1.6
 -------------------
@@ -824,9 +823,11 @@ release 1.7                           as for release 1.5 on the flags' patches (
 At commit 20a4f96, with releases 1.6 and 1.7 in it, CI took 15.7 minutes on a clean clone
 with an empty ``HOME``, at commit 1bb27a6 15.3 minutes, and at commit 3c2290d 20.3
 minutes on the same machine (each of its sign-off steps ran 10 to 50% slower than at
-1bb27a6, and the make isolation check gained a value with spaces, about 10 s).
+1bb27a6, and the make isolation check gained a value with spaces, about 10 s). At commit
+672f645 it took 20.1 minutes on a replaced machine of the same kind, run beside a
+sign-off record.
 
-It took 10.5 minutes on a clean clone with an empty ``HOME``. CI leaves
+CI leaves
 out routing, the whole sign-off, the hand-off views and the own checks of every
 implementation, which ``make signoff`` runs.
 

@@ -861,7 +861,10 @@ x. Metal5 straps run east to west over the SRAMs only (2 µm wide at a 20 µm pi
 they cross the SRAMs' Metal4 supply pins, and TopMetal1 reaches them through the stack.
 ``VDDARRAY!`` is joined to VDD. The channels and the logic carry no Metal5 strap, so both
 horizontal layers there serve signals. The TopMetal1 straps are 4 µm wide at a 60 µm
-pitch. The static drop is held to 3% per rail.
+pitch. The static IR-drop limit of 3% per rail is shared between the chip grid and the
+block, since their drops add. The block's share is 0.5% per rail, and sign-off holds every
+configuration to it. The worst rail measured 0.041% (release 1.3) to 0.056% (releases
+1.6 and 1.7), at most 0.67 mV of 1.2 V, in the sign-off record of commit 1a59caf (run 42).
 
 The core clock tree is rooted near the centroid of its sinks and limited to a fanout of 8.
 Clock gates sit at two levels. Each unit and the bypass stages have a unit gate, enabled

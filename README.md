@@ -7,8 +7,10 @@ points to a centroid, a principal direction, the leading eigenvalue and the
 trace of its scatter matrix. It is a flat hard macro on IHP SG13G2 with an
 asynchronous APB clock, four 256x64 frame buffers and a 64x64 time-walk
 table, and it carries a neighbour's 96-bit bypass bus across the block. The
-RTL is frozen at commit a5a40ab, and so are the outline (core 1654.56 x
-1179.36 um, die 1674.72 x 1202.04 um), the pins and the pin order. The block
+RTL's logic is frozen at commit a5a40ab (since then only two comment lines of
+the register file changed, at 0be0b7c, with the same netlist), and so are the
+outline (core 1654.56 x 1179.36 um, die 1674.72 x 1202.04 um), the pins and
+the pin order. The block
 comes in a standard grade at 137.5 MHz and a 150 MHz grade.
 
 ![Routed layout of release 1.7](doc/layout_flags.png)
@@ -21,13 +23,13 @@ the 1.6 layout is drawn in `doc/flags.png`, and the earlier layouts are in
 
 | Release | Configuration | Commit | Verdict | Use |
 |---|---|---|---|---|
-| 1.7 | `redondela_tv_flags` | 1bb27a6 | SIGNOFF PASS at 137.5 MHz (runs 40, 41) | recommended, the standard-grade mainline |
-| 1.6 | `redondela_tv_spare` | 2e402d7 | SIGNOFF PASS at 137.5 MHz (runs 37, 38, 40, 41) | kept as released |
-| 1.5 | `redondela_tv_minhits` | 765f47d | SIGNOFF PASS (runs 32, 33) | kept as released |
+| 1.7 | `redondela_tv_flags` | 1bb27a6 | SIGNOFF PASS at 137.5 MHz (runs 40 to 42) | recommended, the standard-grade mainline |
+| 1.6 | `redondela_tv_spare` | 2e402d7 | SIGNOFF PASS at 137.5 MHz (runs 37, 38, 40 to 42) | kept as released |
+| 1.5 | `redondela_tv_minhits` | 765f47d | SIGNOFF PASS (runs 32, 33, 42) | kept as released |
 | 1.4 | `redondela_tv_lp` | 3dfcade | not signed off, two own targets open | kept as released |
-| 1.3 | `redondela_tv_150` | e5a5e28 | SIGNOFF PASS at 150 MHz (runs 25, 26, 35) | recommended at 150 MHz |
+| 1.3 | `redondela_tv_150` | e5a5e28 | SIGNOFF PASS at 150 MHz (runs 25, 26, 35, 42) | recommended at 150 MHz |
 | 1.2 | `redondela_tv_eco` | 775e169 | not signed off, listed goals open | kept as released |
-| 1.1 | `redondela_tv` | d935fcb | SIGNOFF PASS at 137.5 MHz (runs 18, 19) | kept as released |
+| 1.1 | `redondela_tv` | d935fcb | SIGNOFF PASS at 137.5 MHz (runs 18, 19, 42) | kept as released |
 
 Release 1.7 adds two sticky flags to STATUS, `dropped` and `suppressed`
 (write one to clear), made in the metal layers alone from spare cells of the
@@ -38,12 +40,13 @@ order, and their LEF abstracts differ at most in antenna figures (1.6's and
 
 ## Targets
 
-The 1.7 figures come from commit 1bb27a6, built from a clean checkout by one
-`make IMPL=flags signoff-record` of releases 1.1, 1.5, 1.6 and 1.7 (run 40);
-the 1.3 figures from commit 765f47d, by one `make signoff-record` (run 32).
-Release 1.6's are in *REDONDELA-TV releases*, Figures.
+The figures come from commit 1a59caf, built from a clean checkout by one
+`make signoff-record` of all seven configurations with the specification's
+limits of that commit, which hold the static IR drop to 0.5% per rail (run
+42). They equal those of record 40 (1.7, commit 1bb27a6) and record 32 (1.3,
+commit 765f47d). Release 1.6's are in *REDONDELA-TV releases*, Figures.
 
-| Target | Specification | 1.7, 137.5 MHz | 1.3, 150 MHz (run 32) |
+| Target | Specification | 1.7, 137.5 MHz | 1.3, 150 MHz |
 |---|---|---|---|
 | Core clock `clk` | 7.27 ns standard, 6.667 ns 150 MHz grade | 7.27 ns | 6.667 ns |
 | Setup, every mode and corner | >= 0, 0.22 ns uncertainty, 5% OCV | +0.222 ns (func, slow); goal >= 0.10 | +0.080 ns (func, slow) |
@@ -60,7 +63,7 @@ Release 1.6's are in *REDONDELA-TV releases*, Figures.
 | Quarter-load power, slow | <= 40% of full load | 34.8% (11.08 mW) | 34.8% (12.01 mW) |
 | Idle power, slow | <= 15% of full load | 2.0% (0.621 mW, +1.31% on 1.6) | 1.9% (0.666 mW) |
 | Clock gating | >= 90% of flops | 99.32%, the 2 used spare flops counted, 109 apart | 99.35% |
-| Static IR drop | <= 3% per rail | 0.056% | 0.041% |
+| Static IR drop | <= 0.5% per rail, the block's share of the 3% limit | 0.056% (0.670 mV) | 0.041% (0.493 mV) |
 | DRC, LVS, antennas, routing | clean | clean | clean |
 | Masks against 1.6 | metal-only change | base layers, Via4, Metal5, TopVia1, TopMetal1 unchanged; 0 cells added, removed, moved or resized | - |
 | Equivalence, RTL to final netlist | proved | proved (sign-off `equiv`; `make IMPL=flags equivalence`, two steps) | proved in two steps |
@@ -76,15 +79,16 @@ window. The figures of every release, with the run that made each, are in
 
 Closed are the specification and manuals, the model, the frozen RTL, the
 bench, the constraints, the flow to GDS, the hand-off views, the own checks,
-and the sign-off of releases 1.1, 1.3, 1.5, 1.6 and 1.7 with their release
-bars (record 40 at commit 1bb27a6; the bars of all seven configurations in
-run 41). Open:
+and the sign-off of releases 1.1, 1.3, 1.5, 1.6 and 1.7, with the static IR
+drop held to the block's 0.5% share (record 42 of all seven configurations
+at commit 1a59caf), and their release bars (run 41). Open:
 
-- Release 1.7: no record of all seven configurations at one commit (those
-  of 1.2, 1.3 and 1.4 stand on run 37, and run 41 rebuilt their layouts byte
-  for byte); STATUS bit 2's read detours through a spare group 300 um away
+- Release 1.7: STATUS bit 2's read detours through a spare group 300 um away
   and is the worst setup path (+0.222 ns against 1.6's +0.333 ns); smaller
   weaknesses in *REDONDELA-TV release 1.7*, Known weaknesses.
+- The release bars (`make release`) were last run in run 41, at the 3%
+  IR-drop bar; the IR check, the one check that the new limits change,
+  passed at 0.5% in record 42.
 - Release 1.6: the router's crosstalk estimate on six reset nets, and no spare
   group in the table strip.
 - Release 1.4 misses two own targets in `signoff/pending`: idle power 0.465
@@ -113,8 +117,8 @@ through placement with equivalence and the early sign-off checks of the
 standard, 150 MHz and low-power layouts, the patched sources and benches of
 releases 1.5 and 1.7, the scripts of releases 1.6 and 1.7 on missing inputs,
 and the floorplan, design description and make isolation checks, each with a
-bad input that must fail (at commit 3c2290d it passed in 20.3 minutes on a
-clean clone with an empty `HOME`). Routing, the whole
+bad input that must fail (at commit 672f645 it passed in 20.1 minutes on a
+clean clone with an empty `HOME`, beside a sign-off run). Routing, the whole
 sign-off, the views and the own checks are left to `make signoff`.
 
 `make signoff` builds every layout from a clean checkout to the GDS and its
