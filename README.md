@@ -86,6 +86,9 @@ at commit 1a59caf), and their release bars (run 41). Open:
 - Release 1.7: STATUS bit 2's read detours through a spare group 300 um away
   and is the worst setup path (+0.222 ns against 1.6's +0.333 ns); smaller
   weaknesses in *REDONDELA-TV release 1.7*, Known weaknesses.
+- The solver's direction error just below lambda2/lambda1 = 0.5 rests on
+  random searches (at most 3.8e-4 rad found, about 5e-4 stated; run 43),
+  not on a proof.
 - The release bars (`make release`) were last run in run 41, at the 3%
   IR-drop bar; the IR check, the one check that the new limits change,
   passed at 0.5% in record 42.
