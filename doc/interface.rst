@@ -109,9 +109,9 @@ become points. Later hits are accepted and counted but dropped.
 
 ``hit_ready`` is low only between frames and around a core reset. Between frames it is
 low while no frame buffer is free, or while ``CTRL.enable`` is low. After a frame of one
-hit it is also low for two cycles, and after a frame of two hits for one. A frame's first
-hit is taken no earlier than the third rising edge after the previous frame's first hit.
-When it rises again, the next frame is taken whole.
+hit it is also low for two cycles, and after a frame of two hits for one. When it rises
+again, the next frame is taken whole. A frame's first hit is taken no earlier than the
+third rising edge after the previous frame's first hit.
 
 The hit port has no skid buffer. The next value of ``hit_ready`` is formed from
 ``hit_valid`` and ``hit_data[63]`` through about two gate levels, so that no hit of the
