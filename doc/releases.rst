@@ -825,7 +825,7 @@ with an empty ``HOME``, at commit 1bb27a6 15.3 minutes, and at commit 3c2290d 20
 minutes on the same machine (each of its sign-off steps ran 10 to 50% slower than at
 1bb27a6, and the make isolation check gained a value with spaces, about 10 s). At commit
 672f645 it took 20.1 minutes on a replaced machine of the same kind, run beside a
-sign-off record.
+sign-off record, and at commit 924ef01 16.2 minutes on that machine alone.
 
 CI leaves
 out routing, the whole sign-off, the hand-off views and the own checks of every

@@ -120,8 +120,8 @@ through placement with equivalence and the early sign-off checks of the
 standard, 150 MHz and low-power layouts, the patched sources and benches of
 releases 1.5 and 1.7, the scripts of releases 1.6 and 1.7 on missing inputs,
 and the floorplan, design description and make isolation checks, each with a
-bad input that must fail (at commit 672f645 it passed in 20.1 minutes on a
-clean clone with an empty `HOME`, beside a sign-off run). Routing, the whole
+bad input that must fail (at commit 924ef01 it passed in 16.2 minutes on a
+clean clone with an empty `HOME`). Routing, the whole
 sign-off, the views and the own checks are left to `make signoff`.
 
 `make signoff` builds every layout from a clean checkout to the GDS and its
