@@ -486,3 +486,14 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      -
      -
      - ``43_document_figures.rst``
+   * - 44
+     - 1f26a0f
+     - stream rates of frames over 256 hits and of mixed streams, with the
+       first tracks of each stream (simulator, 27 s); no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``44_stream_rates.rst``
