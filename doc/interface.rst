@@ -109,9 +109,9 @@ become points. Later hits are accepted and counted but dropped.
 
 ``hit_ready`` is low only between frames and around a core reset. Between frames it is
 low while no frame buffer is free, or while ``CTRL.enable`` is low. After a frame of one
-hit it is also low for two cycles, and after a frame of two hits for one. When it rises
-again, the next frame is taken whole. A frame's first hit is taken no earlier than the
-third rising edge after the previous frame's first hit.
+hit it is also low for two cycles, and after a frame of two hits in consecutive cycles for
+one. When it rises again, the next frame is taken whole. A frame's first hit is taken no
+earlier than the third rising edge after the previous frame's first hit.
 
 The hit port has no skid buffer. The next value of ``hit_ready`` is formed from
 ``hit_valid`` and ``hit_data[63]`` through about two gate levels, so that no hit of the
@@ -126,10 +126,11 @@ the transfer, except that a core reset withdraws them. Tracks leave in frame ord
 per frame. With ``trk_ready`` high, ``trk_valid`` rises at most 160 cycles after the
 cycle in which the frame's last second-moment accumulation is registered. A frame of
 ``N`` points that finds the block empty leaves ``N + 212`` cycles after its last hit. In a
-stream at one hit a clock with ``trk_ready`` high, frames of ``N`` points leave one per 145
+stream at one hit a clock with ``trk_ready`` high, frames of ``N`` hits leave one per 145
 cycles for ``N ≤ 140``, one per ``(N + 150)/2`` cycles on average for ``N`` = 141 to 149,
-and one per ``N`` cycles for ``N ≥ 150``. A frame leaves ``max(N, 145)`` to
-``max(N + 5, 145)`` cycles after the frame before it.
+and one per ``N`` cycles for ``N ≥ 150``. In the steady state of such a stream, a frame of
+``N`` hits and ``P = min(N, 256)`` points leaves ``max(P, 145)`` to ``max(N + 5, 145)``
+cycles after the frame before it.
 
 Track word
 ----------
@@ -347,10 +348,11 @@ Where requests meet
    * - Zero scatter matrix (all points of the frame equal)
      - ``ux``, ``uy``, ``uz``, ``exp``, ``trace_mant`` and ``lambda_mant`` are 0.
    * - Stream of frames shorter than 150 hits
-     - In a stream at one hit a clock with ``trk_ready`` high, frames of ``N`` points
+     - In a stream at one hit a clock with ``trk_ready`` high, frames of ``N`` hits
        leave one per 145 cycles for ``N ≤ 140``, one per ``(N + 150)/2`` cycles on average
-       for ``N`` = 141 to 149, and one per ``N`` cycles for ``N ≥ 150``. A frame leaves
-       ``max(N, 145)`` to ``max(N + 5, 145)`` cycles after the frame before it.
+       for ``N`` = 141 to 149, and one per ``N`` cycles for ``N ≥ 150``. In the steady
+       state, a frame of ``N`` hits and ``P = min(N, 256)`` points leaves ``max(P, 145)``
+       to ``max(N + 5, 145)`` cycles after the frame before it.
        ``hit_ready`` goes low between frames and no hit is lost.
    * - APB access while ``rst_n`` is asserted
      - ``apb_slverr``, no effect. An access that opens before the APB side sees the reset,

@@ -312,12 +312,15 @@ Once both iterations have converged, their quotients differ by rounding alone (a
 choose the iteration whose direction is further off. The winner's ``U`` and ``R`` go to
 the track. A zero scatter matrix gives ``U = 0`` and ``R = 0``.
 
-**Accuracy.** The model tests compare the solver with a double-precision eigensolver on
+**Accuracy.** For any frame, the direction error is at most 1.9·10\ :sup:`-4` rad with
+``λ₂/λ₁ < 0.47``, rising to about 5·10\ :sup:`-4` rad just below 0.5. These bounds rest on
+random searches of the solver over scatter matrices, whose worst errors are
+1.6·10\ :sup:`-4` rad below 0.47 and 3.8·10\ :sup:`-4` rad just below 0.5 (run 43), and
+are not proven. The model tests compare the solver with a double-precision eigensolver on
 random clouds, tracks, compact frames and frames spread over the whole module, with block
-shifts from −22 to 14. Over the frames with ``λ₂/λ₁ < 0.47`` the worst direction error is
-1.9·10\ :sup:`-4` rad, and it rises to about 5·10\ :sup:`-4` rad just below 0.5. The model
-tests' frames reach 1.2·10\ :sup:`-4` rad below 0.47 and 1.9·10\ :sup:`-4` rad from 0.47
-to 0.5. The worst eigenvalue error below 0.5 is 1.0·10\ :sup:`-5` relative.
+shifts from −22 to 14. Their frames reach 1.2·10\ :sup:`-4` rad below 0.47 and
+1.9·10\ :sup:`-4` rad from 0.47 to 0.5, and their worst eigenvalue error below 0.5 is
+1.0·10\ :sup:`-5` relative.
 
 Two weaknesses remain and are accepted. Twelve products leave a visible direction error
 once ``λ₂/λ₁`` is well above 0.5, and the selection margin can keep an iteration A that
@@ -379,7 +382,7 @@ back-pressure, the next value of ``hit_ready`` is formed from ``hit_valid`` and
 ``hit_data[63]`` through about two gate levels, and after a last hit no hit of the next
 frame is taken while the block is disabled or has no free buffer. The free-buffer count
 shows a reservation only two cycles after the frame's first hit, so a frame of one hit
-costs two idle cycles at the hit port and a frame of two hits one.
+costs two idle cycles at the hit port and a frame of two hits in consecutive cycles one.
 
 A hit reaches the time walk (``ing_valid``) one cycle after it is taken, the conversion
 (``tw_valid``) four cycles after and the frame store (``pt_valid``) six cycles after. The
@@ -421,9 +424,12 @@ which is how a stream of short frames missed the latency bound.
 At two lanes the eigensolver takes one frame every 145 cycles (122 at three lanes).
 When a frame's final read comes while the eigensolver is still busy, the next pass starts
 only at the transfer of those sums, so its last accumulation follows up to ``N + 5``
-cycles after theirs. Consecutive tracks therefore leave ``max(N, 145)`` to
-``max(N + 5, 145)`` cycles apart, frames of ``N ≥ 150`` points leave one per ``N``
-cycles, and the full-rate frame of 160 hits keeps 10 cycles of margin.
+cycles after theirs. With ``trk_ready`` high, consecutive tracks therefore leave at least
+``max(N, 145)`` cycles apart, and at most ``max(N + 5, 145)`` when the later frame's
+centroid was known by the time the eigensolver took the earlier frame's moments. In a
+stream at one hit a clock, frames of 150 to 256 hits leave one per ``N`` cycles, and the
+full-rate frame of 160 hits keeps 10 cycles of margin. Throughput and latency gives the
+rates of longer frames, whose hits outnumber their points.
 
 Buffer hold
 -----------
@@ -474,12 +480,16 @@ Throughput and latency
 The hit port accepts one hit a clock within a frame. At two lanes a stream of frames of
 150 hits or more runs at one hit a clock with no gap between frames. Shorter frames are
 limited by the eigensolver: in a stream at one hit a clock with ``trk_ready`` high,
-frames of ``N`` points leave one per 145 cycles for ``N ≤ 140``, one per ``(N + 150)/2``
-cycles on average for ``N`` = 141 to 149, and one per ``N`` cycles for ``N ≥ 150``. A
-frame leaves ``max(N, 145)`` to ``max(N + 5, 145)`` cycles after the frame before it,
-and the hit port holds ``hit_ready`` low between frames. The bench's ``workload`` run reports the
-accepted hits per thousand cycles as the figure ``hits_per_kcycle``, which must be 1,000.
-With 160-hit frames it measures 1,000.
+frames of ``N`` hits leave one per 145 cycles for ``N ≤ 140``, one per ``(N + 150)/2``
+cycles on average for ``N`` = 141 to 149, and one per ``N`` cycles for ``N ≥ 150``. In the
+steady state of such a stream, a frame of ``N`` hits and ``P = min(N, 256)`` points leaves
+``max(P, 145)`` to ``max(N + 5, 145)`` cycles after the frame before it. While the
+eigensolver limits the stream, the hit port holds ``hit_ready`` low between frames. Before
+the steady state a frame can leave later, by the latency below: in a stream of frames of
+10 and 256 hits in turn that finds the block empty, the second track follows the first by
+502 cycles (run 44). The bench's ``workload`` run reports the accepted hits per thousand
+cycles as the figure ``hits_per_kcycle``, which must be 1,000. With 160-hit frames it
+measures 1,000.
 
 The latency from a frame's last hit to its track, with ``trk_ready`` high and no queue,
 adds up as follows at two lanes.

@@ -89,6 +89,9 @@ at commit 1a59caf), and their release bars (run 41). Open:
 - The solver's direction error just below lambda2/lambda1 = 0.5 rests on
   random searches (at most 3.8e-4 rad found, about 5e-4 stated; run 43),
   not on a proof.
+- The steady-state spacing of tracks in mixed streams, max(P, 145) to
+  max(N + 5, 145) cycles, rests on twenty measured streams of one or two
+  frame sizes (runs 43 and 44), not on a proof for every mix of sizes.
 - The release bars (`make release`) were last run in run 41, at the 3%
   IR-drop bar; the IR check, the one check that the new limits change,
   passed at 0.5% in record 42.
