@@ -163,14 +163,16 @@ $(LAYOUT_DIR)/8_detail_route.odb: $(HASHES)/detail_route.sha
 eco: $(LAYOUT_DIR)/9_eco.odb
 export ECO_SPEF_DIR = $(BUILD)/eco_extraction
 ECO_SPEF = $(ECO_SPEF_DIR)/layout_slow.spef $(ECO_SPEF_DIR)/layout_fast.spef
-$(ECO_SPEF) &: $(LAYOUT_DIR)/8_detail_route.odb scripts/extract.tcl $(MEMORY_LIBS)
-	@mkdir -p $(ECO_SPEF_DIR)
+$(eval $(call inputs,eco_extraction,$(COMMON) scripts/extract.tcl,$(LAYOUT_DIR)/8_detail_route.odb $(MEMORY_LIBS)))
+$(ECO_SPEF) &: $(HASHES)/eco_extraction.sha
+	@mkdir -p $(ECO_SPEF_DIR) $(LOGS)
 	CHECK_DEF=$(LAYOUT_DIR)/8_detail_route.def EXTRACT_OUT=$(ECO_SPEF_DIR)/layout_CORNER.spef \
 	  $(OPENROAD) -no_splash scripts/extract.tcl 2>&1 | tee $(LOGS)/9_eco_extraction.log
 # The low-power implementation's ECO trims the capture clocks as a plan asks
 # that the sign-off timer writes from the same extraction.
 CAPTURE_PLAN = $(ECO_SPEF_DIR)/capture_plan.txt
-$(CAPTURE_PLAN): $(ECO_SPEF) flow/capture_plan.tcl flow/capture_clocks.tcl flow/clock_gates.tcl $(SDC_FILE)
+$(eval $(call inputs,capture_plan,$(COMMON) flow/capture_plan.tcl flow/capture_clocks.tcl flow/clock_gates.tcl $(SDC_FILE),$(ECO_SPEF)))
+$(CAPTURE_PLAN): $(HASHES)/capture_plan.sha
 	CHECK_DEF=$(LAYOUT_DIR)/8_detail_route.def CHECK_CORNER=slow PLAN_SPEF=$(ECO_SPEF_DIR)/layout_slow.spef \
 	  CAPTURE_PLAN=$@ $(OPENROAD) -no_splash flow/capture_plan.tcl 2>&1 | tee $(LOGS)/9_capture_plan.log
 export CAPTURE_PLAN
