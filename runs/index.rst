@@ -497,3 +497,15 @@ while they were being written; commit 621c966 holds them as run 8 used them.
      -
      -
      - ``44_stream_rates.rst``
+   * - 45
+     - 1a59caf
+     - release bars of all seven configurations on record 42's layouts at the
+       0.5% IR share: 1.1, 1.3 to 1.7 SIGNOFF PASS, 1.2 FAIL on its listed
+       goals; DEFs byte for byte record 42's (93 min)
+     - +0.222 (1.7)
+     - 0
+     - +0.118
+     -
+     - sign-off DRC clean
+     - 688,158 cells (1.7)
+     - ``45_release_bars_ir_share.rst``
