@@ -21,7 +21,9 @@ clock gating with the two used flip-flops counted, the utilization and the chain
 lengths), the scan shift, the reset, the floorplan and scan check, the abstract byte for
 byte release 1.1's and the hand-off views. Its release bars passed (run 41), with 28 of
 30 mutants caught by the design's own bench, and so did those of releases 1.1, 1.3, 1.4,
-1.5 and 1.6; release 1.2's failed on its two listed goals as before. ``make IMPL=flags
+1.5 and 1.6; release 1.2's failed on its two listed goals as before. With the static IR
+drop held to 0.5% per rail, record 42 signed release 1.7 off again at commit 1a59caf,
+and its release bars passed again (run 45). ``make IMPL=flags
 equivalence`` proved the record's layout equal to the patched RTL in both steps (run 41,
 after a fix of the script at commit 2da34e2; at the record's commit it stopped before
 either step, run 40).

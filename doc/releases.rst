@@ -51,8 +51,9 @@ to Via3 changed, and the base layers, Via4, Metal5, TopVia1 and TopMetal1 are re
 +0.118 ns and every own check passed; the same record rebuilt and signed off releases 1.1,
 1.5 and 1.6 with their DEFs byte for byte those of run 37. The release bars of all seven
 configurations followed (run 41): 1.1, 1.3, 1.4, 1.5, 1.6 and 1.7 passed, and 1.2 failed
-on its two listed goals, as in every earlier bar. The release note is *REDONDELA-TV
-release 1.7*.
+on its two listed goals, as in every earlier bar. With the static IR drop held to 0.5% per
+rail, record 42 rebuilt all seven layouts at commit 1a59caf, and their release bars gave
+the same verdicts (run 45). The release note is *REDONDELA-TV release 1.7*.
 
 Release 1.6
 ===========
@@ -825,7 +826,8 @@ with an empty ``HOME``, at commit 1bb27a6 15.3 minutes, and at commit 3c2290d 20
 minutes on the same machine (each of its sign-off steps ran 10 to 50% slower than at
 1bb27a6, and the make isolation check gained a value with spaces, about 10 s). At commit
 672f645 it took 20.1 minutes on a replaced machine of the same kind, run beside a
-sign-off record, and at commit 924ef01 16.2 minutes on that machine alone.
+sign-off record, at commit 924ef01 16.2 minutes on that machine alone, and at commit
+4f47355 21.5 minutes beside the release bars.
 
 CI leaves
 out routing, the whole sign-off, the hand-off views and the own checks of every

@@ -81,7 +81,7 @@ Closed are the specification and manuals, the model, the frozen RTL, the
 bench, the constraints, the flow to GDS, the hand-off views, the own checks,
 and the sign-off of releases 1.1, 1.3, 1.5, 1.6 and 1.7, with the static IR
 drop held to the block's 0.5% share (record 42 of all seven configurations
-at commit 1a59caf), and their release bars (run 41). Open:
+at commit 1a59caf), and their release bars at that share (run 45). Open:
 
 - Release 1.7: STATUS bit 2's read detours through a spare group 300 um away
   and is the worst setup path (+0.222 ns against 1.6's +0.333 ns); smaller
@@ -92,9 +92,6 @@ at commit 1a59caf), and their release bars (run 41). Open:
 - The steady-state spacing of tracks in mixed streams, max(P, 145) to
   max(N + 5, 145) cycles, rests on twenty measured streams of one or two
   frame sizes (runs 43 and 44), not on a proof for every mix of sizes.
-- The release bars (`make release`) were last run in run 41, at the 3%
-  IR-drop bar; the IR check, the one check that the new limits change,
-  passed at 0.5% in record 42.
 - Release 1.6: the router's crosstalk estimate on six reset nets, and no spare
   group in the table strip.
 - Release 1.4 misses two own targets in `signoff/pending`: idle power 0.465
@@ -123,8 +120,8 @@ through placement with equivalence and the early sign-off checks of the
 standard, 150 MHz and low-power layouts, the patched sources and benches of
 releases 1.5 and 1.7, the scripts of releases 1.6 and 1.7 on missing inputs,
 and the floorplan, design description and make isolation checks, each with a
-bad input that must fail (at commit 924ef01 it passed in 16.2 minutes on a
-clean clone with an empty `HOME`). Routing, the whole
+bad input that must fail (at commit 4f47355 it passed in 21.5 minutes on a
+clean clone with an empty `HOME`, run beside the release bars). Routing, the whole
 sign-off, the views and the own checks are left to `make signoff`.
 
 `make signoff` builds every layout from a clean checkout to the GDS and its
