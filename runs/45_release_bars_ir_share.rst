@@ -80,10 +80,20 @@ rules for a layout of over 10,000 cells, on every configuration ("the kit's
 extra rules were not run: this is a release of over 10,000 cells"). Record
 42's sign-offs ran them and passed.
 
+The rule change over a kept build folder
+----------------------------------------
+
+After the bars, two new clones of commit f25fd34, which holds 4f47355's rule,
+ran ``make eco`` one after the other, each over the same kept build folder:
+
+* In the first clone, make ran the routed layout's extraction and the ECO
+  stage once (47 s). The new hash file did not exist yet, so the rule saw its
+  inputs as changed. The ECO wrote a DEF whose hash,
+  ``e97f498f...c3fbd7``, equals record 42's ``final.def``.
+* In the second clone, make ran no stage (6 s).
+
 Not done
 --------
 
 * The bars ran on a kept build folder, not on layouts rebuilt from a clean
   checkout. Record 42 is the clean rebuild of these layouts.
-* Commit 4f47355's rule change was not run over a kept build folder. Its make
-  isolation check and that check's failing case pass, and CI passed on it.
